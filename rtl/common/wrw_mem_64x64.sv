@@ -1,0 +1,50 @@
+// Collar and read capture register around one 64x64 register file.
+module wrw_mem_64x64 (
+  input  logic        clk,
+  input  logic        bist_sel,      // from a flop of the BIST engine
+  input  logic        func_ren,
+  input  logic [5:0]  func_raddr,
+  input  logic        func_wen,
+  input  logic [5:0]  func_waddr,
+  input  logic [63:0] func_wdata,
+  input  logic        bist_ren,
+  input  logic [5:0]  bist_raddr,
+  input  logic        bist_wen,
+  input  logic [5:0]  bist_waddr,
+  input  logic [63:0] bist_wdata,
+  output logic [63:0] rdata          // word read two cycles earlier
+);
+
+  logic [63:0] rdata_out;
+
+  // COLLAR
+  logic        ren;
+  logic        wen;
+  logic [5:0]  raddr;
+  logic [5:0]  waddr;
+  logic [63:0] wdata;
+
+  assign ren = bist_sel ? bist_ren : func_ren;
+  assign wen = bist_sel ? bist_wen : func_wen;
+  assign raddr = bist_sel ? bist_raddr : func_raddr;
+  assign waddr = bist_sel ? bist_waddr : func_waddr;
+  assign wdata = bist_sel ? bist_wdata : func_wdata;
+
+  // Whole words only, so the mask is tied high.
+  fakeregfile_64x64 u_macro (
+    .rdata_out (rdata_out),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .rclk      (clk),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wmask_in  ({64{1'b1}}),
+    .wdata_in  (wdata),
+    .wclk      (clk)
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge clk)
+    rdata <= rdata_out;
+
+endmodule

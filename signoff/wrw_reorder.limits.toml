@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 70000                      # twice the reorder's estimate of 35,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0  # estimate, the model has no power
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
