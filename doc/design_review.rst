@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second reading of the plan added C1 to C4. Each
+row gives the failing case, its severity, the change made, and the bench run
+(``+test=NAME`` of the top testbench), model or sign-off run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A context unbinds with a read outstanding or WQEs unreleased. The late
+       header or release then reaches it after it was given to another queue,
+       so a pointer lands in the wrong queue or the ahead count wraps.
+     - high
+     - Unbind only with nothing outstanding and an ahead count of zero. At
+       the quantum the context stops issuing and drains first. Releases are
+       routed by queue.
+     - Both protocol models. ``review`` (quantum 2, many queues,
+       ``wqe_ready`` low in bursts), ``quantum``.
+   * - R2
+     - A tail read is issued, a doorbell then supplies the next address, and
+       the tail read returns and clears pointer-valid. The queue has work and
+       no pointer, and never unbinds.
+     - high
+     - The tail flag is kept with the read. Pointer-valid is cleared at issue
+       of a tail read, and its return changes neither pointer nor
+       pointer-valid.
+     - Both protocol models. ``review`` (one WQE per doorbell, faster than
+       the round trip), ``random``.
+   * - R3
+     - With a 512-cycle DMA latency plus the chase loop the rate is at most
+       256/524 WQEs a cycle (488 per 1,000) against 500.
+     - high
+     - The 512-cycle round trip is read as the whole per-context loop. The
+       bench's DMA latency is 500 cycles. Entries of the outstanding-read
+       table are freed when the header is applied.
+     - ``workload`` (``FIGURE wqe_per_kcycle``, goal 500).
+   * - R4
+     - After a core reset the queue tables still hold bound flags, context
+       indices and counts, so the first doorbell is lost or counted to
+       another queue.
+     - high
+     - Each lane clears its four queue-table memories after reset through the
+       BIST side of the collars. ``db_ready`` stays low until all lanes
+       finish.
+     - ``reset_core`` (reset in mid-traffic, doorbells in the first open
+       cycle). Four-state reset simulation.
+   * - R5
+     - After a core reset, completions of reads from before it meet tags that
+       are handed out again from 0, so another queue's WQE is released.
+     - high
+     - Completions are dropped and no read is issued until the DMA engine
+       reports ``cpl_idle`` (see C1).
+     - ``reset_core``, ``late_completion``.
+   * - R6
+     - BIST started in mid-traffic withdraws ``rreq_valid`` and
+       ``wqe_valid`` and leaves segmentation with half a WQE.
+     - high
+     - BIST start is a sequenced mode change that drains to a WQE boundary.
+       Ports stay closed after done until ``rst_n``.
+     - ``bist_traffic``.
+   * - R7
+     - An outstanding-read entry with context, queue and a 58-bit address is
+       73 bits in a 64-bit word.
+     - medium
+     - The entry holds context, tail flag, queue index and sequence number,
+       with no address.
+     - Lane RTL against the specification. Mutants on the entry fields.
+   * - R8
+     - The reorder draws about 3.8 W/mm2, twice the die average, and with
+       40 um bumps its drop exceeds the top's 2% share.
+     - medium
+     - Bumps on a 30 um pitch, checked by the first IR run.
+     - Sign-off ``ir`` at the top with the bumps as sources, and at the
+       reorder.
+   * - R9
+     - The top's registers alone need four chains, not three. On three
+       chains the top's are 19% longer than a lane's, against the 10% limit.
+     - medium
+     - One chain length of about 940 for the whole design, each level's
+       count from its synthesized flops, 48 in all.
+     - Floorplan and scan check in CI. Scan shift simulation through every
+       chain.
+   * - R10
+     - Partitions sized at exactly 62% and 60% before cell growth end at 65%
+       to 72% once placed, so the outline moves.
+     - medium
+     - Each core is set from the synthesized area times the growth measured
+       at the first placed run, and the outline follows.
+     - Utilization in the floorplan check on each placed partition.
+   * - R11
+     - The chase-loop table read the outstanding-read table in one cycle,
+       though the macro takes two.
+     - low
+     - Table renumbered. The loop is 10 cycles with 2 to spare.
+     - ``chase`` (``FIGURE chase_loop_cycles``, goal 12), ``review``.
+   * - R12
+     - West outputs seemed to need clock insertion inside the 302 ps left by
+       the 620 ps output delay.
+     - none
+     - No change. Port delays count from the mean clock arrival, so
+       insertion cancels. Port registers are held within 30 ps of the mean.
+     - Sign-off ``timing`` at the top (port budgets and skew). Flat timing
+       across both levels.
+   * - C1
+     - A fixed drain window after reset does not bound host latency. A
+       completion that arrives after the window meets a reused, live tag.
+     - high
+     - The window is replaced by a handshake. The walker drops completions
+       and issues nothing until it samples ``cpl_idle``.
+     - ``late_completion`` (completions 3,000 cycles after the reset).
+   * - C2
+     - A context whose quantum is used up can neither issue nor unbind when
+       no other queue waits, so its last WQEs are never fetched. A reload
+       decided only at expiry fails when the waiting queue is taken by
+       another context during the drain.
+     - high
+     - Every cycle, a bound context with work left, its quantum used up and
+       no queue waiting reloads its quantum.
+     - ``quantum``. Lane pipeline model.
+   * - C3
+     - The tag loop, counted to the WQE release and back to the pins, is 513
+       cycles, so 256 tags give at most 499 WQEs per 1,000 cycles.
+     - high
+     - The reorder frees a tag when the slot's second word has been read,
+       apart from the WQE release. The loop is budgeted at 512 cycles.
+     - ``workload`` (``FIGURE wqe_per_kcycle``).
+   * - C4
+     - A core reset meant to end BIST can start it again, because the start
+       held in the TAP domain is seen afresh after the reset.
+     - high
+     - The start is one event per Update-DR, passed by a four-phase
+       handshake. The clk side acts only on a rise of the request after it
+       has seen it low since its own reset.
+     - ``bist_traffic`` (BIST, ``rst_n`` alone, then traffic), ``reset_tap``
+       (``rst_n`` at each cycle of the crossing).

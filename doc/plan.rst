@@ -1,0 +1,304 @@
+Work-request walker: specification
+==================================
+
+The walker fetches the send work that hosts post as linked lists of 64-byte
+WQEs. It takes doorbells for 2,048 send queues on a 128-bit channel, follows
+each queue's next pointers with DMA reads, and hands the WQEs to segmentation
+in the order their reads were issued. It is built in ASAP7 for 1.05 GHz
+(0.952 ns) at the slow corner (SS, 0.63 V, 100 C) as a top level, ``wrw_top``,
+with five hardened partitions: four identical lanes (``wrw_lane``) and one
+reorder buffer (``wrw_reorder``). What is seen at the ports and registers is
+in *Interface of the work-request walker*. The partition ports are in
+*Partition interfaces*.
+
+Units
+-----
+
+Top (``wrw_top``):
+
+* ``db_in`` registers the doorbell channel at the north pins, decodes the
+  packet kind, sends each doorbell to its lane (``q[1:0]``) and each
+  configuration packet to ``cfg_dec``.
+* ``cfg_dec`` holds the configuration registers, drives ``cfg_quantum`` to the
+  lanes and sends read responses to the reorder, which merges them onto the
+  WQE port between WQEs.
+* ``req_arb`` takes the four lanes' requests round-robin, one grant a cycle,
+  assigns the next tag, records the tag's lane and read index and drives the
+  ``rreq`` pins from a two-entry output buffer.
+* ``tag_pool`` hands out the 256 tags in ring order. The reorder frees them in
+  the same order, so free tags are always one contiguous range and the pool is
+  a pair of counters. A flop table maps each tag to its lane and read index.
+* ``cpl_in`` registers every completion beat at the west pins, drops beats of
+  free tags, sends live beats to the reorder through one register stage
+  midway along the spine and, for beat 0, sends the next pointer to the lane.
+* ``rel_route`` turns each release from the reorder into a message to the lane
+  of its queue, and returns freed tags to the pool.
+* ``tap`` and ``bist_ctl`` are the IEEE 1149.1 TAP on ``tck`` and the BIST
+  sequencer on ``clk``.
+
+Lane (``wrw_lane``, 512 queues, ``qidx = q[10:2]``, bank ``qidx[0]``):
+
+* ``qtab``: the queue table, four 256x64 single-port memories. Each bank has a
+  pointer memory (next WQE address) and a state memory (remaining count,
+  pointer-valid, bound flag, context index).
+* The queue-table pipeline performs doorbells, binds and unbinds as
+  read-modify-write operations, in order, one queue at a time.
+* ``sched``: a 512-bit waiting map and a round-robin binder that loads a
+  waiting queue into a free context.
+* ``ctx_array``: ``CONTEXTS`` chase contexts in flops (queue index, pointer,
+  pointer-valid, remaining count, ahead count, outstanding flag, quantum
+  count, sequence number), with a queue-index match for releases.
+* ``issue``: round-robin over the contexts that may issue. It allocates an
+  entry of the outstanding-read table and drives the lane's request.
+* ``ort``: the outstanding-read table, one 64x64 register file indexed by the
+  read index, with a 64-entry free list in flops. An entry holds the context,
+  the tail flag, the queue index and the sequence number.
+* ``bist``: clears the queue table after reset and runs the march on the
+  lane's five memories.
+
+Reorder (``wrw_reorder``):
+
+* Sixteen 128x64 register files hold 256 slots of 64 bytes, slot = tag. Bits
+  ``[64c+63:64c]`` of a beat go to column ``c``. Row group ``{tag[7], beat}``
+  selects one of the four memories of a column, at word ``tag[6:0]``.
+* Per-slot flops hold the allocated flag, the queue and one valid bit per
+  beat.
+* The release head follows the tag ring. When both beats of the head slot are
+  in, it reads them on two cycles, frees the tag as soon as the second word is
+  read and drives the WQE port.
+* ``bist`` runs the march on the sixteen memories.
+
+Ordering rules
+--------------
+
+These rules were checked on the two protocol models (*Protocol models*)
+before the lane RTL was written.
+
+* A queue is bound to at most one context, and a context has at most one read
+  outstanding.
+* A context issues only while it is bound, its remaining count is above zero,
+  its pointer is valid, nothing is outstanding, its ahead count (WQEs issued
+  and not yet released) is below four and its quantum is not used up.
+* A read issued while more WQEs are posted behind it returns a valid next
+  pointer. A read of the last posted WQE (a tail read) may return a stale one.
+  The tail flag is kept with the read, pointer-valid is cleared when a tail
+  read is issued, and the return of a tail read changes neither the pointer
+  nor pointer-valid.
+* A doorbell's address is used, and sets pointer-valid, only when the
+  remaining count is zero. Otherwise the chain supplies the pointer.
+* Doorbells, binds and unbinds of one queue pass the queue-table pipeline in
+  order. An operation waits while another on the same queue is in flight. A
+  doorbell for a bound queue is forwarded to its context at the pipeline's
+  compute stage, and an unbind reads the context's values at that same stage,
+  so no doorbell falls between the two.
+* A context unbinds only with nothing outstanding and an ahead count of zero,
+  so no header or release can reach it after it has been given to another
+  queue. It unbinds when nothing is left to issue, or when its quantum is used
+  up while other queues wait.
+* Every cycle, a bound context with work left, its quantum used up and no
+  queue waiting reloads its quantum. This holds during and after the drain
+  that precedes an unbind, so a context never stops with work left and no
+  competitor.
+* A bind aborts if the queue is already bound or has nothing remaining.
+* WQEs leave the reorder in the order of their tags, which is the order of the
+  ``rreq`` transfers. Releases reach the lane by queue, and the queue's
+  context takes its ahead count down by one.
+* A tag is used again only after its slot has been read out. Beats for a free
+  tag are dropped and counted.
+
+Chase loop
+----------
+
+The loop from beat 0 at the west pins to the next request of the same queue
+at the west pins takes 10 cycles without contention, against the limit of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - step
+     - where
+   * - 1
+     - completion beat 0 registered at the west pins
+     - top
+   * - 2
+     - tag table read, header registered in the spine
+     - top
+   * - 3
+     - header registered at the lane input
+     - lane
+   * - 4
+     - outstanding-read table address sampled by the macro
+     - lane
+   * - 5
+     - table word captured
+     - lane
+   * - 6
+     - context pointer and state written
+     - lane
+   * - 7
+     - issue select, request registered at the lane output
+     - lane
+   * - 8
+     - request registered in the spine
+     - top
+   * - 9
+     - arbitration and tag, request in the output stage
+     - top
+   * - 10
+     - ``rreq_valid`` at the west pins
+     - top
+
+Throughput
+----------
+
+Each context fetches one WQE per round trip and may have four WQEs between
+issue and release. We read the requirement's 512-cycle host round trip as the
+whole loop of one context, from one request of a queue at the ``rreq`` port to
+the next. It is the only reading under which four WQEs per context per round
+trip, 256 per 512 cycles at ``CONTEXTS = 64``, is one WQE every two cycles.
+The bench's DMA model therefore returns beat 0 exactly 500 cycles after the
+``rreq`` transfer, which leaves 12 cycles for the chase loop. The target is
+1,000 x 4 x ``CONTEXTS`` / 512 WQEs per 1,000 cycles, 500 at 64 contexts.
+
+* The WQE port moves one beat a cycle, so it is exactly full at this rate and
+  the reorder must release back to back.
+* A tag is held from its ``rreq`` transfer until its slot has been read. With
+  beat 1 at the west pins 501 cycles after the request, the beat reaches the
+  reorder two cycles later, is written, and both words are read. The reorder
+  frees the tag at the second read, and the top hands it out again within
+  four cycles. The tag loop must stay within 512 cycles, because 256 tags at
+  one request every two cycles last exactly 512. Freeing the tag at the WQE
+  port's release instead would add the output stage and the release path to
+  the loop and push it past 512 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 14 10 10 14
+
+   * - use
+     - macro
+     - size (um)
+     - lane
+     - reorder
+     - total
+   * - queue pointer and state
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.0
+     - 4
+     -
+     - 16
+   * - outstanding reads
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28.0
+     - 1
+     -
+     - 4
+   * - WQE slots
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     -
+     - 16
+     - 16
+
+Each macro sits in a wrapper with its collar: at most one 2:1 multiplexer on
+each functional address, data and enable pin, after its flop, and read data
+straight into the wrapper's capture flop. All macro pins are on the left edge
+on M4, so a macro is placed with that edge toward its logic. The kit ships no
+usable model of the register files and only typical Liberty for all three
+macros. Our own behavioural models carry the LEF pin names, and timing
+through the macros is an estimate with a 10% derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - clock
+     - period
+     - modes
+     - notes
+   * - ``clk``
+     - 0.952 ns
+     - ``func``, ``bist``
+     - uncertainty 30 ps setup, 8 ps hold
+   * - ``clk``
+     - 5.0 ns
+     - ``shift``
+     - scan shift at 200 MHz on the same pin
+   * - ``tck``
+     - 20 ns or longer
+     - all
+     - asynchronous to ``clk``
+
+* ``func`` has ``scan_en`` and ``test_mode`` low and the collars on the
+  functional side. ``bist`` is ``func`` with the collars on the BIST side.
+  ``shift`` has ``scan_en`` and ``test_mode`` high, and clock gates are held
+  open by their test enable.
+* ``rst_n`` passes a two-flop reset synchronizer in the top, one distribution
+  flop, and one more flop at each partition input. Every ``clk`` flop has a
+  synchronous reset or none, because ASAP7 scan flops have no asynchronous
+  reset. ``trst_n`` resets the TAP asynchronously. TCK-domain flops are not on
+  scan chains.
+* The only clock crossings are the BIST start and status between ``tck`` and
+  ``clk``, and the reset synchronizer. The start is a four-phase request and
+  acknowledge through two-flop synchronizers. The clk side acts only on a rise
+  of the synchronized request that follows a low it has seen since its own
+  reset, so neither reset alone can create a start. The status is a held
+  register copied into ``tck`` under a synchronized request.
+* After a core reset each lane clears its queue tables through the BIST side
+  of the collars (256 cycles), because the state words would otherwise hold
+  stale bound flags and counts. The walker then waits for ``cpl_idle`` before
+  it issues a read, so that a completion of a read from before the reset can
+  never meet a reused tag, however late the host answers.
+
+BIST
+----
+
+One engine per partition runs March C- (10N) on all its memories in parallel.
+The 256-word memories set the length at 2,560 cycles plus the pipeline,
+against the limit of 6,000. The start is a sequenced mode change: the walker
+closes ``db_ready`` and stops granting reads, lets every outstanding completion
+arrive and the reorder empty at a WQE boundary, then switches the collars and
+runs. No transfer is withdrawn. After done, every functional port stays
+closed until ``rst_n``, because the march overwrites the memories.
+
+Scan
+----
+
+Scan uses muxed scan flops (``SDFH``), swapped in after the floorplan and
+stitched by placement. Each partition's chains start and end at its own
+``scan_in`` and ``scan_out`` ports, and each top chain is one partition chain
+taken to its own pin pair. We fix one chain length of about 940 flops for the
+whole design and take each level's chain count from its synthesized flops:
+nine a lane, eight for the reorder and four for the top, 48 in all. All
+chains must lie within 10% of each other and none may exceed 1,200 flops.
+
+Floorplan and budgets
+---------------------
+
+The floorplan, pin map, power grid and bump map are in *Floorplan*. The
+partition budgets are derived in *Partition budgets*. In short, every
+partition port is registered inside the partition, so each crossing has a
+whole cycle, of which 30% goes to the partition side and 70% to the top.
+One lane constraint set serves all four placements, and flat timing with
+extracted parasitics across both levels checks each lane instance.
+
+Power and layers
+----------------
+
+* Partitions route signals and their grid on M1 to M6, with supply pins on M6
+  straps. The top routes signals on M1 to M7 and its grid on M8 and M9, fed
+  from VDD and VSS bumps on a 30 um pitch, and reaches each partition's M6
+  straps through a macro grid.
+* The 3% static IR limit per rail is shared: 2% for the top and 1% inside each
+  partition, because the drops of the two levels add. The reorder draws about
+  twice the die average (about 48 mW of SRAM over 15,800 um2), so it sets the
+  bump pitch.
+* SLVT cells are at most 25% of the cells at every level. LVT is unrestricted.
