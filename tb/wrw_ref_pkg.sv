@@ -1,0 +1,491 @@
+// Reference model of the walker that the testbench scores against.
+package wrw_ref_pkg;
+
+  // SIZES
+  localparam int QUEUES = 2048;
+  localparam int LANES = 4;
+  localparam int TAGS = 256;
+  localparam int MAX_POSTED = 65535;
+
+  // PACKETS
+  localparam logic [1:0] KIND_DOORBELL = 2'b00;
+  localparam logic [1:0] KIND_WRITE = 2'b01;
+  localparam logic [1:0] KIND_READ = 2'b10;
+  localparam logic [1:0] KIND_RESERVED = 2'b11;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_QUANTUM = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_DROPPED = 16'h00C;
+  localparam logic [15:0] REG_DOORBELLS = 16'h010;
+  localparam logic [15:0] REG_RELEASED = 16'h014;
+  localparam logic [15:0] REG_SCRATCH = 16'h018;
+  localparam logic [31:0] ID_VALUE = 32'h5752_0001;
+  localparam logic [31:0] QUANTUM_RESET = 32'd16;
+  localparam logic [31:0] STATUS_OPEN = 32'h0000_0003;
+
+  // The counters are fed from the ports through a few flops, so a read may miss
+  // events of the last cycles before its packet. The lower bound looks back this far.
+  localparam int COUNTER_SLACK = 8;
+
+  // OPENING AFTER A CORE RESET
+  localparam int CLEAR_CYCLES = 256;
+  localparam int CPL_READY_CYCLES = 9;     // 8 cycles, plus the edge at which rst_n rises
+  localparam int RESET_EFFECT_EDGES = 3;
+
+  // TEST ACCESS PORT
+  localparam logic [31:0] IDCODE = 32'h1057_2001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int BIST_STATUS_BITS = 40;
+  localparam int BIST_DRAINING = 0;
+  localparam int BIST_RUNNING = 1;
+  localparam int BIST_DONE = 2;
+  localparam int BIST_PASSED = 3;
+  localparam int BIST_FLAGS = 36;
+
+  // TAP CONTROLLER STATES
+  typedef enum int {
+    TAP_RESET, TAP_IDLE,
+    TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR, TAP_UPDATE_DR,
+    TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // BIST STATUS
+  function automatic int lane_flag(int lane, int memory);
+    return 4 + 5 * lane + memory;
+  endfunction
+
+  function automatic int reorder_flag(int column, int group);
+    return 24 + 4 * column + group;
+  endfunction
+
+  function automatic logic [39:0] bist_result(logic [35:0] failing);
+    logic [39:0] status;
+    status = '0;
+    status[BIST_DONE] = 1'b1;
+    status[BIST_PASSED] = (failing == '0);
+    status[39:4] = failing;
+    return status;
+  endfunction
+
+  // PACKET BUILDERS
+  // Every field that a packet does not use is filled with random bits.
+  function automatic logic [127:0] filler();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [127:0] doorbell_packet(int qid, logic [63:0] address, int count);
+    logic [127:0] packet;
+    packet = filler();
+    packet[127:126] = KIND_DOORBELL;
+    packet[63:0] = address;
+    packet[74:64] = qid[10:0];
+    packet[95:80] = count[15:0];
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] write_packet(logic [15:0] address, logic [31:0] data);
+    logic [127:0] packet;
+    packet = filler();
+    packet[127:126] = KIND_WRITE;
+    packet[15:0] = address;
+    packet[63:32] = data;
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] read_packet(logic [15:0] address, logic [7:0] tag);
+    logic [127:0] packet;
+    packet = filler();
+    packet[127:126] = KIND_READ;
+    packet[15:0] = address;
+    packet[23:16] = tag;
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] reserved_packet();
+    logic [127:0] packet;
+    packet = filler();
+    packet[127:126] = KIND_RESERVED;
+    return packet;
+  endfunction
+
+  // SCOREBOARD RECORDS
+  typedef struct {
+    logic [511:0] data;
+    int           qid;
+  } host_wqe_t;
+
+  typedef struct {
+    int           tag;
+    int           qid;
+    logic [57:0]  index;
+    logic [511:0] data;
+    longint       issued;
+  } read_t;
+
+  typedef enum int {VALUE_EXACT, VALUE_STATUS, VALUE_DROPPED, VALUE_DOORBELLS, VALUE_RELEASED} check_t;
+
+  typedef struct {
+    logic [15:0] address;
+    logic [7:0]  tag;
+    check_t      check;
+    longint      low;
+  } response_t;
+
+  class wrw_ref_model;
+
+    longint cycle;
+    int errors;
+
+    // HOST MEMORY
+    host_wqe_t host[logic [57:0]];
+    logic [57:0] linked[QUEUES][$];      // linked in host memory, not yet requested
+    int posted[QUEUES];                  // announced by accepted doorbells, not yet requested
+    logic [57:0] tail[QUEUES];
+    bit has_tail[QUEUES];
+    longint serial;
+
+    // READS IN ISSUE ORDER
+    read_t reads[$];
+    int next_tag;
+    bit inside_wqe;
+    longint freed_at[TAGS];
+    longint posted_total;
+    longint fetched_total;
+
+    // COUNTERS SINCE THE LAST CORE RESET
+    longint doorbells;
+    longint released;
+    longint dropped_free;
+    longint dropped_old;
+    longint history[3][32];
+
+    // REGISTERS AND RESPONSES
+    logic [31:0] quantum;
+    logic [31:0] scratch;
+    bit bist_requested;
+    response_t responses[$];
+    longint responses_checked;
+
+    function new();
+      cycle = 0;
+      errors = 0;
+      serial = 0;
+      responses_checked = 0;
+      reset();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+      $error("%s", message);
+    endfunction
+
+    // CORE RESET
+    // Everything the walker was told before the reset is void.
+    function void reset();
+      host.delete();
+      for (int qid = 0; qid < QUEUES; qid++) begin
+        linked[qid].delete();
+        posted[qid] = 0;
+        has_tail[qid] = 1'b0;
+        tail[qid] = '0;
+      end
+      reads.delete();
+      posted_total = 0;
+      fetched_total = 0;
+      next_tag = 0;
+      inside_wqe = 1'b0;
+      for (int tag = 0; tag < TAGS; tag++)
+        freed_at[tag] = -1000;
+      doorbells = 0;
+      released = 0;
+      dropped_free = 0;
+      dropped_old = 0;
+      for (int counter = 0; counter < 3; counter++)
+        for (int slot = 0; slot < 32; slot++)
+          history[counter][slot] = 0;
+      quantum = QUANTUM_RESET;
+      scratch = '0;
+      bist_requested = 1'b0;
+      responses.delete();
+    endfunction
+
+    // Called once a cycle before the transfers of that cycle are scored.
+    function void tick(longint now);
+      cycle = now;
+      history[0][now % 32] = doorbells;
+      history[1][now % 32] = released;
+      history[2][now % 32] = dropped_free;
+    endfunction
+
+    function longint earlier(int counter);
+      if (cycle < COUNTER_SLACK)
+        return 0;
+      return history[counter][(cycle - COUNTER_SLACK) % 32];
+    endfunction
+
+    // HOST LISTS
+    // A new WQE carries random bytes, and its next pointer stays random
+    // (pointing nowhere) until the host links the following WQE behind it.
+    function logic [57:0] fresh_index();
+      logic [57:0] index;
+      serial++;
+      index = {$urandom(), serial[25:0]};
+      index[25] = 1'b0;
+      return index;
+    endfunction
+
+    function logic [63:0] dangling_pointer();
+      logic [63:0] pointer;
+      pointer = {$urandom(), $urandom()};
+      pointer[31] = 1'b1;
+      return pointer;
+    endfunction
+
+    // Links count new WQEs behind the queue's tail and returns the doorbell address.
+    function logic [63:0] link(int qid, int count);
+      logic [63:0] first;
+      first = {$urandom(), $urandom()};
+      for (int number = 0; number < count; number++) begin
+        host_wqe_t wqe;
+        logic [57:0] index;
+        index = fresh_index();
+        wqe.qid = qid;
+        for (int word = 0; word < 16; word++)
+          wqe.data[32 * word +: 32] = $urandom();
+        wqe.data[63:0] = dangling_pointer();
+        wqe.data[95:64] = {5'd0, qid[10:0], 16'(linked[qid].size())};
+        host[index] = wqe;
+        if (has_tail[qid] && host.exists(tail[qid]))
+          host[tail[qid]].data[63:6] = index;
+        if (number == 0)
+          first[63:6] = index;
+        tail[qid] = index;
+        has_tail[qid] = 1'b1;
+        linked[qid].push_back(index);
+      end
+      return first;
+    endfunction
+
+    function int unannounced(int qid);
+      return linked[qid].size() - posted[qid];
+    endfunction
+
+    function int waiting(int qid);
+      return posted[qid];
+    endfunction
+
+    function longint unrequested();
+      return posted_total - fetched_total;
+    endfunction
+
+    // TRANSFERS ON THE DOORBELL CHANNEL
+    function void accept_doorbell(logic [127:0] packet);
+      int qid;
+      int count;
+      qid = int'(packet[74:64]);
+      count = int'(packet[95:80]);
+      doorbells++;
+      if (count > unannounced(qid))
+        fail($sformatf("bench: doorbell of %0d WQEs on queue %0d with %0d linked", count, qid, unannounced(qid)));
+      posted[qid] += count;
+      posted_total += count;
+      if (posted[qid] > MAX_POSTED)
+        fail($sformatf("bench: queue %0d has %0d WQEs posted", qid, posted[qid]));
+    endfunction
+
+    function void accept_write(logic [127:0] packet);
+      case (packet[15:0])
+        REG_QUANTUM: quantum = {24'd0, packet[39:32]};
+        REG_SCRATCH: scratch = packet[63:32];
+        default: ;
+      endcase
+    endfunction
+
+    function void accept_read(logic [127:0] packet);
+      response_t response;
+      response.address = packet[15:0];
+      response.tag = packet[23:16];
+      response.check = VALUE_EXACT;
+      response.low = 0;
+      case (packet[15:0])
+        REG_ID: response.low = ID_VALUE;
+        REG_QUANTUM: response.low = quantum;
+        REG_SCRATCH: response.low = scratch;
+        REG_STATUS: response.check = VALUE_STATUS;
+        REG_DOORBELLS: response.check = VALUE_DOORBELLS;
+        REG_RELEASED: response.check = VALUE_RELEASED;
+        REG_DROPPED: response.check = VALUE_DROPPED;
+        default: ;
+      endcase
+      if (response.check == VALUE_DOORBELLS)
+        response.low = earlier(0);
+      if (response.check == VALUE_RELEASED)
+        response.low = earlier(1);
+      if (response.check == VALUE_DROPPED)
+        response.low = earlier(2);
+      responses.push_back(response);
+    endfunction
+
+    function void accept_packet(logic [127:0] data);
+      case (data[127:126])
+        KIND_DOORBELL: accept_doorbell(data);
+        KIND_WRITE: accept_write(data);
+        KIND_READ: accept_read(data);
+        default: ;
+      endcase
+    endfunction
+
+    // TRANSFERS ON THE READ REQUEST CHANNEL
+    // Returns the WQE as host memory holds it now, which the DMA engine sends back.
+    function read_t accept_request(logic [95:0] data);
+      read_t entry;
+      int qid;
+      logic [57:0] index;
+      qid = int'(data[82:72]);
+      index = data[63:6];
+      entry.tag = int'(data[71:64]);
+      entry.qid = qid;
+      entry.index = index;
+      entry.issued = cycle;
+      entry.data = {8{$urandom(), $urandom()}};
+      if (data[95:83] != '0 || data[5:0] != '0)
+        fail($sformatf("rreq_data %h has reserved bits set", data));
+      if (entry.tag != next_tag)
+        fail($sformatf("read tag %0d, expected %0d in ring order", entry.tag, next_tag));
+      next_tag = (entry.tag + 1) % TAGS;
+      if (posted[qid] == 0)
+        fail($sformatf("read of %h for queue %0d, which has no posted WQE left", {index, 6'd0}, qid));
+      else if (linked[qid][0] != index)
+        fail($sformatf("read of %h for queue %0d, expected %h next in its list", {index, 6'd0}, qid, {linked[qid][0], 6'd0}));
+      else begin
+        void'(linked[qid].pop_front());
+        posted[qid]--;
+        fetched_total++;
+        entry.data = host[index].data;
+        host.delete(index);
+      end
+      reads.push_back(entry);
+      return entry;
+    endfunction
+
+    // TRANSFERS ON THE WQE PORT
+    function void check_response(logic [255:0] data, logic [10:0] qid, logic last);
+      response_t expected;
+      logic [31:0] value;
+      bit good;
+      value = data[31:0];
+      if (inside_wqe)
+        fail("configuration response between the beats of a WQE");
+      if (!last || qid != '0 || data[255:56] != '0)
+        fail($sformatf("configuration response with last %b, qid %0d, upper data %h", last, qid, data[255:56]));
+      if (responses.size() == 0) begin
+        fail($sformatf("configuration response %h with no read asked", data[55:0]));
+        return;
+      end
+      expected = responses.pop_front();
+      responses_checked++;
+      if (data[47:32] != expected.address || data[55:48] != expected.tag)
+        fail($sformatf("response for address %h tag %0d, expected address %h tag %0d",
+                       data[47:32], data[55:48], expected.address, expected.tag));
+      case (expected.check)
+        VALUE_STATUS: good = bist_requested ? value[31:3] == '0 && value[0] : value == STATUS_OPEN;
+        VALUE_DOORBELLS: good = value >= expected.low && value <= doorbells;
+        VALUE_RELEASED: good = value >= expected.low && value <= released;
+        VALUE_DROPPED: good = value >= expected.low && value <= dropped_free + dropped_old;
+        default: good = value == expected.low[31:0];
+      endcase
+      if (!good)
+        fail($sformatf("register %h read %h (expected %0d, bounds now doorbells %0d released %0d dropped %0d+%0d)",
+                       expected.address, value, expected.low, doorbells, released, dropped_free, dropped_old));
+    endfunction
+
+    function void accept_beat(logic [255:0] data, logic [10:0] qid, logic last, logic cfg);
+      read_t head;
+      if (cfg) begin
+        check_response(data, qid, last);
+        return;
+      end
+      if (reads.size() == 0) begin
+        fail($sformatf("WQE beat for queue %0d with no read outstanding", qid));
+        return;
+      end
+      head = reads[0];
+      if (last != inside_wqe)
+        fail($sformatf("WQE beat with last %b where beat %0d was due", last, inside_wqe));
+      if (qid != head.qid[10:0])
+        fail($sformatf("WQE of queue %0d delivered, expected queue %0d (tag %0d)", qid, head.qid, head.tag));
+      if (data != head.data[256 * inside_wqe +: 256])
+        fail($sformatf("beat %0d of the WQE of tag %0d, queue %0d differs from what was read",
+                       inside_wqe, head.tag, head.qid));
+      if (inside_wqe) begin
+        void'(reads.pop_front());
+        released++;
+        freed_at[head.tag] = cycle;
+      end
+      inside_wqe = !inside_wqe;
+    endfunction
+
+    // FREE TAGS
+    // A tag is taken as free when the walker cannot hand it out within the next
+    // 32 cycles and its last WQE left at least 16 cycles ago.
+    function bit surely_free(int tag);
+      int distance;
+      distance = (tag - next_tag + TAGS) % TAGS;
+      if (distance < 32)
+        return 1'b0;
+      if (distance >= TAGS - reads.size())
+        return 1'b0;
+      return cycle - freed_at[tag] >= 16;
+    endfunction
+
+    // END OF A RUN
+    function bit quiet();
+      return reads.size() == 0 && responses.size() == 0 && !inside_wqe;
+    endfunction
+
+    function void expect_all_delivered();
+      int left;
+      left = 0;
+      for (int qid = 0; qid < QUEUES; qid++)
+        left += posted[qid];
+      if (left != 0)
+        fail($sformatf("%0d posted WQEs were never requested", left));
+      if (reads.size() != 0)
+        fail($sformatf("%0d requested WQEs were never delivered (oldest tag %0d)", reads.size(), reads[0].tag));
+      if (responses.size() != 0)
+        fail($sformatf("%0d configuration reads were never answered", responses.size()));
+      if (inside_wqe)
+        fail("a WQE was cut after its first beat");
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1026 @@
+// Self-checking testbench of the walker, one run for each +test.
+`timescale 1ns/1ps
+
+module wrw_tb;
+
+  import wrw_ref_pkg::*;
+  import wrw_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test = "workload";
+  int seed = 1;
+  real period_ns = 0.952;
+  longint watchdog_cycles = 200000;
+
+  // DESIGN PINS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         db_valid = 1'b0;
+  logic         db_ready;
+  logic [127:0] db_data = '0;
+  logic         cpl_valid = 1'b0;
+  logic         cpl_ready;
+  logic [7:0]   cpl_tag = '0;
+  logic         cpl_beat = 1'b0;
+  logic [255:0] cpl_data = '0;
+  logic         cpl_idle = 1'b1;
+  logic         rreq_valid;
+  logic         rreq_ready = 1'b0;
+  logic [95:0]  rreq_data;
+  logic         wqe_valid;
+  logic         wqe_ready = 1'b0;
+  logic [255:0] wqe_data;
+  logic [10:0]  wqe_qid;
+  logic         wqe_last;
+  logic         wqe_cfg;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         trst_n;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
+
+  wrw_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .db_valid   (db_valid),
+    .db_ready   (db_ready),
+    .db_data    (db_data),
+    .cpl_valid  (cpl_valid),
+    .cpl_ready  (cpl_ready),
+    .cpl_tag    (cpl_tag),
+    .cpl_beat   (cpl_beat),
+    .cpl_data   (cpl_data),
+    .cpl_idle   (cpl_idle),
+    .rreq_valid (rreq_valid),
+    .rreq_ready (rreq_ready),
+    .rreq_data  (rreq_data),
+    .wqe_valid  (wqe_valid),
+    .wqe_ready  (wqe_ready),
+    .wqe_data   (wqe_data),
+    .wqe_qid    (wqe_qid),
+    .wqe_last   (wqe_last),
+    .wqe_cfg    (wqe_cfg),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  wrw_tb_tap tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  // MODELS
+  wrw_ref_model model;
+  wrw_tb_dma dma;
+  wrw_tb_doorbells doorbells;
+  wrw_tb_pattern rreq_pattern;
+  wrw_tb_pattern wqe_pattern;
+
+  // BENCH STATE
+  typedef enum int {PHASE_RESET, PHASE_OPENING, PHASE_OPEN} phase_t;
+
+  longint cycle = 0;
+  event sampled;
+  phase_t phase = PHASE_RESET;
+  bit first_reset = 1'b1;
+  int reset_request = 0;
+  int reset_left = 65;
+  longint reset_fall = 0;
+  longint reset_rise = 0;
+  longint open_cycle = 0;
+  bit idle_seen = 1'b0;
+  longint first_doorbell = -1;
+  int stray_percent = 0;
+  longint delivered_total = 0;
+  logic [7:0] read_tag = '0;
+
+  // BIST bookkeeping, in simulation time of the status captures
+  bit bist_pending = 1'b0;
+  realtime drain_time = -1.0;
+  realtime closed_time = -1.0;
+  realtime db_fall_time = -1.0;
+  realtime last_db_ready = -1.0;
+  realtime last_cpl_ready = -1.0;
+  realtime last_rreq_valid = -1.0;
+  realtime last_rreq_rise = -1.0;
+  realtime last_wqe_valid = -1.0;
+
+  // Chase loop, from beat 0 of a WQE to the next rise of rreq_valid
+  longint chase_beat0 = -1;
+  longint chase_max = 0;
+  int chase_count = 0;
+
+  // Previous sample, for the hold rules of the design's outputs
+  bit           held_rreq = 1'b0;
+  logic [95:0]  held_rreq_data;
+  bit           held_wqe = 1'b0;
+  logic [268:0] held_wqe_data;
+  logic         previous_rreq_valid = 1'b0;
+
+  // TRAFFIC MIX
+  // Chances per thousand cycles of each kind of packet.
+  int mix_doorbell = 0;
+  int mix_single = 0;
+  int mix_empty = 0;
+  int mix_reserved = 0;
+  int mix_write = 0;
+  int mix_read = 0;
+  int count_max = 4;
+  int backlog_limit = 24;
+  int bursts = 0;
+  int queue_set[$];
+
+  // CLOCK
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    model = new();
+    dma = new();
+    doorbells = new();
+    rreq_pattern = new(100);
+    wqe_pattern = new(100);
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  function void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // CYCLE LOOP
+  // Inputs change at the falling edge of clk. A quarter period later every
+  // output has settled, and the values then are those of the next rising edge.
+  always begin
+    @(negedge clk);
+    cycle = cycle + 1;
+    model.tick(cycle);
+    drive();
+    #(period_ns / 4.0);
+    sample();
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: run still going after %0d cycles", cycle);
+      $fatal(1, "watchdog");
+    end
+    -> sampled;
+  end
+
+  // DRIVING
+  function void start_reset();
+    rst_n = 1'b0;
+    reset_fall = cycle;
+    phase = PHASE_RESET;
+    model.reset();
+    doorbells.flush();
+    if (dma.hold_until > cycle)
+      dma.withdraw();
+    bist_pending = 1'b0;
+    drain_time = -1.0;
+    closed_time = -1.0;
+    db_fall_time = -1.0;
+    held_rreq = 1'b0;
+    held_wqe = 1'b0;
+  endfunction
+
+  function void end_reset();
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    phase = PHASE_OPENING;
+    idle_seen = 1'b0;
+    first_doorbell = -1;
+    first_reset = 1'b0;
+  endfunction
+
+  function void drive();
+    // CORE RESET
+    if (reset_request > 0) begin
+      start_reset();
+      reset_left = reset_request;
+      reset_request = 0;
+    end else if (!rst_n) begin
+      reset_left--;
+      if (reset_left <= 0)
+        end_reset();
+    end
+
+    // DOORBELLS
+    if (rst_n)
+      doorbells.choose();
+    db_valid = doorbells.offering;
+    if (doorbells.offering)
+      db_data = doorbells.offer;
+
+    // COMPLETIONS
+    if (phase == PHASE_OPEN && !bist_pending && !dma.offering && stray_percent > 0 && chance(stray_percent))
+      offer_stray();
+    dma.choose(cycle);
+    cpl_valid = dma.offering;
+    if (dma.offering) begin
+      cpl_tag = dma.offer.tag;
+      cpl_beat = dma.offer.beat;
+      cpl_data = dma.offer.data;
+    end
+    cpl_idle = dma.idle();
+
+    // READY INPUTS
+    rreq_ready = rreq_pattern.next() && !first_reset;
+    wqe_ready = wqe_pattern.next() && !first_reset;
+  endfunction
+
+  // A beat for a tag that the walker has surely not handed out, offered at once.
+  function void offer_stray();
+    int tag;
+    tag = int'($urandom() % TAGS);
+    if (!model.surely_free(tag))
+      return;
+    dma.inject(tag[7:0], cycle);
+    dma.offer = dma.pending.pop_back();
+    dma.offering = 1'b1;
+  endfunction
+
+  // SAMPLING
+  function void sample();
+    bit take_db;
+    bit take_cpl;
+    bit take_rreq;
+    bit take_wqe;
+    take_db = db_valid && db_ready;
+    take_cpl = cpl_valid && cpl_ready;
+    take_rreq = rreq_valid && rreq_ready;
+    take_wqe = wqe_valid && wqe_ready;
+
+    if (db_ready)
+      last_db_ready = $realtime;
+    if (cpl_ready)
+      last_cpl_ready = $realtime;
+    if (rreq_valid)
+      last_rreq_valid = $realtime;
+    if (rreq_valid && !previous_rreq_valid)
+      last_rreq_rise = $realtime;
+    if (wqe_valid)
+      last_wqe_valid = $realtime;
+
+    case (phase)
+      PHASE_RESET: sample_reset(take_db, take_cpl, take_rreq);
+      PHASE_OPENING: sample_opening(take_cpl);
+      default: ;
+    endcase
+    if (phase == PHASE_OPEN)
+      sample_open(take_db, take_cpl, take_rreq, take_wqe);
+
+    previous_rreq_valid = rreq_valid;
+    held_rreq = phase != PHASE_RESET && rreq_valid && !rreq_ready;
+    held_rreq_data = rreq_data;
+    held_wqe = phase != PHASE_RESET && wqe_valid && !wqe_ready;
+    held_wqe_data = {wqe_data, wqe_qid, wqe_last, wqe_cfg};
+  endfunction
+
+  // Transfers after rst_n falls are lost to the walker; the DMA engine still answers reads.
+  function void sample_reset(bit take_db, bit take_cpl, bit take_rreq);
+    if (cycle > reset_fall + RESET_EFFECT_EDGES - 1 && (db_ready || cpl_ready || rreq_valid || wqe_valid))
+      fail($sformatf("during reset db_ready %b cpl_ready %b rreq_valid %b wqe_valid %b",
+                     db_ready, cpl_ready, rreq_valid, wqe_valid));
+    if (take_db)
+      doorbells.sent();
+    if (take_cpl)
+      dma.sent();
+    if (take_rreq)
+      dma.accept(rreq_data[71:64], {16{$urandom()}}, cycle);
+  endfunction
+
+  function void sample_opening(bit take_cpl);
+    if (rreq_valid || wqe_valid)
+      fail($sformatf("rreq_valid %b wqe_valid %b before the walker opened", rreq_valid, wqe_valid));
+    if (cycle >= reset_rise + CPL_READY_CYCLES && !cpl_ready)
+      fail($sformatf("cpl_ready still low %0d cycles after rst_n rose", cycle - reset_rise));
+    if (take_cpl) begin
+      dma.sent();
+      model.dropped_old++;
+    end
+    if (db_ready) begin
+      if (cycle < reset_rise + CLEAR_CYCLES)
+        fail($sformatf("db_ready rose %0d cycles after rst_n, before the queue tables were cleared", cycle - reset_rise));
+      if (!idle_seen)
+        fail("db_ready rose before the walker could sample cpl_idle high");
+      phase = PHASE_OPEN;
+      open_cycle = cycle;
+    end
+    if (cpl_idle)
+      idle_seen = 1'b1;
+  endfunction
+
+  function void sample_open(bit take_db, bit take_cpl, bit take_rreq, bit take_wqe);
+    read_t entry;
+
+    // HOLD RULES
+    if (held_rreq && !(rreq_valid && rreq_data == held_rreq_data))
+      fail("an offered read request was withdrawn or changed");
+    if (held_wqe && !(wqe_valid && {wqe_data, wqe_qid, wqe_last, wqe_cfg} == held_wqe_data))
+      fail("an offered WQE beat was withdrawn or changed");
+
+    // OPEN PORTS
+    if (!bist_pending && !cpl_ready)
+      fail("cpl_ready low while the walker is open");
+    if (bist_pending && !db_ready && db_fall_time < 0.0)
+      db_fall_time = $realtime;
+    if (drain_time >= 0.0 && db_ready)
+      fail("db_ready high after BIST_STATUS showed the drain");
+    if (drain_time >= 0.0 && rreq_valid && !previous_rreq_valid)
+      fail("a read was offered after BIST_STATUS showed the drain");
+    if (closed_time >= 0.0 && (db_ready || cpl_ready || rreq_valid || wqe_valid))
+      fail($sformatf("after the march began db_ready %b cpl_ready %b rreq_valid %b wqe_valid %b",
+                     db_ready, cpl_ready, rreq_valid, wqe_valid));
+
+    // TRANSFERS
+    if (take_db) begin
+      doorbells.sent();
+      model.accept_packet(db_data);
+      if (first_doorbell < 0)
+        first_doorbell = cycle;
+    end
+    if (take_cpl) begin
+      if (dma.offer.free_tag)
+        model.dropped_free++;
+      else if (!dma.offer.beat)
+        chase_beat0 = cycle;
+      dma.sent();
+    end
+    if (rreq_valid && !previous_rreq_valid && chase_beat0 >= 0) begin
+      chase_max = (cycle - 1 - chase_beat0 > chase_max) ? cycle - 1 - chase_beat0 : chase_max;
+      chase_count++;
+      chase_beat0 = -1;
+    end
+    if (take_rreq) begin
+      entry = model.accept_request(rreq_data);
+      dma.accept(entry.tag[7:0], entry.data, cycle);
+    end
+    if (take_wqe) begin
+      model.accept_beat(wqe_data, wqe_qid, wqe_last, wqe_cfg);
+      if (!wqe_cfg && wqe_last)
+        delivered_total++;
+    end
+  endfunction
+
+  // WAITING
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic core_reset(input int length);
+    reset_request = length;
+    do
+      @(sampled);
+    while (reset_request != 0 || !rst_n);
+  endtask
+
+  task automatic wait_open(input longint limit);
+    longint start;
+    start = cycle;
+    while (phase != PHASE_OPEN) begin
+      @(sampled);
+      if (cycle - start > limit) begin
+        fail($sformatf("the walker did not open within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // POSTING AND CONFIGURATION
+  task automatic post(input int qid, input int count);
+    doorbells.push(doorbell_packet(qid, model.link(qid, count), count));
+  endtask
+
+  task automatic cfg_write(input logic [15:0] address, input logic [31:0] data);
+    doorbells.push(write_packet(address, data));
+  endtask
+
+  task automatic cfg_read(input logic [15:0] address);
+    doorbells.push(read_packet(address, read_tag));
+    read_tag++;
+  endtask
+
+  function automatic int queue_in_lane(int lane);
+    return lane + LANES * int'($urandom() % (QUEUES / LANES));
+  endfunction
+
+  task automatic drain(input longint limit);
+    longint start;
+    start = cycle;
+    while (!(doorbells.idle() && model.quiet() && model.unrequested() == 0 && bursts == 0)) begin
+      @(sampled);
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d packets queued, %0d WQEs unrequested, %0d reads and %0d responses outstanding",
+                       limit, doorbells.queued.size(), model.unrequested(), model.reads.size(), model.responses.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Reads every register once the walker is quiet; the model's values are then exact.
+  task automatic check_registers();
+    logic [15:0] addresses[$];
+    addresses = '{REG_ID, REG_QUANTUM, REG_STATUS, REG_DROPPED, REG_DOORBELLS, REG_RELEASED, REG_SCRATCH,
+                  16'h001C, 16'h0020, 16'h0400, 16'hFFFC};
+    wait_cycles(2 * COUNTER_SLACK);
+    foreach (addresses[index])
+      cfg_read(addresses[index]);
+    drain(4000);
+  endtask
+
+  task automatic single_burst(input int qid, input int count, input int spacing);
+    bursts++;
+    for (int number = 0; number < count; number++) begin
+      wait_cycles(uniform(1, spacing));
+      post(qid, 1);
+    end
+    bursts--;
+  endtask
+
+  task automatic random_config();
+    logic [15:0] registers[$];
+    logic [15:0] address;
+    int pick;
+    registers = '{REG_ID, REG_QUANTUM, REG_STATUS, REG_DROPPED, REG_DOORBELLS, REG_RELEASED, REG_SCRATCH,
+                  16'h001C, 16'h0040, 16'h0104, 16'h8018};
+    address = registers[$urandom() % registers.size()];
+    pick = uniform(0, 9);
+    if (pick < 4)
+      cfg_write(REG_QUANTUM, uniform(0, 20));
+    else if (pick < 7)
+      cfg_write(REG_SCRATCH, $urandom());
+    else
+      cfg_write(address, $urandom());
+  endtask
+
+  task automatic traffic(input longint cycles);
+    int roll;
+    int qid;
+    repeat (cycles) begin
+      @(sampled);
+      if (doorbells.queued.size() >= backlog_limit || phase != PHASE_OPEN || bist_pending)
+        continue;
+      roll = int'($urandom() % 1000);
+      qid = queue_set[$urandom() % queue_set.size()];
+      if (roll < mix_doorbell) begin
+        if (model.linked[qid].size() < 400)
+          post(qid, uniform(1, count_max));
+        continue;
+      end
+      roll = roll - mix_doorbell;
+      if (roll < mix_single) begin
+        if (model.linked[qid].size() < 400)
+          fork
+            single_burst(qid, uniform(2, 12), 40);
+          join_none
+        continue;
+      end
+      roll = roll - mix_single;
+      if (roll < mix_empty)
+        post(qid, 0);
+      else if (roll - mix_empty < mix_reserved)
+        doorbells.push(reserved_packet());
+      else if (roll - mix_empty - mix_reserved < mix_write)
+        random_config();
+      else if (roll - mix_empty - mix_reserved - mix_write < mix_read)
+        cfg_read(16'(uniform(0, 7) * 4));
+    end
+  endtask
+
+  function void pick_queues(int count, int lanes);
+    int taken[int];
+    queue_set.delete();
+    while (queue_set.size() < count) begin
+      int qid;
+      qid = queue_in_lane(int'($urandom() % lanes));
+      if (!taken.exists(qid)) begin
+        taken[qid] = 1;
+        queue_set.push_back(qid);
+      end
+    end
+  endfunction
+
+  function void set_mix(int doorbell, int single, int empty, int reserved, int write, int read);
+    mix_doorbell = doorbell;
+    mix_single = single;
+    mix_empty = empty;
+    mix_reserved = reserved;
+    mix_write = write;
+    mix_read = read;
+  endfunction
+
+  // Random latencies, backpressure on every port, beats in any order, stray beats.
+  function void rough_ports();
+    dma.set_random(20, 700);
+    dma.offer_percent = 85;
+    doorbells.gaps.set_chance(70);
+    rreq_pattern.set_bursts(1, 40, 1, 60);
+    wqe_pattern.set_chance(60);
+    stray_percent = 2;
+  endfunction
+
+  function void smooth_ports(int latency);
+    dma.set_fixed(latency);
+    dma.offer_percent = 100;
+    doorbells.gaps.set_chance(100);
+    rreq_pattern.set_chance(100);
+    wqe_pattern.set_chance(100);
+    stray_percent = 0;
+  endfunction
+
+  // TEST ACCESS PORT SEQUENCES
+  task automatic start_run();
+    wait_cycles(48);
+    tap.align();
+    tap.release_trst();
+    wait_open(2000);
+  endtask
+
+  task automatic request_bist();
+    tap.scan_ir(IR_BIST_CTRL);
+    bist_pending = 1'b1;
+    model.bist_requested = 1'b1;
+    tap.bist_request();
+  endtask
+
+  // Notes what a status capture shows about the walker's ports from that capture on.
+  function void note_status(logic [39:0] status, realtime captured);
+    if (status[BIST_DONE:BIST_DRAINING] != '0 && drain_time < 0.0) begin
+      drain_time = captured;
+      if (last_db_ready > captured)
+        fail("db_ready was high after a capture that showed BIST under way");
+      if (last_rreq_rise > captured)
+        fail("a read was offered after a capture that showed BIST under way");
+    end
+    if (status[BIST_DONE:BIST_RUNNING] != '0 && closed_time < 0.0) begin
+      closed_time = captured;
+      if (last_db_ready > captured || last_cpl_ready > captured || last_rreq_valid > captured || last_wqe_valid > captured)
+        fail("a port was open after a capture that showed the march running");
+      if (model.reads.size() != 0 || model.inside_wqe || !dma.idle())
+        fail($sformatf("the march began with %0d WQEs undelivered or beats unsent", model.reads.size()));
+    end
+  endfunction
+
+  // Polls the first bits of BIST_STATUS until done and returns the cycles from the request.
+  task automatic poll_bist(output longint cycles);
+    logic [39:0] status;
+    realtime request;
+    request = tap.update_time;
+    tap.scan_ir(IR_BIST_STATUS);
+    cycles = -1;
+    for (int poll = 0; poll < 150; poll++) begin
+      tap.bist_status(4, status);
+      note_status(status, tap.capture_time);
+      if (status[BIST_DONE]) begin
+        cycles = longint'((tap.capture_time - request) / period_ns);
+        return;
+      end
+    end
+    fail("BIST not done after 150 polls");
+  endtask
+
+  task automatic check_bist_status(input logic [39:0] expected);
+    logic [39:0] status;
+    tap.scan_ir(IR_BIST_STATUS);
+    tap.bist_status(BIST_STATUS_BITS, status);
+    if (status != expected)
+      fail($sformatf("BIST_STATUS %h, expected %h", status, expected));
+  endtask
+
+  // TRAFFIC HELPERS
+  task automatic post_each(input int count);
+    foreach (queue_set[index])
+      post(queue_set[index], count);
+  endtask
+
+  task automatic settle(input longint limit);
+    drain(limit);
+    check_registers();
+  endtask
+
+  // RUN 1: SUSTAINED WORKLOAD
+  task automatic run_workload();
+    longint window_start;
+    longint delivered_start;
+    longint stop;
+    int index;
+    watchdog_cycles = 30000;
+    smooth_ports(500);
+    start_run();
+    pick_queues(384, LANES);
+    post_each(4);
+    window_start = open_cycle + 2000;
+    stop = open_cycle + 4500;
+    index = 0;
+    delivered_start = 0;
+    while (cycle < stop) begin
+      @(sampled);
+      if (cycle == window_start)
+        delivered_start = delivered_total;
+      if (cycle == window_start + 2000)
+        $display("FIGURE wqe_per_kcycle %0d", (delivered_total - delivered_start) / 2);
+      for (int check = 0; check < 4; check++) begin
+        int qid;
+        qid = queue_set[index];
+        index = (index + 1) % queue_set.size();
+        if (model.linked[qid].size() < 3)
+          post(qid, 3);
+      end
+      if (cycle == open_cycle + 100 || cycle == open_cycle + 4200)
+        cfg_read(REG_RELEASED);
+    end
+    settle(6000);
+  endtask
+
+  // RUN 2: CHASE LOOP
+  task automatic run_chase();
+    int qid;
+    watchdog_cycles = 20000;
+    smooth_ports(60);
+    start_run();
+    qid = queue_in_lane(2);
+    post(qid, 10);
+    drain(3000);
+    $display("chase loop measured over %0d WQEs", chase_count);
+    $display("FIGURE chase_loop_cycles %0d", chase_max);
+    check_registers();
+  endtask
+
+  // RUNS 3 AND 4: BIST FROM AN IDLE WALKER
+  task automatic run_bist(input bit planted);
+    longint cycles;
+    logic [35:0] failing;
+    logic [39:0] expected;
+    watchdog_cycles = 60000;
+    failing = '0;
+    if (planted)
+      failing[lane_flag(2, 4) - 4] = 1'b1;
+    expected = bist_result(failing);
+    smooth_ports(80);
+    start_run();
+    pick_queues(24, LANES);
+    if (planted)
+      foreach (queue_set[index])
+        if (queue_set[index] % LANES == 2)
+          queue_set[index] = queue_set[index] ^ 1;
+    post_each(3);
+    settle(4000);
+
+    // IDENTIFICATION
+    tap.tms_reset();
+    tap.check_idcode();
+    tap.check_bypass(IR_BYPASS);
+    tap.check_bypass(4'b0110);
+    tap.scan_ir(IR_IDCODE);
+    tap.check_idcode();
+    check_bist_status('0);
+
+    // MARCH
+    request_bist();
+    poll_bist(cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_status(expected);
+    wait_cycles(400);
+
+    // LATER REQUESTS AND TAP RESETS KEEP THE RESULT
+    request_bist();
+    wait_cycles(300);
+    check_bist_status(expected);
+    tap.pulse_trst(2);
+    tap.check_idcode();
+    check_bist_status(expected);
+
+    // BACK TO SERVICE
+    core_reset(12);
+    wait_open(2000);
+    check_bist_status('0);
+    cfg_read(REG_STATUS);
+    post_each(2);
+    settle(4000);
+  endtask
+
+  // RUNS 5 AND 6: RANDOM TRAFFIC
+  task automatic run_random();
+    watchdog_cycles = 60000;
+    start_run();
+    rough_ports();
+    pick_queues(40, LANES);
+    count_max = 5;
+    set_mix(60, 6, 6, 3, 8, 14);
+    traffic(16000);
+    settle(12000);
+  endtask
+
+  // RUN 7: CORE RESET IN MID-TRAFFIC
+  task automatic run_reset_core();
+    watchdog_cycles = 60000;
+    start_run();
+    rough_ports();
+    pick_queues(48, LANES);
+    set_mix(70, 6, 4, 2, 6, 10);
+    for (int round = 0; round < 3; round++) begin
+      traffic(2500);
+      if (round == 1)
+        while (!(model.inside_wqe && wqe_valid))
+          @(sampled);
+      if (round == 2)
+        while (!(db_valid && db_ready && db_data[127:126] == KIND_DOORBELL))
+          @(sampled);
+      core_reset(8);
+      post_each(1);
+      cfg_read(REG_STATUS);
+      cfg_read(REG_QUANTUM);
+      cfg_read(REG_SCRATCH);
+      cfg_read(REG_DOORBELLS);
+      wait_open(3000);
+      wait_cycles(2);
+      if (first_doorbell != open_cycle)
+        fail($sformatf("first doorbell after the reset taken at cycle %0d, db_ready rose at %0d", first_doorbell, open_cycle));
+    end
+    traffic(2500);
+    settle(12000);
+  endtask
+
+  // RUN 8: TAP RESETS AND CORE RESETS AGAINST A BIST REQUEST
+  task automatic run_reset_tap();
+    longint window;
+    logic [39:0] status;
+    watchdog_cycles = 250000;
+    start_run();
+    rough_ports();
+    stray_percent = 0;
+    pick_queues(32, LANES);
+    set_mix(60, 4, 4, 2, 4, 8);
+
+    // TRST_N AND TMS RESETS DURING TRAFFIC
+    fork
+      traffic(6000);
+      begin
+        tap.scan_ir(IR_BYPASS);
+        tap.pulse_trst(2);
+        tap.check_idcode();
+        tap.scan_ir(IR_BIST_STATUS);
+        tap.move(1'b1);
+        tap.move(1'b0);
+        tap.move(1'b0);
+        repeat (7)
+          tap.move(1'b0);
+        tap.pulse_trst(2);
+        tap.check_idcode();
+        tap.scan_ir(IR_BYPASS);
+        tap.tms_reset();
+        tap.check_idcode();
+        tap.scan_ir(4'b0000);
+        tap.move(1'b1);
+        tap.move(1'b0);
+        tap.move(1'b0);
+        tap.tms_reset();
+        tap.check_idcode();
+      end
+    join
+    settle(12000);
+
+    // BOTH RESETS TOGETHER
+    smooth_ports(200);
+    for (int order = 0; order < 3; order++) begin
+      post_each(2);
+      wait_cycles(300);
+      tap.scan_ir(IR_BYPASS);
+      fork
+        begin
+          if (order == 1)
+            #(15.0);
+          core_reset(order == 2 ? 80 : 20);
+        end
+        begin
+          if (order == 0)
+            #(4.0);
+          if (order == 2)
+            #(6.0);
+          tap.pulse_trst(order == 2 ? 2 : 3);
+        end
+      join
+      tap.check_idcode();
+      wait_open(3000);
+      check_bist_status('0);
+      post_each(2);
+      settle(6000);
+    end
+
+    // CROSSING WINDOW OF A BIST REQUEST
+    request_bist();
+    while (db_fall_time < 0.0 && phase == PHASE_OPEN)
+      @(sampled);
+    window = longint'((db_fall_time - tap.update_time) / period_ns) + 1;
+    $display("BIST request reached the walker %0d cycles after Update-DR", window);
+    if (window > 400)
+      fail("BIST request took longer than 400 cycles to close db_ready");
+    core_reset(8);
+    wait_open(3000);
+    check_bist_status('0);
+
+    // CORE RESET AT EVERY OFFSET ACROSS THE WINDOW
+    for (longint offset = 0; offset <= window + 4; offset++) begin
+      tap.scan_ir(IR_BIST_CTRL);
+      bist_pending = 1'b1;
+      model.bist_requested = 1'b1;
+      fork
+        tap.bist_request();
+        begin
+          @(tap.updated);
+          repeat (offset) @(sampled);
+          core_reset(8);
+        end
+      join
+      wait_open(3000);
+      tap.scan_ir(IR_BIST_STATUS);
+      tap.bist_status(4, status);
+      if (status[3:0] != '0)
+        fail($sformatf("BIST_STATUS %b after a core reset %0d cycles after the request", status[3:0], offset));
+      post(queue_set[offset % queue_set.size()], 2);
+      cfg_read(REG_STATUS);
+      drain(3000);
+    end
+    check_bist_status('0);
+    post_each(1);
+    settle(6000);
+  endtask
+
+  // RUN 9: DIRECTED CASES
+  task automatic run_review();
+    int qid;
+    watchdog_cycles = 80000;
+    start_run();
+
+    // R1: QUANTUM 2, many queues, WQE port stalled in bursts
+    smooth_ports(150);
+    dma.set_random(40, 300);
+    wqe_pattern.set_bursts(20, 250, 20, 150);
+    cfg_write(REG_QUANTUM, 2);
+    pick_queues(160, LANES);
+    post_each(3);
+    wait_cycles(300);
+    post_each(2);
+    drain(15000);
+
+    // R2: one WQE per doorbell, faster than the round trip
+    smooth_ports(90);
+    qid = queue_in_lane(1);
+    for (int number = 0; number < 80; number++) begin
+      wait_cycles(uniform(1, 110));
+      post(qid, 1);
+    end
+    drain(4000);
+    dma.set_random(30, 60);
+    for (int number = 0; number < 60; number++) begin
+      wait_cycles(uniform(20, 70));
+      post(qid, 1);
+    end
+    drain(4000);
+
+    // R11: chase loop within 12 cycles
+    smooth_ports(70);
+    chase_max = 0;
+    chase_count = 0;
+    chase_beat0 = -1;
+    post(queue_in_lane(3), 8);
+    drain(3000);
+    if (chase_max > 12)
+      fail($sformatf("chase loop took %0d cycles, more than 12", chase_max));
+    check_registers();
+  endtask
+
+  // RUN 10: BIST REQUEST IN MID-TRAFFIC
+  task automatic run_bist_traffic();
+    longint cycles;
+    watchdog_cycles = 60000;
+    start_run();
+    rough_ports();
+    stray_percent = 0;
+    dma.set_random(20, 300);
+    pick_queues(40, LANES);
+    set_mix(80, 5, 3, 2, 4, 10);
+    traffic(3000);
+
+    // Stall both outputs so that each holds an offer when the request arrives
+    tap.scan_ir(IR_BIST_CTRL);
+    rreq_pattern.force_value = 0;
+    wqe_pattern.force_value = 0;
+    while (!(rreq_valid && wqe_valid))
+      @(sampled);
+    wait_cycles(5);
+    bist_pending = 1'b1;
+    model.bist_requested = 1'b1;
+    tap.bist_request();
+    tap.scan_ir(IR_BIST_STATUS);
+    wait_cycles(200);
+    rreq_pattern.force_value = -1;
+    wqe_pattern.force_value = -1;
+    poll_bist(cycles);
+    $display("BIST from a busy walker done %0d cycles after the request", cycles);
+    check_bist_status(bist_result('0));
+
+    // BACK TO SERVICE, NO SECOND RUN
+    core_reset(8);
+    wait_open(3000);
+    check_bist_status('0);
+    traffic(3000);
+    settle(12000);
+    check_bist_status('0);
+  endtask
+
+  // RUN 11: QUANTUM
+  task automatic run_quantum();
+    int lane_queues[$];
+    watchdog_cycles = 60000;
+    start_run();
+    smooth_ports(120);
+    cfg_write(REG_QUANTUM, 8);
+    post(queue_in_lane(0), 9);
+    drain(3000);
+
+    // One lane crowded past its chase contexts, so queues wait and then the waiting ones drain
+    dma.set_random(100, 200);
+    pick_queues(96, 1);
+    lane_queues = queue_set;
+    foreach (lane_queues[index])
+      post(lane_queues[index], index < 8 ? 24 : 10);
+    drain(30000);
+    queue_set = lane_queues[0:1];
+    post(queue_set[0], 20);
+    wait_cycles(150);
+    post(queue_set[1], 3);
+    drain(6000);
+    check_registers();
+  endtask
+
+  // RUN 12: COMPLETIONS LONG AFTER A CORE RESET
+  task automatic run_late_completion();
+    longint hold;
+    watchdog_cycles = 40000;
+    start_run();
+    smooth_ports(1500);
+    pick_queues(300, LANES);
+    post_each(2);
+    while (dma.pending.size() < 2 * TAGS && cycle < open_cycle + 3000)
+      @(sampled);
+    $display("%0d reads outstanding at the reset", dma.pending.size() / 2);
+    dma.hold_until = cycle + 3010;
+    core_reset(8);
+    hold = cycle + 3000;
+    dma.hold_until = hold;
+    dma.set_fixed(200);
+    pick_queues(64, LANES);
+    post_each(3);
+    wait_open(6000);
+    if (cycle < hold)
+      fail($sformatf("the walker opened at cycle %0d, before the last old completion", cycle));
+    post_each(2);
+    settle(8000);
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    wait_cycles(1);
+    case (test)
+      "workload": run_workload();
+      "chase": run_chase();
+      "bist": run_bist(1'b0);
+      "bist_fail": run_bist(1'b1);
+      "random": run_random();
+      "reset_core": run_reset_core();
+      "reset_tap": run_reset_tap();
+      "review": run_review();
+      "bist_traffic": run_bist_traffic();
+      "quantum": run_quantum();
+      "late_completion": run_late_completion();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (model.errors == 0 && cycle > 0) begin
+      $display("run %s ended at cycle %0d, %0d WQEs delivered", test, cycle, delivered_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", model.errors);
+    end
+    $finish;
+  end
+
+  // FAULT PLANTED AT TIME ZERO
+  initial
+    if ($test$plusargs("test=bist_fail"))
+      wrw_tb_faults::fail_spec = "u_lane2 u_ort";
+
+endmodule
