@@ -141,6 +141,7 @@ module wrw_tb;
   int mix_read = 0;
   int count_max = 4;
   int backlog_limit = 24;
+  int work_limit = 160;
   int bursts = 0;
   int queue_set[$];
 
@@ -423,8 +424,9 @@ module wrw_tb;
     while (!(doorbells.idle() && model.quiet() && model.unrequested() == 0 && bursts == 0)) begin
       @(sampled);
       if (cycle - start > limit) begin
-        fail($sformatf("not drained after %0d cycles: %0d packets queued, %0d WQEs unrequested, %0d reads and %0d responses outstanding",
-                       limit, doorbells.queued.size(), model.unrequested(), model.reads.size(), model.responses.size()));
+        fail($sformatf("not drained after %0d cycles: %0d packets queued, %0d WQEs unrequested, %0d reads, %0d beats and %0d responses outstanding",
+                       limit, doorbells.queued.size(), model.unrequested(), model.reads.size(), dma.pending.size() + dma.offering,
+                       model.responses.size()));
         return;
       end
     end
@@ -471,7 +473,7 @@ module wrw_tb;
     int qid;
     repeat (cycles) begin
       @(sampled);
-      if (doorbells.queued.size() >= backlog_limit || phase != PHASE_OPEN || bist_pending)
+      if (doorbells.queued.size() >= backlog_limit || model.unrequested() >= work_limit || phase != PHASE_OPEN || bist_pending)
         continue;
       roll = int'($urandom() % 1000);
       qid = queue_set[$urandom() % queue_set.size()];
@@ -570,7 +572,8 @@ module wrw_tb;
       if (last_db_ready > captured || last_cpl_ready > captured || last_rreq_valid > captured || last_wqe_valid > captured)
         fail("a port was open after a capture that showed the march running");
       if (model.reads.size() != 0 || model.inside_wqe || !dma.idle())
-        fail($sformatf("the march began with %0d WQEs undelivered or beats unsent", model.reads.size()));
+        fail($sformatf("BIST_STATUS %b with %0d WQEs undelivered, %0d beats unsent", status[3:0], model.reads.size(),
+                       dma.pending.size() + dma.offering));
     end
   endfunction
 
@@ -733,13 +736,16 @@ module wrw_tb;
     set_mix(70, 6, 4, 2, 6, 10);
     for (int round = 0; round < 3; round++) begin
       traffic(2500);
-      if (round == 1)
-        while (!(model.inside_wqe && wqe_valid))
-          @(sampled);
+      if (round == 1) begin
+        while (!(model.inside_wqe && wqe_valid && !wqe_ready))
+          traffic(1);
+        wqe_pattern.force_value = 0;
+      end
       if (round == 2)
         while (!(db_valid && db_ready && db_data[127:126] == KIND_DOORBELL))
-          @(sampled);
+          traffic(1);
       core_reset(8);
+      wqe_pattern.force_value = -1;
       post_each(1);
       cfg_read(REG_STATUS);
       cfg_read(REG_QUANTUM);
@@ -906,6 +912,7 @@ module wrw_tb;
   // RUN 10: BIST REQUEST IN MID-TRAFFIC
   task automatic run_bist_traffic();
     longint cycles;
+    logic [39:0] status;
     watchdog_cycles = 60000;
     start_run();
     rough_ports();
@@ -926,7 +933,11 @@ module wrw_tb;
     model.bist_requested = 1'b1;
     tap.bist_request();
     tap.scan_ir(IR_BIST_STATUS);
-    wait_cycles(200);
+    tap.bist_status(4, status);
+    note_status(status, tap.capture_time);
+    if (status[3:0] != 4'b0001)
+      fail($sformatf("BIST_STATUS %b while both outputs were stalled, expected draining", status[3:0]));
+    wait_cycles(100);
     rreq_pattern.force_value = -1;
     wqe_pattern.force_value = -1;
     poll_bist(cycles);
