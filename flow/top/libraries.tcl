@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# VIEWS
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach liberty $::env(LIB_FILES) {
+  read_liberty $liberty
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)

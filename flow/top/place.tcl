@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $::env(RESULTS)/3_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $placement_density
+
+# PORT BUFFERS AND REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $::env(RESULTS)/place_timing.rpt
+
+# SUMMARY
+set cells 0
+set flops 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] * 1e-6}]
+  if {[$master isSequential]} {
+    incr flops
+  }
+}
+set summary [open $::env(RESULTS)/place_summary.txt w]
+puts $summary "cells $cells"
+puts $summary "flops $flops"
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary [format "wns_ns %.3f" [expr {min(0, [sta::worst_slack_cmd max]) / 1000.0}]]
+puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] / 1000.0}]]
+close $summary
+puts [read [open $::env(RESULTS)/place_summary.txt]]
+
+write_db $::env(RESULTS)/4_place.odb
+write_def $::env(RESULTS)/placed.def

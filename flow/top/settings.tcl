@@ -1,0 +1,32 @@
+# FLOORPLAN
+set west_strip_width 25.0      ;# port registers, doorbell intake, TAP and BIST control
+set spine_height 35.0          ;# beat pipeline, tag table, headers and releases
+set channel_width 12.0         ;# between partitions, wires only
+set east_strip_width 4.32      ;# one buffer for each WQE port
+set partition_halo 1.08        ;# rows kept clear around each partition
+set port_reach 20.0            ;# from a pin to its register
+set placement_step_x 0.432     ;# common multiple of the site width and the M3/M5 pitches
+set placement_step_y 2.16      ;# common multiple of the row height and the M4 pitch
+
+# PARTITIONS
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
+set reorder_instance u_reorder
+
+# ROWS AND TAPS
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5 M7}
+
+# POWER GRID
+set bump_pitch 30.0            ;# between bumps of one rail
+set bump_pad 12.0              ;# square pad over the M9 straps
+set strap_m7 {0.544 5.4}       ;# width and pitch of each rail
+set strap_m8 {1.6 10.0}
+set strap_m9 {1.6 10.0}
+
+# PLACEMENT
+set placement_density 0.60
