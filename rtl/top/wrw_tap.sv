@@ -74,7 +74,6 @@ module wrw_tap #(
       PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
       UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
-      default:          state_next = TEST_LOGIC_RESET;
     endcase
 
   always_ff @(posedge tck or negedge trst_n)
