@@ -142,6 +142,7 @@ module wrw_tb;
   int count_max = 4;
   int backlog_limit = 24;
   int work_limit = 160;
+  int queue_limit = 10;
   int bursts = 0;
   int queue_set[$];
 
@@ -478,13 +479,13 @@ module wrw_tb;
       roll = int'($urandom() % 1000);
       qid = queue_set[$urandom() % queue_set.size()];
       if (roll < mix_doorbell) begin
-        if (model.linked[qid].size() < 400)
+        if (model.linked[qid].size() < queue_limit)
           post(qid, uniform(1, count_max));
         continue;
       end
       roll = roll - mix_doorbell;
       if (roll < mix_single) begin
-        if (model.linked[qid].size() < 400)
+        if (model.linked[qid].size() < queue_limit)
           fork
             single_burst(qid, uniform(2, 12), 40);
           join_none
@@ -665,6 +666,7 @@ module wrw_tb;
   // RUNS 3 AND 4: BIST FROM AN IDLE WALKER
   task automatic run_bist(input bit planted);
     longint cycles;
+    logic [63:0] value;
     logic [35:0] failing;
     logic [39:0] expected;
     watchdog_cycles = 60000;
@@ -689,12 +691,23 @@ module wrw_tb;
     tap.check_bypass(4'b0110);
     tap.scan_ir(IR_IDCODE);
     tap.check_idcode();
+    tap.scan_ir(IR_BIST_CTRL);
+    tap.scan_dr(1, 64'd0, value);
+    wait_cycles(200);
     check_bist_status('0);
+    cfg_read(REG_STATUS);
+    drain(1000);
 
     // MARCH
     request_bist();
-    poll_bist(cycles);
-    $display("FIGURE bist_cycles %0d", cycles);
+    if (planted) begin
+      request_bist();
+      poll_bist(cycles);
+      $display("BIST with a planted fault and a second request done %0d cycles after the request", cycles);
+    end else begin
+      poll_bist(cycles);
+      $display("FIGURE bist_cycles %0d", cycles);
+    end
     check_bist_status(expected);
     wait_cycles(400);
 
@@ -764,6 +777,7 @@ module wrw_tb;
   task automatic run_reset_tap();
     longint window;
     logic [39:0] status;
+    logic [63:0] value;
     watchdog_cycles = 250000;
     start_run();
     rough_ports();
@@ -795,6 +809,10 @@ module wrw_tb;
         tap.move(1'b0);
         tap.tms_reset();
         tap.check_idcode();
+        tap.scan_ir_paused(IR_IDCODE);
+        tap.scan_dr_paused(32, 13, {$urandom(), $urandom()}, value);
+        if (value[31:0] != IDCODE)
+          fail($sformatf("IDCODE read %h across Pause-DR", value[31:0]));
       end
     join
     settle(12000);

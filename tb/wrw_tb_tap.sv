@@ -134,6 +134,56 @@ module wrw_tb_tap (
     move(1'b0);
   endtask
 
+  // Shifts a data register in two parts with a stay in Pause-DR between them.
+  task automatic scan_dr_paused(input int length, input int first, input logic [63:0] data_in,
+                                output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    if (state == TAP_RESET)
+      move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int index = 0; index < length; index++) begin
+      step(index == first - 1 || index == length - 1, data_in[index], out);
+      data_out[index] = out;
+      if (index == first - 1) begin
+        repeat (3)
+          move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  // Loads an instruction in two parts with a stay in Pause-IR between them.
+  task automatic scan_ir_paused(input logic [3:0] code);
+    logic [3:0] captured;
+    bit out;
+    if (state == TAP_RESET)
+      move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int index = 0; index < 4; index++) begin
+      step(index == 1 || index == 3, code[index], out);
+      captured[index] = out;
+      if (index == 1) begin
+        repeat (2)
+          move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+    if (captured != IR_CAPTURE)
+      fail($sformatf("instruction register captured %b", captured));
+  endtask
+
   // INSTRUCTIONS
   task automatic check_idcode();
     logic [63:0] value;
