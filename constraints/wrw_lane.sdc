@@ -1,0 +1,40 @@
+# MODE
+# A sign-off mode file sets timing_mode first. The flow reads this file alone, with scan_en and test_mode free.
+if {![info exists timing_mode]} {
+  set timing_mode func
+}
+
+# CLOCK
+if {$timing_mode eq "shift"} {
+  set clk_period 5000
+} else {
+  set clk_period 952
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have typical views only, so they take 10% each way at every corner.
+foreach macro {fakeram_256x64 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PARTITION PORTS
+# Each crossing runs flop to flop through the top, which keeps 70% of the period outside every port.
+# rst_n is the top's synchronized reset and is timed like the other inputs.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set partition_budget [expr {0.7 * $clk_period}]
+set_input_delay {*}$outside -max $partition_budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $partition_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
