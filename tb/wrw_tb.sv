@@ -503,12 +503,12 @@ module wrw_tb;
     end
   endtask
 
-  function void pick_queues(int count, int lanes);
+  function void pick_queues(int count, int lanes, int first_lane = 0);
     int taken[int];
     queue_set.delete();
     while (queue_set.size() < count) begin
       int qid;
-      qid = queue_in_lane(int'($urandom() % lanes));
+      qid = queue_in_lane(first_lane + int'($urandom() % lanes));
       if (!taken.exists(qid)) begin
         taken[qid] = 1;
         queue_set.push_back(qid);
@@ -974,6 +974,7 @@ module wrw_tb;
   // RUN 11: QUANTUM
   task automatic run_quantum();
     int lane_queues[$];
+    longint start;
     watchdog_cycles = 60000;
     start_run();
     smooth_ports(120);
@@ -993,8 +994,34 @@ module wrw_tb;
     wait_cycles(150);
     post(queue_set[1], 3);
     drain(6000);
+
+    // Queues kept busy without end must still let the waiting ones in
+    dma.set_random(120, 180);
+    pick_queues(80, 1, 1);
+    lane_queues = queue_set[70:79];
+    foreach (queue_set[index])
+      post(queue_set[index], index < 70 ? 4 : 2);
+    start = cycle;
+    for (int round = 0; round < 12000 && waiting_left(lane_queues) > 0; round++) begin
+      @(sampled);
+      for (int index = 0; index < 70; index++)
+        if (model.linked[queue_set[index]].size() < 3)
+          post(queue_set[index], 3);
+    end
+    $display("quiet queues served within %0d cycles", cycle - start);
+    if (waiting_left(lane_queues) > 0)
+      fail($sformatf("%0d WQEs of quiet queues still unrequested while 70 busy queues were served", waiting_left(lane_queues)));
+    drain(12000);
     check_registers();
   endtask
+
+  function automatic int waiting_left(int queues[$]);
+    int left;
+    left = 0;
+    foreach (queues[index])
+      left += model.linked[queues[index]].size();
+    return left;
+  endfunction
 
   // RUN 12: COMPLETIONS LONG AFTER A CORE RESET
   task automatic run_late_completion();
