@@ -407,8 +407,11 @@ code is a parameter of ``wrw_top`` to be set at chip integration.
      - reorder buffer, column ``c`` (``wqe_data`` bits ``[64c+63:64c]``), row
        group ``g`` (128x64)
 
-The status seen through the TAP lags the clk side by at most 4 ``tck``
-periods. It is cleared by ``rst_n`` and kept through ``trst_n``.
+The status seen through the TAP lags the clk side by at most 8 ``tck``
+periods, because each change crosses by a four-phase handshake and a second
+change waits for the first to finish. It is cleared by ``rst_n`` and kept
+through ``trst_n``. A BIST request before the walker has opened after a core
+reset starts the drain at once, so the walker does not open.
 
 BIST run
 --------
