@@ -915,6 +915,12 @@ module wrw_tb;
     end
     drain(4000);
 
+    // Long doorbells, one per lane, so that the counts pass 255
+    smooth_ports(20);
+    for (int lane = 0; lane < LANES; lane++)
+      post(queue_in_lane(lane), 260 + lane);
+    drain(16000);
+
     // R11: chase loop within 12 cycles
     smooth_ports(70);
     chase_max = 0;

@@ -15,6 +15,8 @@ module wrw_tb_tap (
   tap_state_t state = TAP_RESET;
   bit quiet = 1'b0;
   bit checking = 1'b0;
+  bit steady = 1'b0;
+  logic tdo_after_fall = 1'b0;
   realtime update_time = 0.0;
   realtime capture_time = 0.0;
   event updated;
@@ -28,16 +30,22 @@ module wrw_tb_tap (
     forever #(half_ns) tck = !tck;
   end
 
+  function void fail(string message);
+    $display("BENCH FAIL tap: %s", message);
+    $error("%s", message);
+  endfunction
+
   // CONTROLLER MODEL
   // tdo must be low at every rising edge that follows a falling edge outside the shift states.
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state = TAP_RESET;
+      steady = 1'b0;
     end else begin
-      if (checking && quiet && tdo !== 1'b0) begin
-        $display("BENCH FAIL tap: tdo high in state %s", state.name());
-        $error("tdo high outside the shift states");
-      end
+      if (checking && quiet && tdo !== 1'b0)
+        fail($sformatf("tdo high in state %s", state.name()));
+      if (checking && steady && tdo !== tdo_after_fall)
+        fail("tdo changed while tck was low");
       if (state == TAP_CAPTURE_DR)
         capture_time = $realtime;
       state = tap_next(state, tms);
@@ -50,12 +58,10 @@ module wrw_tb_tap (
       update_time = $realtime;
       -> updated;
     end
+    #(1.0);
+    tdo_after_fall = tdo;
+    steady = trst_n;
   end
-
-  function void fail(string message);
-    $display("BENCH FAIL tap: %s", message);
-    $error("%s", message);
-  endfunction
 
   // STEPS
   // Every task starts and ends just after a falling edge of tck.
