@@ -1,0 +1,17 @@
+# CORE
+# Cell area grows through scan, repair, the clock tree and hold buffers.
+set utilization 0.62
+set growth 1.16
+set aspect [expr {97.0 / 172.0}]
+set core_margin 1.08
+
+# PLACEMENT
+set place_density 0.65
+
+# MACROS
+set macro_halo {2.16 1.08}
+
+# SCAN
+# Chains start and end on the edge that holds their ports.
+set scan_chains 9
+set scan_edge south
