@@ -1,0 +1,219 @@
+#!/usr/bin/env python3
+# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DEF [LEVEL DEF ...]
+import glob
+import os
+import re
+import sys
+
+import odb
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+
+# TARGETS
+UTILIZATION = {"wrw_lane": 62.0, "wrw_reorder": 60.0}
+UTILIZATION_TOLERANCE = 2.0          # points either side of the target
+TOP_LAYER = {"wrw_lane": "M6", "wrw_reorder": "M6", "wrw_top": "M7"}
+CHAIN_LIMIT = 1200
+CHAIN_BALANCE = 0.10
+PIN_SIDES = {
+    "wrw_lane": [(r".*", "S")],
+    "wrw_reorder": [(r"wqe_.*", "E"), (r".*", "W")],
+    "wrw_top": [(r"db_.*", "N"), (r"(cpl|rreq)_.*", "W"), (r"wqe_.*", "E"), (r".*", "S")],
+}
+PIN_ORIENTS = {"R0", "MY", "MX", "R180"}
+SETTINGS = "flow/partition/{level}.tcl"
+
+failures = []
+
+
+def fail(level, text):
+    failures.append(f"{level}: {text}")
+
+
+def setting(level, name):
+    path = SETTINGS.format(level=level)
+    if not os.path.exists(path):
+        return None
+    match = re.search(rf"^\s*set\s+{name}\s+(.+)$", open(path).read(), re.M)
+    return match[1].strip().strip("{}\"") if match else None
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, f"{PLATFORM}/lef/asap7_tech_1x_201209.lef")
+    for lef in sorted(glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_[LR]*_1x_220121a.lef")) + sorted(
+            glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_SL_1x_220121a.lef")) + [
+            f"{PLATFORM}/lef/{name}.lef" for name in ("fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")]:
+        odb.read_lef(db, lef)
+    for lef in glob.glob("build/wrw_lane/wrw_lane.lef") + glob.glob("build/wrw_reorder/wrw_reorder.lef"):
+        odb.read_lef(db, lef)
+    odb.read_def(db.getTech(), path)
+    block = db.getChip().getBlock()
+    if block is None:
+        raise SystemExit(f"cannot read {path}")
+    return db, block
+
+
+def is_filler(master):
+    name = master.getName()
+    return bool(re.match(r"(FILLER|TAPCELL|DECAP)", name))
+
+
+# UTILIZATION
+def check_utilization(level, block, units):
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / units ** 2
+    used = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_filler(master):
+            continue
+        used += master.getWidth() * master.getHeight() / units ** 2
+    percent = 100.0 * used / core_area
+    print(f"{level}: utilization {percent:.1f}% of {core_area:.0f} um2")
+    target = UTILIZATION.get(level)
+    if target is not None and abs(percent - target) > UTILIZATION_TOLERANCE:
+        fail(level, f"utilization {percent:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target}%")
+
+
+# MACROS: ORIENTATION AND KEEP-OUTS
+def check_macros(level, block, units):
+    halo = setting(level, "macro_halo")
+    halo_x, halo_y = (float(value) for value in halo.split()) if halo else (0.0, 0.0)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    for macro in macros:
+        orient = macro.getOrient()
+        box = macro.getBBox()
+        if orient not in PIN_ORIENTS:
+            fail(level, f"macro {macro.getName()} placed {orient}")
+        # Pins of every memory are on the edge that is west in R0 and MX.
+        pins_west = orient in ("R0", "MX")
+        loads = [term.getInst() for term in macro.getITerms() if term.getNet() and term.getSigType() == "SIGNAL"
+                 for term in term.getNet().getITerms() if term.getInst() != macro]
+        if loads:
+            centre = sum(inst.getBBox().xCenter() for inst in loads) / len(loads)
+            faces = centre < box.xCenter() if pins_west else centre > box.xCenter()
+            if not faces:
+                fail(level, f"macro {macro.getName()} ({orient}) turns its pins away from its logic")
+        keep_out = odb.Rect(box.xMin() - int(halo_x * units) + 1, box.yMin() - int(halo_y * units) + 1,
+                            box.xMax() + int(halo_x * units) - 1, box.yMax() + int(halo_y * units) - 1)
+        inside = [cell.getName() for cell in cells if not is_filler(cell.getMaster()) and cell.getBBox().overlaps(keep_out)]
+        if inside:
+            fail(level, f"{len(inside)} cells inside the keep-out of {macro.getName()}, e.g. {inside[0]}")
+    print(f"{level}: {len(macros)} macros")
+
+
+# PIN SIDES
+def side_of(box, die):
+    distances = {"W": box.xMin() - die.xMin(), "E": die.xMax() - box.xMax(),
+                 "S": box.yMin() - die.yMin(), "N": die.yMax() - box.yMax()}
+    return min(distances, key=distances.get)
+
+
+def check_pins(level, block):
+    die = block.getDieArea()
+    rules = PIN_SIDES.get(level, [])
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            fail(level, f"pin {term.getName()} is not placed")
+            continue
+        side = side_of(boxes[0], die)
+        wanted = next(side for pattern, side in rules if re.fullmatch(pattern, term.getName()))
+        if side != wanted:
+            fail(level, f"pin {term.getName()} on side {side}, planned {wanted}")
+
+
+# ROUTING LAYERS
+def check_layers(level, block, tech):
+    top = TOP_LAYER[level]
+    limit = tech.findLayer(top).getRoutingLevel()
+    flow_top = setting(level, "max_routing_layer")
+    if flow_top is not None and flow_top != top:
+        fail(level, f"flow routes up to {flow_top}, planned {top}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while (kind := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > limit:
+                fail(level, f"net {net.getName()} routed on {layer.getName()}")
+                return
+
+
+# SCAN CHAINS
+def follow(net, seen):
+    """The scan flops of one chain from a net onwards, through buffers, inverters and lockup latches."""
+    flops = []
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        step = None
+        for term in net.getITerms():
+            pin, master = term.getMTerm().getName(), term.getInst().getMaster().getName()
+            if pin == "SI" and master.startswith("SDF"):
+                flops.append(term.getInst())
+                step = next(t for t in term.getInst().getITerms() if t.getMTerm().getName() in ("QN", "Q"))
+                break
+            if re.match(r"(BUF|INV|HB|DLL)", master) and term.isInputSignal():
+                step = next(t for t in term.getInst().getITerms() if t.isOutputSignal())
+                break
+        if step is None:
+            ends = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            return flops, ends
+        net = step.getNet()
+    return flops, []
+
+
+def chains_of(level, block):
+    lengths = {}
+    for term in block.getBTerms():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
+        if not match:
+            continue
+        index = int(match[1])
+        flops, ends = follow(term.getNet(), set())
+        if ends != [f"scan_out[{index}]"]:
+            fail(level, f"chain {index} ends at {ends or 'nothing'}, not scan_out[{index}]")
+        lengths[index] = len(flops)
+    wanted = setting(level, "scan_chains")
+    if wanted is not None and len(lengths) != int(wanted):
+        fail(level, f"{len(lengths)} chains, planned {wanted}")
+    total = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+    if sum(lengths.values()) != total:
+        fail(level, f"chains hold {sum(lengths.values())} of {total} scan flops")
+    print(f"{level}: chains {sorted(lengths.values())}")
+    return lengths
+
+
+def main(arguments):
+    if len(arguments) < 2 or len(arguments) % 2:
+        raise SystemExit("usage: check_floorplan.py LEVEL DEF [LEVEL DEF ...]")
+    everything = []
+    for level, path in zip(arguments[::2], arguments[1::2]):
+        db, block = load(path)
+        units = block.getDbUnitsPerMicron()
+        if level != "wrw_top":
+            check_utilization(level, block, units)
+        check_macros(level, block, units)
+        check_pins(level, block)
+        check_layers(level, block, db.getTech())
+        lengths = chains_of(level, block)
+        everything += [length for length in lengths.values() if length]
+    if everything:
+        longest, shortest = max(everything), min(everything)
+        if longest > CHAIN_LIMIT:
+            failures.append(f"longest chain {longest} flops, limit {CHAIN_LIMIT}")
+        if longest > shortest * (1 + CHAIN_BALANCE):
+            failures.append(f"chains from {shortest} to {longest} flops, more than {CHAIN_BALANCE:.0%} apart")
+    for line in failures:
+        print("FAIL", line)
+    print("FLOORPLAN CHECK", "FAIL" if failures else "PASS")
+    sys.exit(1 if failures else 0)
+
+
+main(sys.argv[1:])
