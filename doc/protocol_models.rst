@@ -1,0 +1,400 @@
+Protocol models of the lane
+===========================
+
+A lane binds each active queue to a chase context, and the context walks the
+queue's list with at most one read outstanding. Doorbells, binds and unbinds
+pass through one read-modify-write pipeline on the queue table, headers come
+back by read index and releases come back by queue. The ordering of these
+events is the main hazard of the block, so we check the rules with two
+explicit-state models before the lane RTL is trusted. The behaviour they must
+give is set by the sections "Fetch rules" and "Requests that meet" of the
+Interface of the work-request walker, and the lane ports by the Partition
+interfaces.
+
+Both models are written in Murphi and checked with rumur. ``make -C model``
+runs them, and ``make -C model faults`` shows that each one finds the rule
+faults planted in it.
+
+Models
+------
+
+``model/messages.m`` treats the lane and its neighbours as an asynchronous
+system. The host links WQEs and rings doorbells, the lane turns doorbells,
+binds and unbinds into pipeline ops, contexts send reads to the DMA engine,
+the DMA engine answers with a header to the lane and data to the reorder, and
+the reorder sends releases back in issue order. Every message is its own step,
+so any delay and any interleaving is explored. A pipeline op is applied in one
+step at its compute stage, in order. A message that its receiver does not
+expect (a header for a free read index, a header for a context of another
+queue, a release for a queue with no read ahead, a bind or unbind for a
+context in the wrong state) is an error.
+
+``model/lane_pipeline.m`` is the lane cycle by cycle. It holds the queue
+table, the waiting map, the context array, the outstanding-read table, the
+request register and a pipeline of a read stage and a compute stage. One rule
+is the clock edge, and every register takes its next value from the values
+before the edge. The inputs (doorbell, header, release) are set by the
+environment between edges, so every combination of events in one cycle is
+reached. Only the stalls and bypasses of the lane's rules are modelled: an op
+waits while an op on its queue is in the pipeline, and a context issues only
+when the request register is free.
+
+In both models the host writes the next pointer of a queue's last WQE when it
+posts the WQE after it, before it rings. The DMA engine reads that pointer
+when it answers, so the header of a tail read carries either the linked
+pointer or a stale one. The read index is the context number.
+
+Size
+----
+
+The models check the smallest size at which every collision of the rules
+appears, including queues that contend for contexts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - constant
+     - value
+     - reason
+   * - ``QUEUES``
+     - 3
+     - more queues than contexts, so a used-up quantum must hand a context over
+   * - ``CONTEXTS``
+     - 2
+     - two contexts race for queues and for the pipeline
+   * - ``WQES``
+     - 2
+     - a list has a non-tail read, a tail read, and a doorbell during the tail
+   * - ``QUANTUM``
+     - 1
+     - the quantum runs out on every read
+   * - ``AHEAD_LIMIT``
+     - 2
+     - a context reaches its limit within one list
+
+The check runs a second time with 2 queues and lists of 3 WQEs, where a
+doorbell can post part of a list and a context can have work left after a
+tail read.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - how it is checked
+   * - ownership
+     - A queue is bound to at most one context. A header reaches only the
+       context that issued its read, still bound to the read's queue. A
+       release finds a context bound to its queue with a read ahead. Every
+       read ahead of a queue belongs to the context bound to that queue.
+   * - pointer
+     - Each read is of the queue's next WQE in list order and never of a
+       stale next pointer. A context or unbound queue with work and no read
+       outstanding holds a valid pointer.
+   * - order
+     - The reorder delivers the WQEs of each queue in list order, each once.
+       Every posted WQE is requested, or counted in exactly one place (a
+       context, the queue table or a doorbell not yet applied).
+   * - deadlock
+     - A quiescent lane (no op, message or input pending and nothing that can
+       issue, bind, unbind or reload) has delivered every posted WQE. A
+       liveness property requires that from every reachable state all posted
+       WQEs can still be delivered. The message model also fails on a state
+       with no enabled rule.
+
+Covers make sure that the review cases are reached. A cover that is never hit
+fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - cover
+     - case
+   * - unbind held for a late header
+     - R1, the unbind waits for an outstanding read
+   * - unbind held for a late release
+     - R1, the unbind waits for a release
+   * - release overtakes its header
+     - the release of a read reaches the lane before its header
+   * - doorbell meets a tail read in flight
+     - R2
+   * - doorbell forward in the same cycle as a tail issue
+     - R2 at one edge (cycle model)
+   * - doorbell forward in the same cycle as a tail header
+     - R2 at one edge (cycle model)
+   * - quantum used up with no other queue waiting
+     - the quantum reloads
+   * - waiting map empties while a quantum is used up
+     - the last waiting queue is bound while a context sits at quantum 0
+   * - unbind written back after the waiting map emptied
+     - the unbind that the waiting queue caused completes anyway (cycle
+       model)
+   * - quantum unbind while every context is bound
+     - the quantum hands a context over to a waiting queue
+
+Results
+-------
+
+Both models pass at both sizes of the check. The runs below used 2 threads.
+The whole ``make -C model``, with translation and compilation, took 1 minute
+37 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 15 16 13
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - time
+   * - ``messages``
+     - 3 queues, lists of 2
+     - 87,351
+     - 337,884
+     - 4 s
+   * - ``lane_pipeline``
+     - 3 queues, lists of 2
+     - 175,116
+     - 2,245,660
+     - 44 s
+   * - ``messages``
+     - 2 queues, lists of 3
+     - 94,847
+     - 400,296
+     - 4 s
+   * - ``lane_pipeline``
+     - 2 queues, lists of 3
+     - 182,334
+     - 1,688,143
+     - 26 s
+
+We also ran wider sizes once with ``SET``. None found an error. The cycle
+model at 3 queues with lists of 3 takes half an hour, well over the budget
+of five minutes for a run, so the check splits that size into the two above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 16 14
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``messages``
+     - 3 queues, lists of 3
+     - 3,443,967
+     - 231 s
+   * - ``messages``
+     - 3 queues, 3 contexts, lists of 2
+     - 350,965
+     - 27 s
+   * - ``messages``
+     - 2 queues, lists of 3, quantum 2
+     - 99,593
+     - 3 s
+   * - ``lane_pipeline``
+     - 2 queues, lists of 3, quantum 2
+     - 214,579
+     - 30 s
+   * - ``lane_pipeline``
+     - 3 queues, lists of 3
+     - 5,836,776
+     - 29 min
+
+What the models leave out
+-------------------------
+
+* One lane only, with no tags, no reorder slot memory and no tag ring. The
+  reorder is a queue of reads in issue order, and a read is answered in one
+  step that stands for both beats.
+* Configuration packets, ``QUANTUM`` changes, BIST, resets and the TAP.
+* The ahead limit is 2, where the lane allows 4. A context reaches either
+  limit the same way.
+* Counter widths. ``remaining`` never wraps, and a doorbell never has a count
+  of zero, because the top drops those.
+* The port conflicts of the single-port queue-table banks. The cycle model
+  writes the queue table at the compute stage. An RTL write stage after it
+  must stay inside the same-queue window (rule 4 below).
+* The bound of ``QUANTUM`` WQEs before a waiting queue gets its turn, and the
+  rate and latency targets. The liveness property says that delivery can
+  always still happen, not that a fair arbiter makes it happen.
+* The host has one doorbell on the channel at a time. The lane takes it in
+  order, so more would add no ordering of its own.
+
+Rules for the specification
+---------------------------
+
+The first two rules change the lane's rules as written before the models. The
+others fix what the rules left open.
+
+#. A doorbell forwarded to a context in the same cycle as that context issues
+   a read tests ``remaining`` after the issue. When the issue is the tail
+   read, the doorbell's address is loaded and ``pointer_valid`` is set, over
+   the clear of the tail issue. Tested on ``remaining`` before the issue, the
+   doorbell's address is dropped, the tail header's pointer is ignored and
+   the context keeps work with no pointer, so the queue hangs (fault 9,
+   bench case ``review_r2_same_cycle``).
+#. A BIND never finds its queue bound or empty, because it picks only a
+   queue that has no op in flight, clears that queue's waiting bit when it
+   enters the pipeline, and reserves its free context at the same time. The
+   abort is unreachable under these rules. The RTL should state it as an
+   assertion, not as logic. A pick from a delayed copy of the waiting map
+   would make the abort reachable, and that case is not modelled.
+#. The read index is the context number. A context has at most one read
+   outstanding, so the outstanding-read table needs one entry a context and
+   a header finds its context without a search.
+#. An op waits while an op on the same queue is anywhere from the queue-table
+   read to its write. The cycle model folds the write into the compute
+   stage. Without this stall two doorbells of one queue read the same word
+   and one count is lost (fault 8, bench case ``review_doorbell_burst``).
+#. An UNBIND freezes its context from the cycle it enters the pipeline. The
+   context issues nothing and does not reload its quantum until the compute
+   stage writes it back and frees it. No doorbell can reach it meanwhile,
+   because of rule 4.
+#. The unbind test, the issue test and the quantum reload use the waiting map
+   and the context as they were before the edge. An UNBIND that entered for
+   a used-up quantum completes even when the waiting map empties before its
+   compute stage. Its queue then waits again and is bound again. This costs
+   a rebind and loses no WQE.
+#. The lane must not expect the header of a read before its release, because
+   they reach the lane by different paths. The unbind waits for both, so
+   either order is safe.
+#. Within one edge a context applies the issue, then the header, then the
+   release, then the doorbell forward, then the quantum reload. A non-tail
+   header and a load of a doorbell address never meet in one cycle, since
+   ``remaining`` is at least 1 after a non-tail issue. The model checks
+   this.
+#. The pipeline arbiter may pick any op that is allowed to enter. The models
+   take every choice, and never leave the pipeline idle while an op can
+   enter. A doorbell held by rule 4 holds the doorbell channel, but a BIND
+   or UNBIND of another queue may pass it.
+
+Review cases for the bench
+--------------------------
+
+Each counterexample of a planted fault, and the finding of rule 1, is given
+below as a case for the bench's ``review`` run. All queues are in lane 0 (for
+example queues 4, 8 and 12) and ``QUANTUM`` is written to 1 first unless the
+case says otherwise. Every case expects each posted WQE to be requested from
+its list address and delivered exactly once in list order, ``DROPPED`` to stay
+0 and the walker to drain after the last completion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case
+     - stimulus
+     - expected outcome
+   * - ``review_r1_late_header``
+     - Post one WQE on queue 4, send beat 1 of its read at once and beat 0
+       300 cycles later. Meanwhile post 2 WQEs on queues 8 and 12, so that a
+       free context is wanted.
+     - Queue 4's context stays bound until its header arrives. The late
+       header changes no other queue's reads. At the walker's ports the
+       release cannot come before beat 0, so a lane-level bench should also
+       drive ``rel_valid`` before ``hdr_valid`` for one read.
+   * - ``review_r1_late_release``
+     - Post one WQE on queue 4, answer it at once and hold ``wqe_ready`` low
+       for 300 cycles. Meanwhile post 2 WQEs on queues 8 and 12.
+     - Queue 4's context stays bound until its WQE leaves. Every release is
+       counted in ``RELEASED`` against the right queue.
+   * - ``review_r2_tail_read``
+     - Post one WQE on queue 4 whose next pointer holds an address that is in
+       no list. While its read is outstanding, post 2 more WQEs with a
+       doorbell, then answer the read.
+     - The new WQEs are read from the doorbell's address. The stale address
+       never appears on ``rreq``.
+   * - ``review_r2_same_cycle``
+     - As ``review_r2_tail_read``, but sweep the doorbell's transfer over 32
+       consecutive cycles around the ``rreq`` transfer of the last posted
+       WQE, one run per cycle.
+     - The same outcome at every offset. When the doorbell comes before the
+       tail read, the new WQEs may instead be reached by the linked next
+       pointer.
+   * - ``review_quantum_alone``
+     - Post 6 WQEs on queue 4 and nothing on any other queue.
+     - All 6 are fetched. The quantum reloads while no queue waits.
+   * - ``review_quantum_handover``
+     - Occupy every context but one with long lists. Post 4 WQEs on queue 4,
+       and once its first read is issued post 2 WQEs on queue 8.
+     - Queue 4 unbinds after its quantum with work left, queue 8 is served,
+       then queue 4 is bound again and finishes.
+   * - ``review_doorbell_burst``
+     - With queue 4 idle, send 4 doorbells of one WQE each for it on
+       consecutive cycles, then 4 more while it is being served.
+     - The count of every doorbell is kept. The first WQE is read from the
+       first doorbell's address, and a later doorbell's address is used only
+       when every earlier WQE had been requested.
+
+Planted faults
+--------------
+
+Each fault is a number written over the constant ``FAULT`` in a copy of the
+model. A fault counts as found when the run ends with an error trace or a
+liveness violation. An unhit cover alone does not count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 34 36
+
+   * - fault
+     - name
+     - planted change
+     - found by
+   * - 1
+     - ``UNBIND_OUTSTANDING``
+     - unbind allowed with a read outstanding
+     - header reached a context bound to another queue
+   * - 2
+     - ``UNBIND_AHEAD``
+     - unbind allowed with releases still to come
+     - every read ahead belongs to the context bound to its queue
+   * - 3
+     - ``TAIL_CLEARS_VALID``
+     - a tail header clears ``pointer_valid``
+     - work with no read outstanding has a valid pointer
+   * - 4
+     - ``TAIL_FOLLOWS_NEXT``
+     - a tail header loads its next pointer
+     - read of a stale next pointer
+   * - 5
+     - ``NO_RELOAD``
+     - the quantum is never reloaded
+     - a quiescent lane has delivered every posted WQE
+   * - 6
+     - ``DOORBELL_ALWAYS_LOADS``
+     - a doorbell loads its address although work is left
+     - read of a WQE other than the queue's next
+   * - 7
+     - ``UNBIND_NOT_WAITING``
+     - the unbind write-back leaves the waiting bit clear
+     - an unbound queue with work is waiting or being bound
+   * - 8
+     - ``NO_QUEUE_STALL``
+     - ops enter with an op on their queue in flight (cycle model only)
+     - every posted WQE is requested or counted exactly once
+   * - 9
+     - ``FORWARD_BEFORE_ISSUE``
+     - the forward tests ``remaining`` before a same-cycle issue (cycle
+       model only)
+     - work with no read outstanding has a valid pointer
+
+Faults 1 to 7 are found by the same property in both models. All 16 planted
+faults were found in 1 minute 40 seconds.
+
+Running
+-------
+
+``make -C model`` translates each model to C with rumur (Debian package
+``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on 2 threads. It
+fails on any error, unhit cover or failed liveness property. ``SET`` overrides
+constants of one run, for example
+``make -C model run-lane_pipeline SET="QUANTUM=2 WQES=3"``. Builds, logs and
+counterexample traces go to ``build/model``. The runs are not part of CI.
