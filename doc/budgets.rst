@@ -1,0 +1,145 @@
+Partition budgets
+=================
+
+Every partition port is driven by a flop and received by a flop inside the
+partition, and the top registers what it passes between partitions. A
+crossing between levels therefore has one whole clock cycle from a launching
+flop on one level to a capturing flop on the other. We split that cycle at
+the partition port: 30% belongs to the partition side and 70% to the outside,
+which is the top's wiring and register plus, where two partitions meet
+directly, the other partition's own 30%. One set of lane constraints serves
+all four lane placements, because the split does not depend on where a lane
+sits.
+
+Port delays count from the mean clock arrival at the registers of the level
+being timed (``at_mean_arrival`` in the SDC). Clock insertion inside a
+partition therefore cancels, and what is left between the levels is the
+difference of their mean arrivals, which the top's clock tree must keep small.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ports
+     - mode
+     - period (ps)
+     - outside, input and output delay (ps)
+     - inside (ps)
+   * - partition ports, ``rst_n`` included
+     - func, bist
+     - 952
+     - 666.4 (70%)
+     - 285.6
+   * - partition ports, ``rst_n`` included
+     - shift
+     - 5000
+     - 3500 (70%)
+     - 1500
+   * - reorder ``wqe_*``
+     - func, bist
+     - 952
+     - 480
+     - 472
+   * - reorder ``wqe_*``
+     - shift
+     - 5000
+     - 1050
+     - 3950
+
+Minimum input and output delays are 0 at every port. Drivers (``BUFx4``) and
+loads (5 fF) are those of the top's pins.
+
+The reorder's WQE port is the one place where a partition port is not
+registered by the top. It runs straight to the east pins, so it takes the
+top's own budget (430 ps in functional and BIST modes, 20% of the period in
+shift) and 50 ps more for the top's port buffer and the short wire across the
+east strip.
+
+Derivation
+----------
+
+The figures below come from the kit's SS Liberty (LVT) and the platform's
+wire resistance and capacitance, without layout. They are estimates.
+
+* Clock to output of a scan flop (``SDFHx1``): 50 ps, 53 ps with the 5% late
+  derate.
+* Setup of the same flop: 27 ps, 28 ps derated.
+* Setup uncertainty 30 ps, hold uncertainty 8 ps.
+* A ``BUFx4`` driving 100 um of M5 into a flop takes about 52 ps, and the
+  wire adds about 16 ps, so a repeated M5 route costs roughly 0.7 ps/um.
+
+Each partition is timed with the uncertainty on its own side, so at the
+partition:
+
+* Output side: a launch must reach the port within 952 - 666.4 - 30 =
+  255.6 ps of the mean clock arrival. After clock to output that leaves about
+  200 ps of logic and wire, far more than the interface flops along the spine
+  edge need.
+* Input side: port to capture flop, setup included, within 255.6 ps. This
+  also covers the one gate that a ``ready`` input may pass to the load enable
+  of its two-entry output buffer, and that enable's fan-out.
+
+Flat across both levels, with one uncertainty and the skew ``s`` between the
+levels' mean arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - crossing
+     - what is left for the top
+   * - partition flop to top flop
+     - 952 - 30 - 255.6 - 28 = 638 ps - s of wire and buffers
+   * - top flop to partition flop
+     - 952 - 30 - 255.6 - 53 = 613 ps - s of wire and buffers
+   * - partition flop to partition flop
+     - 952 - 30 - 2 x 255.6 = 411 ps - s of wire and buffers
+
+The first two are near 900 um of repeated wire, nearly twice the die's width,
+so the top can place its registers where the floorplan wants them. No
+crossing runs from one partition straight to another today. Should one be
+added, its 411 ps still cover about 580 um. The 30 ps that the two partition
+checks count twice is the margin for ``s``.
+
+In scan shift the same split gives 1500 ps inside and 3500 ps outside, which
+every path meets with room to spare. The scan ports (``scan_in``,
+``scan_out``, ``scan_en``, ``test_mode``) are wired from the top's south pins
+into the partitions without a top register. Outside the top they have 20% of
+the period (190.4 ps, and 1000 ps in shift), so the top keeps 476 ps
+(2500 ps in shift) for the wire to the farthest lane. Sign-off holds
+``scan_en`` and ``test_mode`` constant in every mode, but the flow times them
+at 952 ps with the 70% budget, so each partition must distribute ``scan_en``
+within about 230 ps.
+
+Hold
+----
+
+With minimum delays of 0, each level assumes that data may change right at
+the mean clock arrival on the far side. The real crossing is later by a
+clock to output and a wire, about 50 ps at SS and less at the fast corner.
+That is the whole hold margin across the boundary, and the skew ``s`` comes
+out of it. Partitions should keep a few picoseconds of hold slack on their
+port paths, because the extracted neighbourhood in flat timing differs from
+the partition's own run.
+
+Flat timing
+-----------
+
+Each level's sign-off times the other level by its budgets or its timing
+views, never both together. Flat timing reads the routed netlist and the
+extracted parasitics of the top and of each partition instance, with the
+top's constraints and mode files, at the slow and the fast corner in func,
+bist and shift. It must show:
+
+* setup and hold slack of at least 0 on every path that crosses a partition
+  boundary, for each of the four lane instances (two placed R0 and two
+  mirrored) and for the reorder;
+* the clock arrival at every partition's port registers within 30 ps of the
+  top's mean arrival at every corner, which bounds ``s``;
+* the reorder's WQE port registers within the top's 430 ps budget, counted
+  from the top's mean arrival;
+* no path inside a partition worse than in that partition's own sign-off by
+  more than its hold margin.
