@@ -1,3 +1,4 @@
+set read_views 1
 source [file join [file dirname [info script]] libraries.tcl]
 
 read_verilog $::env(RESULTS)/synth.v
@@ -124,6 +125,33 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# SCAN FLOPS
+# The TAP runs on tck and stays off the chains, so its flops go back to plain flops after the swap.
+set scan_enable_port scan_en
+source scripts/scan_swap.tcl
+set restored 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match u_tap.* [$inst getName]] || ![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${size}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  incr restored
+}
+global_connect
+puts "TAP flops kept off the chains: $restored"
+
 # PORT REGISTERS
 # The registers at the doorbell, completion and request pins are fenced within reach of their pins,
 # because the port budgets leave about a third of a cycle for the wire between pin and register.
@@ -162,9 +190,10 @@ set_io_pin_constraint -pin_names [get_ports {db_*}] -region top:0-[expr {$lane_x
 set_io_pin_constraint -pin_names [get_ports {cpl_* rreq_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {wqe_*}] -region right:$reorder_y-$reorder_top
 set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n}] -region bottom:0-[expr {$lane_x0 - 1}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] \
+# The clock enters in the middle of the channel between lanes 2 and 3 and runs straight up to the spine.
+place_pin -pin_name clk -layer M5 -location [list [expr {($lane_channel_x0 + $lane_x1) / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}] \
   -region bottom:[expr {$lane_channel_x0 + 0.5}]-[expr {$lane_x1 - 0.5}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 write_db $::env(RESULTS)/2_floorplan.odb
-write_def $::env(RESULTS)/2_floorplan.def

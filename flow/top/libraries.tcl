@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # VIEWS
-read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
+# The first stage reads the LEF views, and later stages find them in the database.
+if {[info exists read_views]} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
 }
 foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty

@@ -45,4 +45,3 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $::env(RESULTS)/3_pdn.odb
-write_def $::env(RESULTS)/3_pdn.def

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_db $::env(RESULTS)/3_pdn.odb
+read_db $::env(RESULTS)/4_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -17,6 +17,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
@@ -42,10 +43,20 @@ set summary [open $::env(RESULTS)/place_summary.txt w]
 puts $summary "cells $cells"
 puts $summary "flops $flops"
 puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary [format "worst_slack_ns %.3f" [expr {[sta::worst_slack_cmd max] / 1000.0}]]
 puts $summary [format "wns_ns %.3f" [expr {min(0, [sta::worst_slack_cmd max]) / 1000.0}]]
 puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] / 1000.0}]]
 close $summary
 puts [read [open $::env(RESULTS)/place_summary.txt]]
 
-write_db $::env(RESULTS)/4_place.odb
+write_db $::env(RESULTS)/5_place.odb
 write_def $::env(RESULTS)/placed.def
+
+# SCAN CHAINS
+# Checked last, so that a failing chain still leaves the placed design to look at.
+set scan_chains 4
+set scan_first_chain 44
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stages {*.stage1*}
+source scripts/scan_check.tcl
