@@ -1,0 +1,14 @@
+# SIMULATOR
+SIM ?= poppy
+SIM_THREADS ?= 3
+
+# Four-state run of a bench on one level: $(call sim_run,FILE_LIST,TOP,LEVEL,MORE_OPTIONS)
+# Cell models carry no timing, so specify blocks are ignored.
+sim_run = $(SIM) sim -f $(1) --top $(2) -G LEVEL=\"$(3)\" --threads $(SIM_THREADS) -nospecify $(4)
+
+# The design's concurrent assertions see an unknown rst_n before the reset
+# reaches them, so they are off in the reset check, which judges the outputs.
+sim_reset = $(call sim_run,$(1),reset_xcheck_tb,$(2),--no-assert)
+
+# Scan shift with the expected chains as plusargs in a second file list.
+sim_scan = $(call sim_run,$(1),scan_flush_tb,$(2),-f $(3))
