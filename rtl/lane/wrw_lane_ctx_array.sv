@@ -185,9 +185,9 @@ module wrw_lane_ctx_array
 
   // CHECKS
   // Every release belongs to exactly one bound context.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !rel_valid_q || (rel_hit != '0 && (rel_hit & (rel_hit - 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~eligible) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~eligible) == '0);
 
 endmodule

@@ -182,8 +182,8 @@ module wrw_lane_issue
     end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !free_valid || (!free_map[free_ridx] && !(spare_valid && spare_ridx == free_ridx)));
-  assert property (@(posedge clk) disable iff (!rst_n) !issue || !skid_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue || !skid_valid);
 
 endmodule

@@ -287,11 +287,11 @@ module wrw_lane_qtab_pipe
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(doorbell && !table_bound) || table_remaining <= table_sum);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pending_forward || pending_remaining <= pending_remaining + pending_count);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write && launch && bank == launch_qidx[0]));
 
 endmodule

@@ -169,6 +169,6 @@ module wrw_lane_sched
     end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(wait_set && wait_clear));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_set && wait_clear));
 
 endmodule
