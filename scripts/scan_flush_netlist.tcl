@@ -1,5 +1,4 @@
-# Verilog netlist of a placed DEF, for simulation. Inputs from the environment:
-# CHECKS_LEFS, CHECKS_DEF and CHECKS_NETLIST.
+# PLACED LAYOUT
 foreach lef $::env(CHECKS_LEFS) {
   read_lef $lef
 }
@@ -21,5 +20,6 @@ foreach inst [$block getInsts] {
   }
 }
 
+# NETLIST
 write_verilog $::env(CHECKS_NETLIST)
 puts "scan_flush_netlist: $::env(CHECKS_NETLIST), $removed cells without signal pins left out"
