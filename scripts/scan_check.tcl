@@ -32,7 +32,7 @@ proc scan_sinks {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend sinks $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(CK)?(BUF|INV)|^HB} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -65,7 +65,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   while 1 {
     set sinks [scan_sinks $net]
     if {[llength $sinks] != 1} {
-      lappend failures "chain $index breaks after $length flops ([llength $sinks] next links)"
+      set after [expr {$last eq "" ? "its input port" : [$last getName]}]
+      lappend failures "chain $index breaks after $length flops, at $after ([llength $sinks] next links)"
       break
     }
     set sink [lindex $sinks 0]

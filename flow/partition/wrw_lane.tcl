@@ -1,7 +1,8 @@
 # CORE
-# Cell area grows through scan, repair, the clock tree and hold buffers.
+# Cell area grows through scan and repair by the factor measured at the
+# first placement, and later through the clock tree and hold buffers.
 set utilization 0.62
-set growth 1.16
+set growth 1.17
 set aspect [expr {97.0 / 172.0}]
 set core_margin 1.08
 

@@ -1,7 +1,8 @@
 # CORE
-# Cell area grows through scan, repair, the clock tree and hold buffers.
+# Cell area grows through scan and repair by the factor measured at the
+# first placement, and later through the clock tree and hold buffers.
 set utilization 0.60
-set growth 1.16
+set growth 1.21
 set aspect [expr {225.0 / 70.0}]
 set core_margin 1.08
 
