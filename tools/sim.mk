@@ -6,9 +6,7 @@ SIM_THREADS ?= 3
 # Cell models carry no timing, so specify blocks are ignored.
 sim_run = $(SIM) sim -f $(1) --top $(2) -G LEVEL=\"$(3)\" --threads $(SIM_THREADS) -nospecify $(4)
 
-# The design's concurrent assertions see an unknown rst_n before the reset
-# reaches them, so they are off in the reset check, which judges the outputs.
-sim_reset = $(call sim_run,$(1),reset_xcheck_tb,$(2),--no-assert)
+sim_reset = $(call sim_run,$(1),reset_xcheck_tb,$(2))
 
 # Scan shift with the expected chains as plusargs in a second file list.
 sim_scan = $(call sim_run,$(1),scan_flush_tb,$(2),-f $(3))
