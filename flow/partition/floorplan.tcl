@@ -30,14 +30,14 @@ foreach inst [$block getInsts] {
 # CORE SIZE
 # The core holds the grown cell area and the macros at the target utilization.
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
 set core_width [expr {sqrt($core_area / $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# Width in steps of 0.432 um (8 sites, 9 M5 tracks), height in pairs of rows.
+# Width in steps of 0.432 um (8 sites, 9 M5 tracks), height in steps of
+# 2.16 um (8 rows, 45 M4 tracks), so that the die too lies on the grid on
+# which the top places partitions.
 set core_width [expr {0.432 * ceil($core_width / 0.432)}]
-set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
+set core_height [expr {2.16 * ceil($core_height / 2.16)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
