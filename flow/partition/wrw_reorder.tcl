@@ -14,5 +14,4 @@ set macro_halo {2.16 1.08}
 
 # SCAN
 # Chains start and end on the edge that holds their ports.
-set scan_chains 8
 set scan_edge west
