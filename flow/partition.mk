@@ -10,40 +10,32 @@ RTL_wrw_reorder ?= $(COMMON_RTL) $(sort $(wildcard rtl/reorder/*.sv))
 MACROS_wrw_lane := fakeram_256x64 fakeregfile_64x64
 MACROS_wrw_reorder := fakeregfile_128x64
 
-# The level's own constraints, or a clock-only stand-in until they exist.
-sdc_of = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/flow/$(1)_clock.sdc)
+partition_sdc = constraints/$(1).sdc
 
 # The stage whose database gives the partitions' views.
-ABSTRACT_STAGE := 8_place
+PARTITION_ABSTRACT_STAGE := 8_place
 
 # Partitions route signals and their grid on M1 to M6.
-SIGNAL_LAYERS := M2-M6
-CLOCK_LAYERS := M4-M6
+PARTITION_SIGNAL_LAYERS := M2-M6
+PARTITION_CLOCK_LAYERS := M4-M6
 
-# $(call layout_env,LEVEL,CORNER): settings of a layout run
-layout_env = LEVEL=$(1) CORNER=$(2) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+# $(call partition_env,LEVEL,CORNER): settings of a layout run
+partition_env = LEVEL=$(1) CORNER=$(2) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   LIB_FILES="$(LIBS_$(2)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)" \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FILE=$(call sdc_of,$(1)) \
-  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FILE=$(call partition_sdc,$(1)) \
+  SIGNAL_LAYERS=$(PARTITION_SIGNAL_LAYERS) CLOCK_LAYERS=$(PARTITION_CLOCK_LAYERS) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_CELLS="$(MACROS_$(1))" \
-  MACRO_LEFS="$(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+  MACRO_LEFS="$(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
 
-# $(call run_layout,SCRIPT,LOG,CORNER): one layout run on the level of the target's folder
-define run_layout
+# $(call run_partition_layout,SCRIPT,LOG,CORNER): one layout run on the level of the target's folder
+define run_partition_layout
 	@mkdir -p $(@D)/logs
 	@echo "layout: $(1) for $(call level_of,$(@D))"
-	@$(call layout_env,$(call level_of,$(@D)),$(3)) $(call lay_out,$(1)) > $(@D)/logs/$(2).log 2>&1 \
+	@$(call partition_env,$(call level_of,$(@D)),$(3)) $(call lay_out,$(1)) > $(@D)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/$(2).log; exit 1; }
 endef
 
 .SECONDEXPANSION:
-
-# TEMPORARY CLOCK
-$(BUILD)/flow/%_clock.sdc:
-	@mkdir -p $(@D)
-	@printf '%s\n' 'create_clock -name clk -period 952 [get_ports clk]' \
-	  'set_clock_uncertainty -setup 30 [get_clocks clk]' \
-	  'set_clock_uncertainty -hold 8 [get_clocks clk]' > $@
 
 # SYNTHESIS
 $(call in_partitions,rtl.f): FORCE
@@ -52,13 +44,13 @@ $(call in_partitions,rtl.f): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(call in_partitions,1_synth.stamp): %/1_synth.stamp: %/rtl.f $$(RTL_$$(notdir $$*)) \
-    $$(call sdc_of,$$(notdir $$*)) tools/synth.tcl scripts/cell_summary.py FORCE
+    $$(call partition_sdc,$$(notdir $$*)) tools/synth.tcl scripts/cell_summary.py FORCE
 	$(call content_stamp,$(call synthesize,$(call level_of,$*),,,,,$(LIBS_slow),$(MACROS_$(call level_of,$*)),$(SYNTH_DONT_USE)))
 
 $(call in_partitions,synth.v): %/synth.v: %/1_synth.stamp
 	@echo "synthesis: $(call level_of,$*)"
 	@mkdir -p $*/logs
-	@$(call synthesize,$(call level_of,$*),$*/rtl.f,$(call sdc_of,$(call level_of,$*)),$@,$*, \
+	@$(call synthesize,$(call level_of,$*),$*/rtl.f,$(call partition_sdc,$(call level_of,$*)),$@,$*, \
 	  $(LIBS_slow),$(foreach macro,$(MACROS_$(call level_of,$*)),$(LIB_DIR)/$(macro).lib),$(SYNTH_DONT_USE)) \
 	  > $*/logs/1_synth.log 2>&1 || { tail -n 30 $*/logs/1_synth.log; exit 1; }
 	@python3 scripts/cell_summary.py $@ --output $*/synth_summary.txt \
@@ -66,73 +58,73 @@ $(call in_partitions,synth.v): %/synth.v: %/1_synth.stamp
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_COMMON := flow/common/setup.tcl
+PARTITION_LAYOUT_COMMON := flow/common/setup.tcl
 
 $(call in_partitions,2_floorplan.stamp): %/2_floorplan.stamp: %/synth.v flow/partition/floorplan.tcl \
-    flow/partition/$$(notdir $$*).tcl $$(call sdc_of,$$(notdir $$*)) $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
 $(call in_partitions,3_macros.stamp): %/3_macros.stamp: %/2_floorplan.odb flow/partition/macros.tcl \
-    flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_macros.tcl $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_macros.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
 $(call in_partitions,4_pins.stamp): %/4_pins.stamp: %/3_macros.odb flow/partition/pins.tcl \
-    flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_pins.tcl $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_pins.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,5_pdn.stamp): %/5_pdn.stamp: %/4_pins.odb flow/partition/pdn.tcl $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+$(call in_partitions,5_pdn.stamp): %/5_pdn.stamp: %/4_pins.odb flow/partition/pdn.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
 $(call in_partitions,6_scan.stamp): %/6_scan.stamp: %/5_pdn.odb flow/partition/scan.tcl scripts/scan_swap.tcl \
-    $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
 $(call in_partitions,7_stitch.stamp): %/7_stitch.stamp: %/6_scan.odb flow/partition/global_place.tcl \
-    flow/partition/$$(notdir $$*).tcl scripts/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    flow/partition/$$(notdir $$*).tcl scripts/scan_stitch.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
 $(call in_partitions,8_place.stamp): %/8_place.stamp: %/7_stitch.odb flow/partition/place.tcl \
-    flow/partition/$$(notdir $$*).tcl scripts/scan_check.tcl $$(call sdc_of,$$(notdir $$*)) \
-    $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$*),slow) $(call lay_out,))
+    flow/partition/$$(notdir $$*).tcl scripts/scan_check.tcl $$(call partition_sdc,$$(notdir $$*)) \
+    $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-STAGE_SCRIPT_2_floorplan := floorplan
-STAGE_SCRIPT_3_macros := macros
-STAGE_SCRIPT_4_pins := pins
-STAGE_SCRIPT_5_pdn := pdn
-STAGE_SCRIPT_6_scan := scan
-STAGE_SCRIPT_7_stitch := global_place
-STAGE_SCRIPT_8_place := place
-LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_stitch 8_place
+PARTITION_SCRIPT_2_floorplan := floorplan
+PARTITION_SCRIPT_3_macros := macros
+PARTITION_SCRIPT_4_pins := pins
+PARTITION_SCRIPT_5_pdn := pdn
+PARTITION_SCRIPT_6_scan := scan
+PARTITION_SCRIPT_7_stitch := global_place
+PARTITION_SCRIPT_8_place := place
+PARTITION_LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_stitch 8_place
 
-$(foreach stage,$(LAYOUT_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
-	$(call run_layout,flow/partition/$(STAGE_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow)
+$(foreach stage,$(PARTITION_LAYOUT_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
+	$(call run_partition_layout,flow/partition/$(PARTITION_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow)
 
 $(call in_partitions,placed.def): %/placed.def: %/8_place.odb
 	@test -f $@ && touch $@
 
 # PICTURE
-PICTURE_RESOLUTION := 0.1
+PARTITION_PICTURE_RESOLUTION := 0.1
 $(call in_partitions,placed.png): %/placed.png: %/placed.def scripts/picture.tcl
 	@echo "picture: $(call level_of,$*)"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(call level_of,$*)),$(LEF_DIR)/$(macro).lef)" \
-	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PARTITION_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $*/logs/picture.log 2>&1 \
 	  || { tail -n 30 $*/logs/picture.log; exit 1; }
 
 # ABSTRACTS
 # One layout session for each corner, so that no view takes another corner's delays.
-CORNERS := slow typical fast
-abstract_views = $(1)/$(notdir $(1)).lef $(foreach corner,$(CORNERS),$(1)/$(notdir $(1))_$(corner).lib)
+PARTITION_CORNERS := slow typical fast
+abstract_views = $(1)/$(notdir $(1)).lef $(foreach corner,$(PARTITION_CORNERS),$(1)/$(notdir $(1))_$(corner).lib)
 
-$(foreach corner,$(CORNERS),$(call in_partitions,abstract_$(corner).stamp)): %.stamp: \
-    $$(@D)/$(ABSTRACT_STAGE).odb flow/partition/abstract.tcl $$(call sdc_of,$$(notdir $$(@D))) \
-    $(LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call layout_env,$(call level_of,$(@D)),$(subst abstract_,,$(notdir $*))) $(call lay_out,))
+$(foreach corner,$(PARTITION_CORNERS),$(call in_partitions,abstract_$(corner).stamp)): %.stamp: \
+    $$(@D)/$(PARTITION_ABSTRACT_STAGE).odb flow/partition/abstract.tcl $$(call partition_sdc,$$(notdir $$(@D))) \
+    $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$(@D)),$(subst abstract_,,$(notdir $*))) $(call lay_out,))
 
-$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib)): \
+$(foreach level,$(PARTITIONS),$(foreach corner,$(PARTITION_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib)): \
     $(BUILD)/%.lib: $(BUILD)/$$(dir $$*)abstract_$$(lastword $$(subst _, ,$$*)).stamp
-	$(call run_layout,flow/partition/abstract.tcl,abstract_$(lastword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
+	$(call run_partition_layout,flow/partition/abstract.tcl,abstract_$(lastword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
 $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): %.lef: %_slow.lib
 	@test -f $@ && touch $@
