@@ -68,7 +68,7 @@
   "model": "tb/wrw_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64", "wrw_lane", "wrw_reorder"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/wrw_top.sdc"]},
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/wrw_top.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -67,7 +67,7 @@
   "model": "tb/wrw_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/wrw_reorder.sdc"]},
+  "flow": {"config": "flow/partition.mk", "sdc": ["constraints/wrw_reorder.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
