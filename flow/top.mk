@@ -20,7 +20,7 @@ top_env = RESULTS=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   LIB_FILES="$(LIBS_slow) $(TOP_MACRO_LIBS)" DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" SDC_FILE=$(TOP_SDC) \
   SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)"
-TOP_COMMON := flow/top.mk flow/top/settings.tcl flow/top/libraries.tcl tools/tools.mk
+TOP_COMMON := flow/top.mk flow/top/settings.tcl flow/top/libraries.tcl flow/top/scan_ports.tcl tools/tools.mk
 
 # $(call run_top,STAGE): one layout run of the top. A stage that fails loses its database, so that the
 # next make runs it again, but keeps its reports.

@@ -192,8 +192,22 @@ set_io_pin_constraint -pin_names [get_ports {wqe_*}] -region right:$reorder_y-$r
 set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n}] -region bottom:0-[expr {$lane_x0 - 1}]
 # The clock enters in the middle of the channel between lanes 2 and 3 and runs straight up to the spine.
 place_pin -pin_name clk -layer M5 -location [list [expr {($lane_channel_x0 + $lane_x1) / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in* scan_out*}] \
+source [file join [file dirname [info script]] scan_ports.tcl]
+set channel_ports [get_ports {rst_n scan_en test_mode}]
+set reorder_ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  regexp {\[([0-9]+)\]} [get_full_name $port] -> chain
+  if {$chain >= $reorder_first_chain && $chain < $top_first_chain} {
+    lappend reorder_ports $port
+  } else {
+    lappend channel_ports $port
+  }
+}
+set_io_pin_constraint -pin_names $channel_ports \
   -region bottom:[expr {$lane_channel_x0 + 0.5}]-[expr {$lane_x1 - 0.5}]
+# The reorder's chains leave next to it, in the channel east of lane 3 and under the reorder.
+set_io_pin_constraint -pin_names $reorder_ports \
+  -region bottom:[expr {$lane_x1 + $lane_width + 0.5}]-[expr {$reorder_x + $reorder_width}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 write_db $::env(RESULTS)/2_floorplan.odb

@@ -43,9 +43,11 @@ set summary [open $::env(RESULTS)/place_summary.txt w]
 puts $summary "cells $cells"
 puts $summary "flops $flops"
 puts $summary [format "cell_area_um2 %.1f" $area]
-puts $summary [format "worst_slack_ns %.3f" [expr {[sta::worst_slack_cmd max] / 1000.0}]]
-puts $summary [format "wns_ns %.3f" [expr {min(0, [sta::worst_slack_cmd max]) / 1000.0}]]
-puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] / 1000.0}]]
+# The timer gives seconds.
+set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+puts $summary [format "worst_slack_ns %.3f" $worst]
+puts $summary [format "wns_ns %.3f" [expr {min(0, $worst)}]]
+puts $summary [format "tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 close $summary
 puts [read [open $::env(RESULTS)/place_summary.txt]]
 
@@ -54,8 +56,9 @@ write_def $::env(RESULTS)/placed.def
 
 # SCAN CHAINS
 # Checked last, so that a failing chain still leaves the placed design to look at.
-set scan_chains 4
-set scan_first_chain 44
+source [file join [file dirname [info script]] scan_ports.tcl]
+set scan_chains $top_chains
+set scan_first_chain $top_first_chain
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stages {*.stage1*}

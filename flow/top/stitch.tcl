@@ -6,9 +6,10 @@ read_db $::env(RESULTS)/3_pdn.odb
 global_placement -density $placement_density
 
 # SCAN CHAINS
-# The top's own flops form chains 44 to 47; the partitions' chains pass straight to their pins.
-set scan_chains 4
-set scan_first_chain 44
+# The top's own flops form the last chains; the partitions' chains pass straight to their pins.
+source [file join [file dirname [info script]] scan_ports.tcl]
+set scan_chains $top_chains
+set scan_first_chain $top_first_chain
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_edge south
