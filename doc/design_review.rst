@@ -82,11 +82,12 @@ row gives the failing case, its severity, the change made, and the bench run
      - Sign-off ``ir`` at the top with the bumps as sources, and at the
        reorder.
    * - R9
-     - The top's registers alone need four chains, not three. On three
+     - The top's registers need more chains than planned. On three
        chains the top's are 19% longer than a lane's, against the 10% limit.
      - medium
      - One chain length of about 940 for the whole design, each level's
-       count from its synthesized flops, 48 in all.
+       count from its synthesized flops: 54 in all, ten a lane, eight for the
+       reorder and six for the top.
      - Floorplan and scan check in CI. Scan shift simulation through every
        chain.
    * - R10

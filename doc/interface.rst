@@ -121,9 +121,9 @@ Ports
      - high in scan modes, forces clock gates open
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48 each
-     - scan chains; chains 0 to 35 are the lanes' (nine each, lane 0 first),
-       36 to 43 the reorder partition's and 44 to 47 the top's own
+     - 54 each
+     - scan chains; chains 0 to 39 are the lanes' (ten each, lane 0 first),
+       40 to 47 the reorder partition's and 48 to 53 the top's own
 
 Doorbell and configuration packets
 ----------------------------------
@@ -320,7 +320,9 @@ After ``rst_n`` rises the walker opens in three steps:
 
 ``trst_n`` resets the TAP alone: the controller goes to Test-Logic-Reset and
 the instruction register to IDCODE. It must stay low for at least 2 ``tck``
-periods. The clk part of the walker, and a BIST run in progress, carry on.
+periods, and ``tms`` must be high when it rises, so that the controller stays
+in Test-Logic-Reset while the release reaches every TAP flop. The clk part of
+the walker, and a BIST run in progress, carry on.
 ``trst_n`` alone never starts BIST. Holding ``tms`` high for 5 rising edges of
 ``tck`` has the same effect on the TAP as ``trst_n``.
 

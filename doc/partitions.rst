@@ -108,7 +108,7 @@ Lane
      - scan controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 9, 9
+     - 10, 10
      - scan chains; ``scan_out`` is tied low in RTL and stitched in layout
 
 Reorder

@@ -277,7 +277,8 @@ stitched by placement. Each partition's chains start and end at its own
 ``scan_in`` and ``scan_out`` ports, and each top chain is one partition chain
 taken to its own pin pair. We fix one chain length of about 940 flops for the
 whole design and take each level's chain count from its synthesized flops:
-nine a lane, eight for the reorder and four for the top, 48 in all. All
+ten a lane (9,912 flops), eight for the reorder (7,651) and six for the top
+(about 5,550), 54 in all. All
 chains must lie within 10% of each other and none may exceed 1,200 flops.
 
 Floorplan and budgets

@@ -40,8 +40,8 @@ module wrw_tb;
   logic         trst_n;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [53:0]  scan_in = '0;
+  logic [53:0]  scan_out;
 
   wrw_top dut (
     .clk        (clk),
@@ -292,8 +292,12 @@ module wrw_tb;
   endfunction
 
   // Transfers after rst_n falls are lost to the walker; the DMA engine still answers reads.
+  // The start-up reset has no falling edge and meets flops in any state, so its
+  // ports are judged only from cycle 16 on.
   function void sample_reset(bit take_db, bit take_cpl, bit take_rreq);
-    if (cycle > reset_fall + RESET_EFFECT_EDGES - 1 && (db_ready || cpl_ready || rreq_valid || wqe_valid))
+    longint judged;
+    judged = first_reset ? 16 : reset_fall + RESET_EFFECT_EDGES;
+    if (cycle >= judged && (db_ready || cpl_ready || rreq_valid || wqe_valid))
       fail($sformatf("during reset db_ready %b cpl_ready %b rreq_valid %b wqe_valid %b",
                      db_ready, cpl_ready, rreq_valid, wqe_valid));
     if (take_db)

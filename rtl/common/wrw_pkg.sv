@@ -17,9 +17,9 @@ package wrw_pkg;
   localparam int TAG_BITS = 8;
 
   // SCAN CHAINS
-  localparam int LANE_CHAINS = 9;
+  localparam int LANE_CHAINS = 10;
   localparam int REORDER_CHAINS = 8;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 6;
   localparam int CHAINS = LANES * LANE_CHAINS + REORDER_CHAINS + TOP_CHAINS;
 
   // PACKET KINDS

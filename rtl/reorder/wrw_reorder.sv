@@ -343,7 +343,7 @@ module wrw_reorder
   assign push = push_cfg || push_beat;
   assign push_data = push_cfg ? {200'd0, cfg_data[cfg_read_pointer]} : fifo_head_data;
   assign push_qid = push_cfg ? '0 : fifo_head_qid;
-  assign push_last = push_cfg || fifo_head_last;
+  assign push_last = push_cfg || push_beat && fifo_head_last;
 
   always_ff @(posedge clk)
     if (reset) begin

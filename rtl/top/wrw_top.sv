@@ -323,8 +323,8 @@ module wrw_top
     .bist_cleared (lane_cleared[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[8:0]),
-    .scan_out     (scan_out[8:0])
+    .scan_in      (scan_in[LANE_CHAINS*0 +: LANE_CHAINS]),
+    .scan_out     (scan_out[LANE_CHAINS*0 +: LANE_CHAINS])
   );
 
   wrw_lane u_lane1 (
@@ -352,8 +352,8 @@ module wrw_top
     .bist_cleared (lane_cleared[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[17:9]),
-    .scan_out     (scan_out[17:9])
+    .scan_in      (scan_in[LANE_CHAINS*1 +: LANE_CHAINS]),
+    .scan_out     (scan_out[LANE_CHAINS*1 +: LANE_CHAINS])
   );
 
   wrw_lane u_lane2 (
@@ -381,8 +381,8 @@ module wrw_top
     .bist_cleared (lane_cleared[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[26:18]),
-    .scan_out     (scan_out[26:18])
+    .scan_in      (scan_in[LANE_CHAINS*2 +: LANE_CHAINS]),
+    .scan_out     (scan_out[LANE_CHAINS*2 +: LANE_CHAINS])
   );
 
   wrw_lane u_lane3 (
@@ -410,8 +410,8 @@ module wrw_top
     .bist_cleared (lane_cleared[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[35:27]),
-    .scan_out     (scan_out[35:27])
+    .scan_in      (scan_in[LANE_CHAINS*3 +: LANE_CHAINS]),
+    .scan_out     (scan_out[LANE_CHAINS*3 +: LANE_CHAINS])
   );
 
   // REORDER
@@ -443,11 +443,11 @@ module wrw_top
     .bist_idle    (reorder_idle),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (scan_in[43:36]),
-    .scan_out     (scan_out[43:36])
+    .scan_in      (scan_in[LANES*LANE_CHAINS +: REORDER_CHAINS]),
+    .scan_out     (scan_out[LANES*LANE_CHAINS +: REORDER_CHAINS])
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[47:44] = '0;
+  assign scan_out[CHAINS-1 -: TOP_CHAINS] = '0;
 
 endmodule
