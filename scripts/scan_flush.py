@@ -4,11 +4,11 @@ import re
 import sys
 
 # CHAIN MAP OF THE TOP
-# Chains 0 to 35 are the lanes' (nine each, lane 0 first), 36 to 43 the reorder
-# partition's and 44 to 47 the top's own.
-TOP_CHAINS = [("wrw_lane", chain % 9) for chain in range(36)]
+# Chains 0 to 39 are the lanes' (ten each, lane 0 first), 40 to 47 the reorder
+# partition's and 48 to 53 the top's own.
+TOP_CHAINS = [("wrw_lane", chain % 10) for chain in range(40)]
 TOP_CHAINS += [("wrw_reorder", chain) for chain in range(8)]
-TOP_CHAINS += [("wrw_top", chain) for chain in range(44, 48)]
+TOP_CHAINS += [("wrw_top", chain) for chain in range(48, 54)]
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 COMMENT = re.compile(r"/\*.*?\*/|//[^\n]*", re.S)

@@ -8,7 +8,7 @@ module scan_flush_tb;
 
   localparam realtime PERIOD = 5.0;
   localparam int MARGIN = 64;            // bits compared beyond the longest chain
-  localparam int MAX_CHAINS = 48;
+  localparam int MAX_CHAINS = 54;
   localparam int CHAINS = LEVEL == "wrw_top" ? 48 : LEVEL == "wrw_lane" ? 9 : LEVEL == "wrw_reorder" ? 8 : 0;
 
   // SCAN PINS
@@ -51,8 +51,8 @@ module scan_flush_tb;
       .trst_n     (1'b1),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
-      .scan_in    (scan_in[47:0]),
-      .scan_out   (scan_out[47:0])
+      .scan_in    (scan_in[53:0]),
+      .scan_out   (scan_out[53:0])
     );
   end else if (LEVEL == "wrw_lane") begin : lane
     wrw_lane dut (
@@ -80,11 +80,11 @@ module scan_flush_tb;
       .bist_cleared (),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
-      .scan_in      (scan_in[8:0]),
-      .scan_out     (scan_out[8:0])
+      .scan_in      (scan_in[9:0]),
+      .scan_out     (scan_out[9:0])
     );
 
-    assign scan_out[MAX_CHAINS-1:9] = '0;
+    assign scan_out[MAX_CHAINS-1:10] = '0;
   end else if (LEVEL == "wrw_reorder") begin : reorder
     wrw_reorder dut (
       .clk          (clk),
