@@ -1,6 +1,4 @@
-# Synthesis of one level: gatesyn tools/synth.tcl -top T -files F.f -sdc S -netlist N -reports DIR
-#   [-libs {FILES}] [-macro_libs {FILES}] [-dont_use {PATTERNS}] [-reset PORT] [-threads N]
-
+# OPTIONS
 array set option {-libs {} -macro_libs {} -dont_use {} -reset rst_n -threads 8}
 array set option $argv
 foreach key {-top -files -sdc -netlist -reports} {
