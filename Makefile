@@ -1,7 +1,3 @@
-# Implementation of the walker: synthesis, layout and views of each level.
-# The tool commands stand in tools/tools.mk, and tools/README.rst tells which
-# tool runs each step.
-
 SHELL := /bin/bash
 BUILD := build
 .DEFAULT_GOAL := place-all

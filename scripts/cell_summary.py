@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a gate netlist by kind and threshold voltage, and hold SLVT to its share."""
 
 import argparse
 import gzip
@@ -36,7 +35,7 @@ def flavour(cell):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Cell count, flops, area and Vt shares of a netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--max-slvt", type=float, default=25.0, help="largest SLVT share of the cells, percent")

@@ -1,13 +1,13 @@
-# Traces every scan chain from its input port to its output port, through the
-# buffers and inverters that repair may have put on the way, and fails on a
-# broken or crossed chain, a flop outside the chains, chains more than 10%
-# apart or over 1,200 flops, or a chain that begins or ends on the first stage
-# of a synchronizer. Set before sourcing: scan_chains, scan_first_chain,
-# scan_in_port, scan_out_port, sync_first_stages.
+# SETTINGS OF THE CALLER
+foreach name {scan_chains scan_first_chain scan_in_port scan_out_port sync_first_stages} {
+  if {![info exists $name]} {
+    error "scan_check.tcl: $name is not set"
+  }
+}
 
 set block [ord::get_db_block]
 
-# Scan inputs and output ports that a net reaches through buffers and inverters.
+# Scan inputs and scan output ports behind a net, through repair's buffers and inverters.
 proc scan_sinks {net} {
   set sinks {}
   set nets [list $net]

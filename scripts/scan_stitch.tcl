@@ -1,14 +1,9 @@
-# Stitches the scan flops into chains by location, after a first placement.
-# The core is cut across the scan edge (the edge that holds the scan ports)
-# into one band of equal flop count for each chain. Chain k runs in band k from
-# port scan_in[first + k], away from the edge through the band's first half
-# and back through its second half to scan_out[first + k], so both its ends lie
-# near its ports. Each half is walked as a snake over stripes parallel to the
-# edge. SDFH has QN only, so each link inverts. No chain may begin or end on the
-# first stage of a synchronizer.
-# Set before sourcing: scan_chains, scan_first_chain, scan_in_port,
-# scan_out_port, scan_edge (south, north, west or east), scan_stripe (um),
-# sync_first_stages (glob patterns) and scan_report (file).
+# SETTINGS OF THE CALLER
+foreach name {scan_chains scan_first_chain scan_in_port scan_out_port scan_edge scan_stripe sync_first_stages scan_report} {
+  if {![info exists $name]} {
+    error "scan_stitch.tcl: $name is not set"
+  }
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -25,8 +20,7 @@ proc is_first_stage {inst} {
   return 0
 }
 
-# Snake order over stripes of the distance from the edge: outwards, or back
-# towards the edge. Each item is {along away inst}.
+# Snake over stripes parallel to the edge, outwards or back; items are {along away inst}.
 proc snake {flops outwards} {
   set keyed {}
   foreach flop $flops {
@@ -68,6 +62,9 @@ if {$count < 2 * $scan_chains} {
 set flops [lsort -integer -index 0 $flops]
 
 # CHAINS
+# Chain k takes the k-th band of equal flop count across the scan edge. It
+# runs out through the band's first half and back through its second, so that
+# both its ends lie near its port pair on that edge.
 set chains {}
 for {set k 0} {$k < $scan_chains} {incr k} {
   set band [lrange $flops [expr {$k * $count / $scan_chains}] [expr {($k + 1) * $count / $scan_chains - 1}]]

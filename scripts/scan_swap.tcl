@@ -1,7 +1,7 @@
-# Replaces every DFFHQN flop by the SDFH scan flop of the same size and Vt, and
-# ties its scan enable to the enable port. SDFH holds no more pins in common
-# with DFFHQN than D, CLK and QN, so each flop is made anew under its own name.
-# Set before sourcing: scan_enable_port.
+# SETTINGS OF THE CALLER
+if {![info exists scan_enable_port]} {
+  error "scan_swap.tcl: scan_enable_port is not set"
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  # SDFH shares only D, CLK and QN with DFFHQN, so the flop is made anew under its own name.
   set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
   set name [$inst getName]
   set nets {}

@@ -9,7 +9,7 @@ foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
 }
 
-# Barred cells follow the platform, and plain flops without a scan twin stay out of repair.
+# BARRED CELLS
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc read_stage {name} {
@@ -20,7 +20,7 @@ proc write_stage {name} {
   write_db $::results/$name.odb
 }
 
-# Constraints, wires and derates for timing once a design is loaded.
+# TIMING SETUP
 proc read_timing_setup {} {
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl

@@ -65,7 +65,7 @@ proc place_memory {inst x y orient} {
 
 source flow/partition/${level}_macros.tcl
 
-# Check that every macro is placed, inside the core and apart from the others.
+# MACRO CHECKS
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

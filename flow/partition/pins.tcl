@@ -74,7 +74,7 @@ proc place_scan_pairs {edge layer first last} {
 
 source flow/partition/${level}_pins.tcl
 
-# Every signal port must have its place.
+# PIN CHECK
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
