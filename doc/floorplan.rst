@@ -1,0 +1,312 @@
+Floorplan of the top level
+==========================
+
+The top (``wrw_top``) places its five partitions as hardened blocks around a
+horizontal spine of its own logic. The layout follows the data flow of the
+walker: doorbells arrive at the north-west corner, completions arrive and read
+requests leave on the west edge, beats cross the spine to the reorder on the
+east side, and WQEs leave the reorder straight through the east edge. Test
+pins and the clock are on the south edge.
+
+::
+
+     north: db_* over the west strip
+  +----+-------------+--+-------------+--+-----------+---+
+  |    |   u_lane0   |c |   u_lane1   |c |           |   |
+  | W  |     R0      |  |     R0      |  |           | E |
+  | e  +-------------+--+-------------+--+           | a |
+  | s  |  spine: beat pipeline, tag      | u_reorder | s |   east: wqe_*
+  | t  |  table, headers, releases       |    R0     | t |
+  |    +-------------+--+-------------+--+           |   |
+  |    |   u_lane2   |c |   u_lane3   |c |           |   |
+  |    |     MX      |  |     MX      |  |           |   |
+  +----+-------------+--+-------------+--+-----------+---+
+     south: TAP pins under the west strip, clk, rst_n and scan between lanes 2 and 3
+     west: cpl_*, rreq_*
+
+The scripts are in ``flow/top`` and run in this order: ``floorplan.tcl``
+(outline, partitions, channels, rows, taps, port fences, pins),
+``pdn.tcl`` (power grid), ``stitch.tcl`` (first placement and scan chains),
+``place.tcl`` (placement and timing) and ``bumps.tcl`` (bump map for the drop
+analysis). Every size below is taken
+from the partitions' abstracts when the scripts run, so a new abstract moves
+the outline without an edit.
+
+Outline
+-------
+
+The width is the sum of the west strip, two lanes, two channels, the reorder
+and the east strip. The height is two lanes and the spine, or the reorder if
+it is taller. Partitions are placed on a step of 0.432 um in x (eight sites,
+nine M5 tracks) and 2.16 um in y (eight rows, 45 M4 tracks), so their pins
+stay on the top's tracks. Channels are rounded down and the spine up to that
+step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - size (um)
+     - source
+   * - west strip
+     - 25.06
+     - setting, 25 um
+   * - lane (each)
+     - 185.76 x 105.84
+     - lane abstract
+   * - channel (each)
+     - 11.66
+     - setting, 12 um at most
+   * - reorder
+     - 71.28 x 224.10
+     - reorder abstract
+   * - east strip
+     - 4.32
+     - setting
+   * - spine
+     - 36.72
+     - setting, 35 um
+   * - outline
+     - 495.50 x 248.40
+     - derived, aspect 1.99
+
+The figures in this note come from the abstracts of the first placed
+partitions. The reorder is shorter than two lanes and the spine, so it is
+centred on the die height and the strips above and below it (10.8 um and
+13.5 um) are blocked like the channels.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - instance
+     - module
+     - orientation
+     - lower left corner (um)
+   * - ``u_lane0``
+     - ``wrw_lane``
+     - R0
+     - (25.056, 142.560)
+   * - ``u_lane1``
+     - ``wrw_lane``
+     - R0
+     - (222.480, 142.560)
+   * - ``u_lane2``
+     - ``wrw_lane``
+     - MX
+     - (25.056, 0)
+   * - ``u_lane3``
+     - ``wrw_lane``
+     - MX
+     - (222.480, 0)
+   * - ``u_reorder``
+     - ``wrw_reorder``
+     - R0
+     - (419.904, 10.800)
+
+Each lane has its interface pins on its own south edge. Lanes 0 and 1 sit
+against the north edge in R0, so that edge faces the spine. Lanes 2 and 3 sit
+against the south edge mirrored about the x axis (MX), which turns the same
+edge up to the spine and leaves the pin order along x unchanged, so one lane
+abstract serves all four places. The reorder takes beats and issue records on
+its west edge and drives the WQE pins from its east edge.
+
+Partitions use M1 to M6. M7 is left free over them, so vertical top-level
+wires can cross a lane on M7.
+
+Strips, spine and channels
+--------------------------
+
+* The west strip holds the completion and request registers next to their
+  pins, the request output stage, ``db_in`` at its north end, and ``tap``
+  with ``bist_ctl`` at its south end.
+* The spine holds the beat pipeline to the reorder (one register stage about
+  midway), the tag table, the header and release registers to the lanes, and
+  the lanes' request skid buffers.
+* The east strip holds one buffer for each WQE pin, in line with the
+  reorder's own pin, because every port needs a buffer.
+* The channels between lane 0 and lane 1, between lane 1 and the reorder, and
+  their mirrors below the spine hold wires only. The one next to the reorder
+  carries the reorder's west pins above and below the spine. The one between
+  the lanes carries the south-edge test and scan wires up to the spine. Hard
+  placement blockages cover every channel, and the rows are split around the
+  channels before the taps are placed, so no channel holds a cell or a tap.
+
+Rows run only in the two strips and the spine, and are kept 1.08 um away from
+every partition. Taps are placed every 25 um along each row, against a limit
+of 30 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 15 35
+
+   * - edge
+     - ports
+     - layers
+     - span
+   * - north
+     - ``db_valid``, ``db_ready``, ``db_data``
+     - M5, M7
+     - over the west strip
+   * - west
+     - ``cpl_*``, ``rreq_*``
+     - M4
+     - whole edge, placed near the spine by wire length
+   * - east
+     - ``wqe_*``
+     - M4
+     - height of the reorder, opposite its pins
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - M5, M7
+     - under the west strip
+   * - south
+     - ``clk``
+     - M5
+     - middle of the channel between lanes 2 and 3
+   * - south
+     - ``rst_n``, ``scan_en``, ``test_mode``, and ``scan_in``, ``scan_out``
+       of the lanes' and the top's chains
+     - M5, M7
+     - channel between lanes 2 and 3
+   * - south
+     - ``scan_in``, ``scan_out`` of the reorder's chains
+     - M5, M7
+     - east of lane 3 and under the reorder
+
+The port budgets leave the west pins about a third of a cycle between pin and
+register, so the cells on the nets of ``cpl_*`` and ``rreq_*`` are fenced in
+a region 20 um wide along the west edge, and those of ``db_*`` in a region
+20 um deep at the north end of the west strip. The fence holds 444 cells on
+the west edge and 96 at the doorbell pins.
+
+Clock entry
+-----------
+
+``clk`` enters on M5 in the middle of the channel between lanes 2 and 3
+(x = 216.6 um) and runs 106 um straight up the channel to the spine, the middle of the top's
+registers. Every partition has its ``clk`` pin on its spine edge, so the
+top's tree serves the spine, the west strip and the five partition pins from
+that point. ``tck`` enters under the west strip next to the TAP.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 25 45
+
+   * - layer
+     - direction
+     - width, pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018, rows
+     - rails of the top's rows
+   * - M5
+     - vertical
+     - 0.12, 5.4
+     - strips and spine
+   * - M6
+     - horizontal
+     - 0.288, 5.4
+     - strips and spine
+   * - M7
+     - vertical
+     - 0.544, 5.4
+     - whole die, down to the partitions' M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6, 10
+     - whole die
+   * - M9
+     - vertical
+     - 1.6, 10
+     - whole die, under every bump column; supply pins of the top
+
+Pitches are given for each rail, VDD and VSS alternating. The M7 straps take
+20% of the M7 tracks over a partition, which leaves room for the crossing
+wires. Vias from M6 upwards use a cut pitch of 0.078 um (M6 to M7) and
+0.114 um (M7 to M8, M8 to M9), because the default via arrays break the cut
+spacing rules of those layers. The partitions join the grid through a macro
+grid that adds only the M6 to M7 vias over their own M6 straps.
+
+The bumps sit on a checkerboard of 15 um, so each rail has a bump every 30 um
+in x and y and the two rails are offset by 15 um in both. The array is
+centred on the die. The M9 straps of each rail repeat every 10 um from the
+first bump column, so a strap of the right rail runs under the centre of
+every 12 um pad. The 495 x 248 um outline holds 136 VDD and 128 VSS bumps.
+
+``bumps.tcl`` writes ``flow/top/bump_map.toml`` from the built grid, with
+points every 2 um along each M9 strap of the bump's rail under its pad. The
+sign-off configuration reads these points as the supply sources of the drop
+analysis. The script stops if a bump has no strap of its rail under it.
+
+The top's share of the static drop is 2% of the supply, from the bumps to the
+partitions' pins and the top's own cells. With 35 mW in each lane, 60 mW in
+the reorder and the top's cells at their default activity (221 mW in all), a
+drop analysis of the placed top over this grid, fed at the bump pads, gives
+0.69% on VDD and 0.66% on VSS. The worst point lies on the M1 rails in the
+middle of the spine, not on the bump grid. These figures rest on estimated
+partition power and are checked by the sign-off run with the bump map.
+
+Scan chains
+-----------
+
+After the floorplan every plain flop of the top is swapped for its scan twin.
+The TAP's flops run on ``tck`` and stay off the chains. The top's own chains
+are the last ones on the scan ports, after the lanes' and the reorder's,
+whose chains pass straight from the south pins to the partitions. Their
+numbers follow from the width of each level's ``scan_in`` port. The top's
+flops are stitched by place after a first placement, in bands across the
+south edge, so that each chain starts and ends near its pins.
+
+Placement
+---------
+
+Timing is taken at the slow corner with 5% derates on cells and nets, 30 ps
+of setup uncertainty and ideal clocks, after port buffering and electrical
+repair and before any timing repair. The partitions are timed through the
+arcs of their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - top cells after synthesis
+     - 18,335 (2,822 um2)
+   * - top cells after placement (no taps)
+     - 23,702
+   * - flops
+     - 5,642
+   * - cell area after placement
+     - 3,746 um2
+   * - port buffers
+     - 371 input, 401 output
+   * - worst setup slack
+     - -0.286 ns
+   * - total negative slack
+     - -0.537 ns
+
+Two groups of paths miss:
+
+* ``scan_en`` into the reorder (-286 ps). The reorder's abstract asks for
+  784 ps of setup at its ``scan_en`` pin, the delay of its own enable tree.
+  The implementation constraints time ``scan_en`` at the functional period so
+  that shift paths get hold repair. In the sign-off modes it is held at 0 in
+  functional and BIST modes and timed at 5 ns in shift.
+* The tag lookup in ``cpl_in`` (-47 ps worst, ten endpoints). It runs from the
+  completion tag register at the west pins through the 256-entry tag table to
+  the header and drop registers in the spine. The tag register must stay
+  within 20 um of its pin, so the wire to the table comes on top of the
+  table's read multiplexer.
