@@ -83,18 +83,24 @@ module wrw_tb_tap (
   endtask
 
   // RESETS
+  // tms is high when trst_n rises and falls 2 ns later, so a scan can still
+  // begin at the first rising edge of tck.
   task automatic pulse_trst(input int periods);
     #(3.0);
+    tms = 1'b1;
     trst_n = 1'b0;
     #(2.0 * half_ns * periods);
     trst_n = 1'b1;
     checking = 1'b1;
+    #(2.0);
   endtask
 
   task automatic release_trst();
     #(3.0);
+    tms = 1'b1;
     trst_n = 1'b1;
     checking = 1'b1;
+    #(2.0);
   endtask
 
   task automatic tms_reset();
