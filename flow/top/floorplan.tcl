@@ -63,16 +63,11 @@ foreach inst [$block getInsts] {
 
 # CHANNELS
 # Channels carry wires only, so hard blockages keep cells and taps out of them.
-set lane_top [expr {$upper_lane_y + $lane_height}]
 set channels [list \
   [list [expr {$lane_x0 + $lane_width}] 0 $lane_x1 $spine_y0] \
   [list [expr {$lane_x0 + $lane_width}] $upper_lane_y $lane_x1 $die_height] \
   [list [expr {$lane_x1 + $lane_width}] 0 $reorder_x $spine_y0] \
   [list [expr {$lane_x1 + $lane_width}] $upper_lane_y $reorder_x $die_height]]
-if {$reorder_y > 0} {
-  lappend channels [list $reorder_x 0 [expr {$reorder_x + $reorder_width}] $reorder_y]
-  lappend channels [list $reorder_x [expr {$reorder_y + $reorder_height}] [expr {$reorder_x + $reorder_width}] $die_height]
-}
 foreach box $channels {
   create_blockage -region $box
 }
@@ -183,31 +178,31 @@ fence_port_cells north_ports [list 0 [expr {$die_height - $port_reach}] [expr {$
 
 # PINS
 # Doorbells at the north-west corner, completions and requests on the west edge, WQEs on the east
-# edge in line with the reorder, and the test pins with clk on the south edge.
+# edge in line with the reorder, and the test pins on the south edge under the west strip, where
+# their port buffers have rows. The reorder's chains leave under the reorder.
 set lane_channel_x0 [expr {$lane_x0 + $lane_width}]
 set reorder_top [expr {$reorder_y + $reorder_height}]
 set_io_pin_constraint -pin_names [get_ports {db_*}] -region top:0-[expr {$lane_x0 - 1}]
 set_io_pin_constraint -pin_names [get_ports {cpl_* rreq_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {wqe_*}] -region right:$reorder_y-$reorder_top
-set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n}] -region bottom:0-[expr {$lane_x0 - 1}]
-# The clock enters in the middle of the channel between lanes 2 and 3 and runs straight up to the spine.
-place_pin -pin_name clk -layer M5 -location [list [expr {($lane_channel_x0 + $lane_x1) / 2}] 0] -force_to_die_boundary
+
 source [file join [file dirname [info script]] scan_ports.tcl]
-set channel_ports [get_ports {rst_n scan_en test_mode}]
-set reorder_ports {}
+set west_test_ports [get_ports {tck tms tdi tdo trst_n rst_n scan_en test_mode}]
+set reorder_test_ports {}
 foreach port [get_ports {scan_in* scan_out*}] {
   regexp {\[([0-9]+)\]} [get_full_name $port] -> chain
   if {$chain >= $reorder_first_chain && $chain < $top_first_chain} {
-    lappend reorder_ports $port
+    lappend reorder_test_ports $port
   } else {
-    lappend channel_ports $port
+    lappend west_test_ports $port
   }
 }
-set_io_pin_constraint -pin_names $channel_ports \
-  -region bottom:[expr {$lane_channel_x0 + 0.5}]-[expr {$lane_x1 - 0.5}]
-# The reorder's chains leave next to it, in the channel east of lane 3 and under the reorder.
-set_io_pin_constraint -pin_names $reorder_ports \
-  -region bottom:[expr {$lane_x1 + $lane_width + 0.5}]-[expr {$reorder_x + $reorder_width}]
+set_io_pin_constraint -pin_names $west_test_ports -region bottom:0-[expr {$lane_x0 - 1}]
+set_io_pin_constraint -pin_names $reorder_test_ports \
+  -region bottom:[expr {$reorder_x + 1}]-[expr {$reorder_x + $reorder_width - 1}]
+
+# The clock enters in the middle of the channel between lanes 2 and 3 and runs straight up to the spine.
+place_pin -pin_name clk -layer M5 -location [list [expr {($lane_channel_x0 + $lane_x1) / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 write_db $::env(RESULTS)/2_floorplan.odb
