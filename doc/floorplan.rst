@@ -21,7 +21,7 @@ pins and the clock are on the south edge.
   |    |   u_lane2   |c |   u_lane3   |c |           |   |
   |    |     MX      |  |     MX      |  |           |   |
   +----+-------------+--+-------------+--+-----------+---+
-     south: TAP pins under the west strip, clk, rst_n and scan between lanes 2 and 3
+     south: test and scan pins under the west strip and the reorder, clk between lanes 2 and 3
      west: cpl_*, rreq_*
 
 The scripts are in ``flow/top`` and run in this order: ``floorplan.tcl``
@@ -73,8 +73,8 @@ step.
 
 The figures in this note come from the abstracts of the first placed
 partitions. The reorder is shorter than two lanes and the spine, so it is
-centred on the die height and the strips above and below it (10.8 um and
-13.5 um) are blocked like the channels.
+centred on the die height, which leaves rows 10.8 um high under it and
+13.5 um high above it.
 
 Partitions
 ----------
@@ -129,15 +129,17 @@ Strips, spine and channels
   the lanes' request skid buffers.
 * The east strip holds one buffer for each WQE pin, in line with the
   reorder's own pin, because every port needs a buffer.
+* The rows under the reorder hold the port buffers of the reorder's scan
+  pins.
 * The channels between lane 0 and lane 1, between lane 1 and the reorder, and
   their mirrors below the spine hold wires only. The one next to the reorder
-  carries the reorder's west pins above and below the spine. The one between
-  the lanes carries the south-edge test and scan wires up to the spine. Hard
-  placement blockages cover every channel, and the rows are split around the
-  channels before the taps are placed, so no channel holds a cell or a tap.
+  carries the reorder's west pins above and below the spine, and the one
+  between lanes 2 and 3 carries the clock up to the spine. Hard placement
+  blockages cover every channel, and the rows are split around the channels
+  before the taps are placed, so no channel holds a cell or a tap.
 
-Rows run only in the two strips and the spine, and are kept 1.08 um away from
-every partition. Taps are placed every 25 um along each row, against a limit
+Rows run only in the strips, the spine and above and below the reorder, and
+are kept 1.08 um away from every partition. Taps are placed every 25 um along each row, against a limit
 of 30 um.
 
 Pins
@@ -164,7 +166,9 @@ Pins
      - M4
      - height of the reorder, opposite its pins
    * - south
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``rst_n``,
+       ``scan_en``, ``test_mode``, and ``scan_in``, ``scan_out`` of the
+       lanes' and the top's chains
      - M5, M7
      - under the west strip
    * - south
@@ -172,27 +176,28 @@ Pins
      - M5
      - middle of the channel between lanes 2 and 3
    * - south
-     - ``rst_n``, ``scan_en``, ``test_mode``, and ``scan_in``, ``scan_out``
-       of the lanes' and the top's chains
-     - M5, M7
-     - channel between lanes 2 and 3
-   * - south
      - ``scan_in``, ``scan_out`` of the reorder's chains
      - M5, M7
-     - east of lane 3 and under the reorder
+     - under the reorder
+
+The test pins sit where their port buffers have rows next to them. In the
+channel their buffers were moved 106 um up into the spine.
 
 The port budgets leave the west pins about a third of a cycle between pin and
 register, so the cells on the nets of ``cpl_*`` and ``rreq_*`` are fenced in
 a region 20 um wide along the west edge, and those of ``db_*`` in a region
-20 um deep at the north end of the west strip. The fence holds 444 cells on
-the west edge and 96 at the doorbell pins.
+20 um deep at the north end of the west strip. The fences hold 444 cells on
+the west edge and 96 at the doorbell pins during global placement. They are
+dropped before repair, because repair puts its new buffers into the fence of
+their driver, and one such buffer pulled a beat wire back to the west edge
+(275 ps lost).
 
 Clock entry
 -----------
 
 ``clk`` enters on M5 in the middle of the channel between lanes 2 and 3
-(x = 216.6 um) and runs 106 um straight up the channel to the spine, the middle of the top's
-registers. Every partition has its ``clk`` pin on its spine edge, so the
+(x = 216.6 um) and runs 106 um straight up the channel to the spine, the
+middle of the top's registers. Every partition has its ``clk`` pin on its spine edge, so the
 top's tree serves the spine, the west strip and the five partition pins from
 that point. ``tck`` enters under the west strip next to the TAP.
 
@@ -214,11 +219,11 @@ Power grid
    * - M5
      - vertical
      - 0.12, 5.4
-     - strips and spine
+     - the top's rows
    * - M6
      - horizontal
      - 0.288, 5.4
-     - strips and spine
+     - the top's rows
    * - M7
      - vertical
      - 0.544, 5.4
@@ -272,9 +277,11 @@ south edge, so that each chain starts and ends near its pins.
 Placement
 ---------
 
+Placement runs a first pass by wire length for the chains, then a
+timing-driven pass, port buffering, electrical repair and setup repair in
+functional mode, with the scan controls held low, as the partitions do.
 Timing is taken at the slow corner with 5% derates on cells and nets, 30 ps
-of setup uncertainty and ideal clocks, after port buffering and electrical
-repair and before any timing repair. The partitions are timed through the
+of setup uncertainty and ideal clocks. The partitions are timed through the
 arcs of their abstracts.
 
 .. list-table::
@@ -286,27 +293,24 @@ arcs of their abstracts.
    * - top cells after synthesis
      - 18,335 (2,822 um2)
    * - top cells after placement (no taps)
-     - 23,702
+     - 24,014
    * - flops
      - 5,642
    * - cell area after placement
-     - 3,746 um2
-   * - port buffers
-     - 371 input, 401 output
-   * - worst setup slack
-     - -0.286 ns
-   * - total negative slack
-     - -0.537 ns
+     - 3,773 um2
+   * - worst setup slack before repair
+     - -0.089 ns (TNS -0.595 ns)
+   * - worst setup slack after repair
+     - +0.064 ns
 
-Two groups of paths miss:
+Before repair the worst paths are the tag lookup in ``cpl_in``, from the
+completion tag register at the west pins through the 256-entry tag table to
+the header and drop registers in the spine. The tag register must stay within
+20 um of its pin, so the wire to the table comes on top of the table's read
+multiplexer. After repair the worst paths are the ports ``cpl_ready`` and
+``rreq_ready`` (+64 ps and +67 ps), then the tag lookup (+100 ps).
 
-* ``scan_en`` into the reorder (-286 ps). The reorder's abstract asks for
-  784 ps of setup at its ``scan_en`` pin, the delay of its own enable tree.
-  The implementation constraints time ``scan_en`` at the functional period so
-  that shift paths get hold repair. In the sign-off modes it is held at 0 in
-  functional and BIST modes and timed at 5 ns in shift.
-* The tag lookup in ``cpl_in`` (-47 ps worst, ten endpoints). It runs from the
-  completion tag register at the west pins through the 256-entry tag table to
-  the header and drop registers in the spine. The tag register must stay
-  within 20 um of its pin, so the wire to the table comes on top of the
-  table's read multiplexer.
+``scan_en`` is left out of the functional timing. The reorder's abstract asks
+for 784 ps of setup at its ``scan_en`` pin, the delay of its own enable tree,
+which misses the functional period by 286 ps. The sign-off modes hold
+``scan_en`` at 0 in functional and BIST modes and time it at 5 ns in shift.
