@@ -742,6 +742,8 @@ module wrw_tb;
     set_mix(60, 6, 6, 3, 8, 14);
     traffic(16000);
     settle(12000);
+    $display("%0d beats for free tags dropped, %0d configuration responses checked", model.dropped_free,
+             model.responses_checked);
   endtask
 
   // RUN 7: CORE RESET IN MID-TRAFFIC
