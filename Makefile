@@ -46,3 +46,55 @@ include flow/partition.mk
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+include scripts/checks.mk
+
+# FLOORPLAN AND SCAN TARGETS
+PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
+OPENROAD_PYTHON := openroad -python -exit
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def) \
+	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(wrw_|FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log
+
+# The lane's bank 0 memories are turned to face the core's west edge; the check must fail on it.
+check-floorplan-fault: $(BUILD)/wrw_lane/placed.def
+	mkdir -p $(BUILD)/faults
+	python3 tests/faults/turn_macro.py $< u_qtab.u_bank0_ptr.u_macro $(BUILD)/faults/turned.def
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py wrw_lane $(BUILD)/faults/turned.def > $(BUILD)/faults/turned.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a turned macro"; exit 1; \
+	elif grep -q 'in front of its pins' $(BUILD)/faults/turned.log; then \
+	  echo "check-floorplan-fault: failed as it must: $$(grep -m1 'in front of its pins' $(BUILD)/faults/turned.log)"; \
+	else \
+	  tail -5 $(BUILD)/faults/turned.log; echo "check-floorplan-fault: failed for another reason"; exit 1; \
+	fi
+
+# SIGN-OFF RUNS OF CI
+SIGNOFF_CI := $(BUILD)/ci
+LEVELS := wrw_top wrw_lane wrw_reorder
+CI_FUNCTION_wrw_top := lock,design,bench,mutants
+CI_FUNCTION_wrw_lane := lock,design,bench
+CI_FUNCTION_wrw_reorder := lock,design,bench
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+ci-function:
+	signoff lock
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_$$level) -j $(THREADS) --out $(SIGNOFF_CI)/$$level.function \
+	    || exit 1; \
+	done
+
+ci-flow: place-all place-wrw_top
+
+ci-early: ci-flow
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def -j $(THREADS) --out $(SIGNOFF_CI)/$$level.early \
+	    || exit 1; \
+	done
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults
+
+ci: ci-function ci-flow ci-early ci-checks

@@ -21,6 +21,7 @@ PIN_SIDES = {
     "wrw_top": [(r"db_.*", "N"), (r"(cpl|rreq)_.*", "W"), (r"wqe_.*", "E"), (r".*", "S")],
 }
 PIN_ORIENTS = {"R0", "MY", "MX", "R180"}
+PIN_ROOM_UM = 5.0                    # free width in front of a macro's pin edge
 SETTINGS = "flow/partition/{level}.tcl"
 
 failures = []
@@ -77,9 +78,14 @@ def check_utilization(level, block, units):
 
 
 # MACROS: ORIENTATION AND KEEP-OUTS
+def overlaps(box, area):
+    return box.xMin() < area[2] and box.xMax() > area[0] and box.yMin() < area[3] and box.yMax() > area[1]
+
+
 def check_macros(level, block, units):
     halo = setting(level, "macro_halo")
     halo_x, halo_y = (float(value) for value in halo.split()) if halo else (0.0, 0.0)
+    core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
     for macro in macros:
@@ -87,18 +93,25 @@ def check_macros(level, block, units):
         box = macro.getBBox()
         if orient not in PIN_ORIENTS:
             fail(level, f"macro {macro.getName()} placed {orient}")
-        # Pins of every memory are on the edge that is west in R0 and MX.
+        # Pins of every memory are on the edge that is west in R0 and MX. That edge must face room for
+        # logic, not the core's edge or the back of another macro.
         pins_west = orient in ("R0", "MX")
-        loads = [term.getInst() for term in macro.getITerms() if term.getNet() and term.getSigType() == "SIGNAL"
-                 for term in term.getNet().getITerms() if term.getInst() != macro]
-        if loads:
-            centre = sum(inst.getBBox().xCenter() for inst in loads) / len(loads)
-            faces = centre < box.xCenter() if pins_west else centre > box.xCenter()
-            if not faces:
-                fail(level, f"macro {macro.getName()} ({orient}) turns its pins away from its logic")
-        keep_out = odb.Rect(box.xMin() - int(halo_x * units) + 1, box.yMin() - int(halo_y * units) + 1,
-                            box.xMax() + int(halo_x * units) - 1, box.yMax() + int(halo_y * units) - 1)
-        inside = [cell.getName() for cell in cells if not is_filler(cell.getMaster()) and cell.getBBox().overlaps(keep_out)]
+        edge = box.xMin() if pins_west else box.xMax()
+        limit = core.xMin() if pins_west else core.xMax()
+        for other in macros:
+            other_box = other.getBBox()
+            if other is macro or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+                continue
+            if pins_west and other_box.xMax() <= edge:
+                limit = max(limit, other_box.xMax())
+            if not pins_west and other_box.xMin() >= edge:
+                limit = min(limit, other_box.xMin())
+        room = abs(edge - limit) / units
+        if room < PIN_ROOM_UM:
+            fail(level, f"macro {macro.getName()} ({orient}) has {room:.1f} um in front of its pins")
+        keep_out = (box.xMin() - int(halo_x * units), box.yMin() - int(halo_y * units),
+                    box.xMax() + int(halo_x * units), box.yMax() + int(halo_y * units))
+        inside = [cell.getName() for cell in cells if not is_filler(cell.getMaster()) and overlaps(cell.getBBox(), keep_out)]
         if inside:
             fail(level, f"{len(inside)} cells inside the keep-out of {macro.getName()}, e.g. {inside[0]}")
     print(f"{level}: {len(macros)} macros")
@@ -147,26 +160,54 @@ def check_layers(level, block, tech):
 
 
 # SCAN CHAINS
+def next_hop(net, seen):
+    """The next scan flop, or the scan output, behind a net: breadth first through buffers,
+    inverters and lockup latches, since a flop's output also feeds its functional loads."""
+    frontier = [net]
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            for term in current.getITerms():
+                inst = term.getInst()
+                if term.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith("SDF") and inst.getName() not in seen:
+                    return inst, None
+            ends = [bterm.getName() for bterm in current.getBTerms()
+                    if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]
+            if ends:
+                return None, ends
+            for term in current.getITerms():
+                master = term.getInst().getMaster().getName()
+                if re.match(r"(BUF|INV|HB|DLL)", master) and term.isInputSignal():
+                    output = next((t for t in term.getInst().getITerms() if t.isOutputSignal()), None)
+                    if output is not None and output.getNet() is not None:
+                        following.append(output.getNet())
+        frontier = following
+    return None, []
+
+
 def follow(net, seen):
-    """The scan flops of one chain from a net onwards, through buffers, inverters and lockup latches."""
+    """The scan flops of one chain, from the net of its scan input on."""
     flops = []
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        step = None
-        for term in net.getITerms():
-            pin, master = term.getMTerm().getName(), term.getInst().getMaster().getName()
-            if pin == "SI" and master.startswith("SDF"):
-                flops.append(term.getInst())
-                step = next(t for t in term.getInst().getITerms() if t.getMTerm().getName() in ("QN", "Q"))
-                break
-            if re.match(r"(BUF|INV|HB|DLL)", master) and term.isInputSignal():
-                step = next(t for t in term.getInst().getITerms() if t.isOutputSignal())
-                break
-        if step is None:
-            ends = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    while True:
+        flop, ends = next_hop(net, seen)
+        if flop is None:
             return flops, ends
-        net = step.getNet()
-    return flops, []
+        seen.add(flop.getName())
+        flops.append(flop)
+        output = next(t for t in flop.getITerms() if t.getMTerm().getName() in ("QN", "Q"))
+        net = output.getNet()
+        if net is None:
+            return flops, []
+
+
+def planned_chains(level):
+    package = open("rtl/common/wrw_pkg.sv").read()
+    names = {"wrw_lane": "LANE_CHAINS", "wrw_reorder": "REORDER_CHAINS", "wrw_top": "TOP_CHAINS"}
+    return int(re.search(rf"{names[level]}\s*=\s*(\d+)", package)[1])
+
+
+def total_chains():
+    return sum(planned_chains(level) * copies for level, copies in (("wrw_lane", 4), ("wrw_reorder", 1), ("wrw_top", 1)))
 
 
 def chains_of(level, block):
@@ -176,12 +217,14 @@ def chains_of(level, block):
         if not match:
             continue
         index = int(match[1])
+        if level == "wrw_top" and index < total_chains() - planned_chains(level):
+            continue
         flops, ends = follow(term.getNet(), set())
         if ends != [f"scan_out[{index}]"]:
             fail(level, f"chain {index} ends at {ends or 'nothing'}, not scan_out[{index}]")
         lengths[index] = len(flops)
-    wanted = setting(level, "scan_chains")
-    if wanted is not None and len(lengths) != int(wanted):
+    wanted = planned_chains(level)
+    if len(lengths) != wanted:
         fail(level, f"{len(lengths)} chains, planned {wanted}")
     total = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
     if sum(lengths.values()) != total:
