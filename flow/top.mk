@@ -4,6 +4,7 @@ TOP := wrw_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/$(TOP).sdc
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/*))
 PARTITION_VIEWS ?= $(BUILD)
 TOP_MACRO_LEFS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_MACRO_LIBS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_slow.lib)
@@ -37,7 +38,7 @@ $(TOP_DIR)/rtl.f: FORCE
 	@printf '%s\n' $(TOP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_DIR)/1_synth.stamp: $(TOP_DIR)/rtl.f $(TOP_RTL) $(TOP_SDC) $(CONSTRAINTS) $(TOP_MACRO_LIBS) \
+$(TOP_DIR)/1_synth.stamp: $(TOP_DIR)/rtl.f $(TOP_RTL) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_MACRO_LIBS) \
     tools/synth.tcl tools/tools.mk scripts/cell_summary.py FORCE
 	$(call content_stamp,$(LIBS_slow) $(TOP_SYNTH_DONT_USE) $(THREADS))
 
@@ -51,7 +52,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/1_synth.stamp
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own.
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) flow/top/floorplan.tcl scripts/scan_swap.tcl \
-    $(TOP_SDC) $(CONSTRAINTS) $(TOP_COMMON) FORCE
+    $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_env))
 
 $(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl flow/top/bump_array.tcl $(TOP_COMMON) FORCE
@@ -61,7 +62,7 @@ $(TOP_DIR)/4_stitch.stamp: $(TOP_DIR)/3_pdn.odb flow/top/stitch.tcl scripts/scan
 	$(call content_stamp,$(top_env))
 
 $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_stitch.odb flow/top/place.tcl scripts/scan_check.tcl \
-    $(TOP_SDC) $(CONSTRAINTS) $(TOP_COMMON) FORCE
+    $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_env))
 
 TOP_STAGE_2_floorplan := floorplan
