@@ -1,0 +1,148 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% on the memories and 30 ps of
+uncertainty, in functional mode. Area is standard-cell area without the
+memories. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 9 9 8 8 8 10 10 6
+
+   * - level
+     - stage
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+     - record
+   * - wrw_lane
+     - placement
+     - a0e8f15
+     - -64.5
+     - -2,730
+     - -
+     - -
+     - -
+     - 8,620
+     - 61.3%
+     - `Placement of the partitions`_
+   * - wrw_lane
+     - placement
+     - acca61f
+     - +42.1
+     - 0
+     - -
+     - -
+     - -
+     - 8,620
+     - 61.3%
+     - `Placement of the partitions`_
+   * - wrw_reorder
+     - placement
+     - a0e8f15
+     - -27.0
+     - -34
+     - -
+     - -
+     - -
+     - 4,681
+     - 59.7%
+     - `Placement of the partitions`_
+   * - wrw_reorder
+     - placement
+     - acca61f
+     - +67.1
+     - 0
+     - -
+     - -
+     - -
+     - 4,681
+     - 59.7%
+     - `Placement of the partitions`_
+
+First synthesis and the sizing parameter
+----------------------------------------
+
+The first synthesis of each level at full size, slow corner, flops mapped to
+the scan-ready DFFHQN:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 20 28
+
+   * - level
+     - cells
+     - flops
+     - cell area (um2)
+     - plan estimate (cells)
+   * - wrw_lane (``CONTEXTS = 64``)
+     - 54,133
+     - 9,912
+     - 7,465
+     - 55,000
+   * - wrw_reorder
+     - 24,205
+     - 7,651
+     - 3,878
+     - 35,000
+   * - wrw_top (own logic)
+     - 18,333
+     - 5,642
+     - 2,831
+     - 20,000
+
+Four lanes, the reorder and the top come to 259,000 cells, against the
+estimate of 275,000. The lane at 64 contexts is 1.6% under its estimate of
+55,000. A trial synthesis at ``CONTEXTS = 16`` gave 21,323 cells and 4,584
+flops, so each context costs about 680 cells and 111 flops, and any smaller
+``CONTEXTS`` moves the lane further from the estimate. ``CONTEXTS`` therefore stays at 64, the top of its range, which
+also gives the full rate of 500 WQEs per 1,000 cycles. The lane fits the
+sign-off tool's capacity of about 110,000 cells in one level.
+
+The reorder is 31% under its estimate. Its slot state is about 2,800 flops of
+queue numbers and valid bits, and its datapath is a six-beat FIFO and a
+two-entry output buffer, far less logic than the plan allowed for.
+
+The same counts set the scan chains. One chain length near 950 flops gives
+ten chains a lane (991 to 992), eight for the reorder (956 to 957) and six for
+the top (about 925), 54 in all, which keeps every chain within 7% of the
+others. The first stitch used nine lane chains of 1,101 flops, 15% longer
+than the reorder's, so the count was raised.
+
+Placement of the partitions
+---------------------------
+
+Both partitions were placed at full size on their designed floorplans
+(memories on the core edges facing the logic, interface pins on the edge that
+faces the spine) at the real clock.
+
+The first placed lane missed by 64.5 ps. The worst paths were logic depth
+and high fan-out selects, none through the memories:
+
+* ``u_qtab_pipe.pending_forward_context`` to ``forward_remaining``: a forward
+  compare, a select and a 16-bit add, about 30 levels.
+* ``u_ctx.g_context[*].ready`` to ``u_issue.req_addr``: the 64-way
+  round-robin pick, its one-hot select buffered out to 60 bits (about 180 ps)
+  and a 64:1 AND-OR select (about 300 ps).
+* ``req_ready`` fans out to about 75 load enables of the request buffer and
+  takes 260 ps of the 286 ps left inside the lane.
+
+The reorder missed by 27 ps on ``head`` to ``read_qid``, a 256:1 select of
+the slot's queue number.
+
+The placement stage now repairs setup with the functional case analysis
+(``scan_en`` and ``test_mode`` low), as the functional sign-off mode does.
+Without it the scan enable, which reaches about 10,000 flops and is left free
+in the flow, dominates every report at 0.5 to 0.9 ns, although in shift mode
+it has 5 ns. After repair both partitions meet with margin, so no RTL change
+was needed at this stage. Utilization after placement is 61.3% for the lane
+(target 62%) and 59.7% for the reorder (target 60%), from cores sized by the
+cell growth that the first placement measured (1.17 and 1.21).
+
+Not yet run at this stage: hold, the clock tree and routing.
