@@ -59,7 +59,7 @@ step.
      - 11.66
      - setting, 12 um at most
    * - reorder
-     - 71.28 x 224.10
+     - 71.28 x 224.64
      - reorder abstract
    * - east strip
      - 4.32
@@ -74,7 +74,7 @@ step.
 The figures in this note come from the abstracts of the first placed
 partitions. The reorder is shorter than two lanes and the spine, so it is
 centred on the die height, which leaves rows 10.8 um high under it and
-13.5 um high above it.
+12.96 um high above it.
 
 Partitions
 ----------
@@ -186,7 +186,7 @@ channel their buffers were moved 106 um up into the spine.
 The port budgets leave the west pins about a third of a cycle between pin and
 register, so the cells on the nets of ``cpl_*`` and ``rreq_*`` are fenced in
 a region 20 um wide along the west edge, and those of ``db_*`` in a region
-20 um deep at the north end of the west strip. The fences hold 444 cells on
+20 um deep at the north end of the west strip. The fences hold 445 cells on
 the west edge and 96 at the doorbell pins during global placement. They are
 dropped before repair, because repair puts its new buffers into the fence of
 their driver, and one such buffer pulled a beat wire back to the west edge
@@ -291,24 +291,30 @@ arcs of their abstracts.
    * - figure
      - value
    * - top cells after synthesis
-     - 18,335 (2,822 um2)
+     - 18,296 (2,820 um2)
    * - top cells after placement (no taps)
-     - 24,014
+     - 23,973
    * - flops
      - 5,642
    * - cell area after placement
-     - 3,773 um2
+     - 3,744 um2
+   * - port buffers
+     - 365 input, 405 output
+   * - scan chains 48 to 53
+     - 923 to 924 flops each
    * - worst setup slack before repair
-     - -0.089 ns (TNS -0.595 ns)
+     - -0.144 ns (TNS -0.845 ns)
    * - worst setup slack after repair
-     - +0.064 ns
+     - +0.054 ns
 
-Before repair the worst paths are the tag lookup in ``cpl_in``, from the
-completion tag register at the west pins through the 256-entry tag table to
-the header and drop registers in the spine. The tag register must stay within
-20 um of its pin, so the wire to the table comes on top of the table's read
-multiplexer. After repair the worst paths are the ports ``cpl_ready`` and
-``rreq_ready`` (+64 ps and +67 ps), then the tag lookup (+100 ps).
+Before repair the worst paths are ``trst_n`` to the TAP (-144 ps against its
+952 ps bound), ``cpl_ready`` to its pin (-98 ps) and the tag lookup in
+``cpl_in`` (-62 ps). The lookup runs from the completion tag register at the
+west pins through the 256-entry tag table to the header and drop registers in
+the spine. The tag register must stay within 20 um of its pin, so the wire to
+the table comes on top of the table's read multiplexer. After repair the
+worst paths are ``cpl_ready`` (+54 ps), the tag lookup (+78 ps) and
+``rreq_ready`` (+86 ps).
 
 ``scan_en`` is left out of the functional timing. The reorder's abstract asks
 for 784 ps of setup at its ``scan_en`` pin, the delay of its own enable tree,
