@@ -1,4 +1,4 @@
-include = "signoff/wrw_top.limits.toml"
+include = ["signoff/wrw_top.limits.toml", "flow/top/bump_map.toml"]
 design = "design.json"
 
 [files]
