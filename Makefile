@@ -98,3 +98,8 @@ ci-checks: ci-flow
 	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults
 
 ci: ci-function ci-flow ci-early ci-checks
+
+# PICTURES FOR THE RECORDS
+# runs/*.png are generated here from the layout pictures, at a size fit for the README.
+runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
+	convert $< -resize 900x $@
