@@ -74,9 +74,9 @@ check-floorplan-fault: $(BUILD)/wrw_lane/placed.def
 # SIGN-OFF RUNS OF CI
 SIGNOFF_CI := $(BUILD)/ci
 LEVELS := wrw_top wrw_lane wrw_reorder
-CI_FUNCTION_wrw_top := lock,design,bench,mutants
-CI_FUNCTION_wrw_lane := lock,design,bench
-CI_FUNCTION_wrw_reorder := lock,design,bench
+CI_FUNCTION_wrw_top := lock,design,bench,coverage,mutants
+CI_FUNCTION_wrw_lane := lock,design,bench,coverage,mutants
+CI_FUNCTION_wrw_reorder := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks
 ci-function:
