@@ -12,26 +12,29 @@ MACROS_wrw_reorder := fakeregfile_128x64
 
 partition_sdc = constraints/$(1).sdc
 
-# The stage whose database gives the partitions' views.
-PARTITION_ABSTRACT_STAGE := 8_place
+# The stage whose database gives the partitions' views: the routed and filled one.
+PARTITION_ABSTRACT_STAGE := final
 
 # Partitions route signals and their grid on M1 to M6.
 PARTITION_SIGNAL_LAYERS := M2-M6
 PARTITION_CLOCK_LAYERS := M4-M6
 
-# $(call partition_env,LEVEL,CORNER): settings of a layout run
+# $(call partition_env,LEVEL,CORNER[,HOLD_CORNER]): settings of a layout run;
+# stages from the clock tree on also load a corner for hold.
+partition_macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 partition_env = LEVEL=$(1) CORNER=$(2) RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  LIB_FILES="$(LIBS_$(2)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)" \
+  LIB_FILES="$(LIBS_$(2)) $(call partition_macro_libs,$(1))" \
+  $(if $(3),HOLD_LIB_FILES="$(LIBS_$(3)) $(call partition_macro_libs,$(1))") \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FILE=$(call partition_sdc,$(1)) \
   SIGNAL_LAYERS=$(PARTITION_SIGNAL_LAYERS) CLOCK_LAYERS=$(PARTITION_CLOCK_LAYERS) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_CELLS="$(MACROS_$(1))" \
   MACRO_LEFS="$(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" ABSTRACT_STAGE=$(PARTITION_ABSTRACT_STAGE)
 
-# $(call run_partition_layout,SCRIPT,LOG,CORNER): one layout run on the level of the target's folder
+# $(call run_partition_layout,SCRIPT,LOG,CORNER[,HOLD_CORNER]): one layout run on the level of the target's folder
 define run_partition_layout
 	@mkdir -p $(@D)/logs
 	@echo "layout: $(1) for $(call level_of,$(@D))"
-	@$(call partition_env,$(call level_of,$(@D)),$(3)) $(call lay_out,$(1)) > $(@D)/logs/$(2).log 2>&1 \
+	@$(call partition_env,$(call level_of,$(@D)),$(3),$(4)) $(call lay_out,$(1)) > $(@D)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/$(2).log; exit 1; }
 endef
 
@@ -103,14 +106,66 @@ $(foreach stage,$(PARTITION_LAYOUT_STAGES),$(call in_partitions,$(stage).odb)): 
 $(call in_partitions,placed.def): %/placed.def: %/8_place.odb
 	@test -f $@ && touch $@
 
-# PICTURE
+# ROUTING STAGES
+# Setup is repaired at the slow corner and hold at both.
+$(call in_partitions,9_cts.stamp): %/9_cts.stamp: %/8_place.odb flow/partition/cts.tcl \
+    flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
+
+$(call in_partitions,10_groute.stamp): %/10_groute.stamp: %/9_cts.odb flow/partition/groute.tcl \
+    flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
+
+$(call in_partitions,11_route.stamp): %/11_route.stamp: %/10_groute.odb flow/partition/route.tcl \
+    $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
+
+$(call in_partitions,final.stamp): %/final.stamp: %/11_route.odb flow/partition/finish.tcl scripts/scan_check.tcl \
+    $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
+
+PARTITION_SCRIPT_9_cts := cts
+PARTITION_SCRIPT_10_groute := groute
+PARTITION_SCRIPT_11_route := route
+PARTITION_SCRIPT_final := finish
+PARTITION_ROUTE_STAGES := 9_cts 10_groute 11_route final
+
+$(foreach stage,$(PARTITION_ROUTE_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
+	$(call run_partition_layout,flow/partition/$(PARTITION_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow,fast)
+
+$(call in_partitions,final.def): %/final.def: %/final.odb
+	@test -f $@ && touch $@
+
+# GDS
+# The memories ship LEF views only, so their cells keep the LEF's pins.
+PARTITION_CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PARTITION_GDS_ALLOW_EMPTY := fake.*
+partition_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)
+
+$(call in_partitions,final.gds): %/final.gds: %/final.def scripts/merge_gds.py
+	@echo "gds: $(call level_of,$*)"
+	@python3 scripts/merge_gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(call partition_lefs,$(call level_of,$*)) --cells $(PARTITION_CELL_GDS) \
+	  --allow-empty '$(PARTITION_GDS_ALLOW_EMPTY)' > $*/logs/gds.log 2>&1 \
+	  || { tail -n 30 $*/logs/gds.log; exit 1; }
+
+# PICTURES
+# The routed picture is coarser, so that it stays small enough to keep with the runs.
 PARTITION_PICTURE_RESOLUTION := 0.1
+PARTITION_ROUTED_PICTURE_RESOLUTION := 0.25
 $(call in_partitions,placed.png): %/placed.png: %/placed.def scripts/picture.tcl
 	@echo "picture: $(call level_of,$*)"
-	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(call level_of,$*)),$(LEF_DIR)/$(macro).lef)" \
+	@PICTURE_LEFS="$(call partition_lefs,$(call level_of,$*))" \
 	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PARTITION_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $*/logs/picture.log 2>&1 \
 	  || { tail -n 30 $*/logs/picture.log; exit 1; }
+
+$(call in_partitions,final.png): %/final.png: %/final.def scripts/picture.tcl
+	@echo "picture: routed $(call level_of,$*)"
+	@PICTURE_LEFS="$(call partition_lefs,$(call level_of,$*))" \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PARTITION_ROUTED_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $*/logs/picture_final.log 2>&1 \
+	  || { tail -n 30 $*/logs/picture_final.log; exit 1; }
 
 # ABSTRACTS
 # One layout session for each corner, so that no view takes another corner's delays.
@@ -130,8 +185,10 @@ $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): %.lef: %_slow.lib
 	@test -f $@ && touch $@
 
 # TARGETS
-.PHONY: place-all $(foreach level,$(PARTITIONS),synth-$(level) place-$(level) picture-$(level) abstract-$(level))
+.PHONY: place-all route-all $(foreach level,$(PARTITIONS),synth-$(level) place-$(level) picture-$(level) abstract-$(level) \
+  route-$(level) final-$(level) gds-$(level) picture-final-$(level))
 place-all: $(addprefix place-,$(PARTITIONS))
+route-all: $(addprefix route-,$(PARTITIONS))
 
 $(addprefix synth-,$(PARTITIONS)): synth-%: $(BUILD)/%/synth.v
 	@cat $(BUILD)/$*/synth_summary.txt
@@ -142,3 +199,13 @@ $(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/placed.def
 $(addprefix picture-,$(PARTITIONS)): picture-%: $(BUILD)/%/placed.png
 
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $$(call abstract_views,$(BUILD)/%)
+
+$(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/11_route.odb
+	@cat $(BUILD)/$*/cts_report.txt $(BUILD)/$*/groute_report.txt $(BUILD)/$*/route_report.txt
+
+$(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/final.def
+	@cat $(BUILD)/$*/final_report.txt
+
+$(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/final.gds
+
+$(addprefix picture-final-,$(PARTITIONS)): picture-final-%: $(BUILD)/%/final.png

@@ -24,8 +24,9 @@ set view_sdc $results/abstract_$corner.sdc
 set target [open $view_sdc w]
 puts -nonewline $target $kept
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # The top derates the partition as a cell, so only the memories' own margin stays inside.
 unset_timing_derate
@@ -33,7 +34,7 @@ foreach macro $::env(MACRO_CELLS) {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib

@@ -41,9 +41,10 @@ proc macro_height {inst} {
 # Lower-left corner on the placement grid: x in steps of 0.432 um (sites and M5
 # tracks), y in steps of 2.16 um (pairs of rows and M4 tracks), so the pins on
 # M4 sit on tracks in every orientation. A corner that the grid puts outside the
-# core moves one step in.
-proc place_memory {inst x y orient} {
-  set x [expr {0.432 * round($x / 0.432)}]
+# core moves one step in. A shift in x, added after the rounding, moves a macro
+# off the grid where its pins need it.
+proc place_memory {inst x y orient {x_shift 0.0}} {
+  set x [expr {0.432 * round($x / 0.432) + $x_shift}]
   set y [expr {2.16 * round($y / 2.16)}]
   if {$x < $::core_lx} {
     set x [expr {$x + 0.432}]

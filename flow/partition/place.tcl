@@ -5,6 +5,11 @@ read_timing_setup
 
 # PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# PORT BUFFERS
+# Every port meets a buffer of its own, so that the top drives and loads one
+# known cell at each pin.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

@@ -22,12 +22,18 @@ set column_x [list \
   [expr {$core_lx + $west_strip + 2 * $memory_width + $channel + $back_gap}] \
   [expr {$core_lx + $west_strip + 3 * $memory_width + 2 * $channel + $back_gap}]]
 set column_orient {MY R0 MY R0}
+
+# The register file's supply bars on M4 end 0.024 um short of its pins. Facing
+# west (R0) on the grid, an M5 track runs through every pin, and the router's
+# via there reaches the bar. The west-facing columns move 0.016 um east, which
+# puts that track just outside the pins, as in the mirrored columns.
+set column_shift {0.0 0.016 0.0 0.016}
 set stack_y [expr {2.16 * round(($core_ly + $core_uy - $stack_height) / 2 / 2.16)}]
 
 for {set c 0} {$c < $columns} {incr c} {
   for {set g 0} {$g < $groups} {incr g} {
     set inst [find_macros "g_column\\\[$c\\\].g_group\\\[$g\\\].u_slot.*"]
     set y [expr {$stack_y + $g * $stack_pitch}]
-    place_memory $inst [lindex $column_x $c] $y [lindex $column_orient $c]
+    place_memory $inst [lindex $column_x $c] $y [lindex $column_orient $c] [lindex $column_shift $c]
   }
 }
