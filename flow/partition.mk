@@ -152,7 +152,7 @@ $(call in_partitions,final.gds): %/final.gds: %/final.def scripts/merge_gds.py
 # PICTURES
 # The routed picture is coarser, so that it stays small enough to keep with the runs.
 PARTITION_PICTURE_RESOLUTION := 0.1
-PARTITION_ROUTED_PICTURE_RESOLUTION := 0.25
+PARTITION_ROUTED_PICTURE_RESOLUTION := 0.35
 $(call in_partitions,placed.png): %/placed.png: %/placed.def scripts/picture.tcl
 	@echo "picture: $(call level_of,$*)"
 	@PICTURE_LEFS="$(call partition_lefs,$(call level_of,$*))" \
