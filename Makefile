@@ -86,7 +86,7 @@ ci-function:
 	    || exit 1; \
 	done
 
-ci-flow: place-all place-wrw_top
+ci-flow: gds-wrw_lane gds-wrw_reorder place-wrw_top
 
 ci-early: ci-flow
 	@for level in $(LEVELS); do \
