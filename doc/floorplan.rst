@@ -25,10 +25,11 @@ pins and the clock are on the south edge.
      west: cpl_*, rreq_*
 
 The scripts are in ``flow/top`` and run in this order: ``floorplan.tcl``
-(outline, partitions, channels, rows, taps, port fences, pins),
-``pdn.tcl`` (power grid), ``stitch.tcl`` (first placement and scan chains),
-``place.tcl`` (placement and timing) and ``bumps.tcl`` (bump map for the drop
-analysis). Every size below is taken
+(outline, partitions, channels, rows, taps, port fences, pin regions),
+``pdn.tcl`` (power grid and pins), ``stitch.tcl`` (first placement and scan
+chains), ``place.tcl`` (placement and timing), ``cts.tcl``,
+``global_route.tcl``, ``route.tcl`` and ``finish.tcl`` (clock tree, routing
+and fill), and ``bumps.tcl`` (bump map for the drop analysis). Every size below is taken
 from the partitions' abstracts when the scripts run, so a new abstract moves
 the outline without an edit.
 
@@ -179,6 +180,10 @@ Pins
      - ``scan_in``, ``scan_out`` of the reorder's chains
      - M5, M7
      - under the reorder
+
+Pins are placed after the power grid, so that none lands on a strap of its
+own layer. Placed before it, four pins on M5 overlapped the M5 straps under
+the west strip and the reorder, and the router could not close around them.
 
 The test pins sit where their port buffers have rows next to them. In the
 channel their buffers were moved 106 um up into the spine.

@@ -202,7 +202,7 @@ set_io_pin_constraint -pin_names $reorder_test_ports \
   -region bottom:[expr {$reorder_x + 1}]-[expr {$reorder_x + $reorder_width - 1}]
 
 # The clock enters in the middle of the channel between lanes 2 and 3 and runs straight up to the spine.
+# The other pins are placed after the power grid, whose straps they must keep clear of.
 place_pin -pin_name clk -layer M5 -location [list [expr {($lane_channel_x0 + $lane_x1) / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 write_db $::env(RESULTS)/2_floorplan.odb

@@ -44,4 +44,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# PINS
+# Placed now, so that no pin lands on a strap of its layer; the regions come from the floorplan.
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
 write_db $::env(RESULTS)/3_pdn.odb
