@@ -5,9 +5,13 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/$(TOP).sdc
 TOP_CONSTRAINTS := $(sort $(wildcard constraints/*))
-PARTITION_VIEWS ?= $(BUILD)
+# The views are named by their full path, which no rule of the partition flow makes, so that the top takes
+# them as they stand and never starts a partition's layout.
+PARTITION_VIEWS ?= $(abspath $(BUILD))
 TOP_MACRO_LEFS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_MACRO_LIBS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_slow.lib)
+TOP_MACRO_HOLD_LIBS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_fast.lib)
+TOP_MACRO_GDS ?= $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.gds)
 
 # The TAP and the reset synchronizer need the flops with asynchronous set and reset.
 TOP_SYNTH_DONT_USE := $(filter-out DFFASR*,$(SYNTH_DONT_USE))
@@ -23,12 +27,18 @@ top_env = RESULTS=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)"
 TOP_COMMON := flow/top.mk flow/top/settings.tcl flow/top/libraries.tcl flow/top/scan_ports.tcl tools/tools.mk
 
+# Stages from the clock tree on load the fast corner too, for hold.
+top_hold_env = HOLD_LIB_FILES="$(LIBS_fast) $(TOP_MACRO_HOLD_LIBS)"
+TOP_CLOCKED_STAGES := cts global_route route finish
+TOP_CLOCKED_COMMON := $(TOP_COMMON) flow/top/timing.tcl $(TOP_SDC) $(TOP_CONSTRAINTS)
+
 # $(call run_top,STAGE): one layout run of the top. A stage that fails loses its database, so that the
 # next make runs it again, but keeps its reports.
 define run_top
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "layout: $(1) for $(TOP)"
-	@$(top_env) $(call lay_out,flow/top/$(1).tcl) > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	@$(top_env) $(if $(filter $(1),$(TOP_CLOCKED_STAGES)),$(top_hold_env)) $(call lay_out,flow/top/$(1).tcl) \
+	  > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/$(1).log; rm -f $@; exit 1; }
 endef
 
@@ -65,16 +75,51 @@ $(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_stitch.odb flow/top/place.tcl scripts/sca
     $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_COMMON) FORCE
 	$(call content_stamp,$(top_env))
 
+# The clock tree balances the partitions' clock pins by the latency in their views, so a new view
+# starts the top again from the tree.
+$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/5_place.odb flow/top/cts.tcl $(TOP_MACRO_LIBS) $(TOP_MACRO_HOLD_LIBS) \
+    $(TOP_CLOCKED_COMMON) FORCE
+	$(call content_stamp,$(top_env) $(top_hold_env))
+
+$(TOP_DIR)/7_grt.stamp: $(TOP_DIR)/6_cts.odb flow/top/global_route.tcl $(TOP_CLOCKED_COMMON) FORCE
+	$(call content_stamp,$(top_env) $(top_hold_env))
+
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_grt.odb flow/top/route.tcl $(TOP_COMMON) FORCE
+	$(call content_stamp,$(top_env) $(top_hold_env))
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/8_route.odb flow/top/finish.tcl scripts/scan_check.tcl $(TOP_CLOCKED_COMMON) FORCE
+	$(call content_stamp,$(top_env) $(top_hold_env))
+
 TOP_STAGE_2_floorplan := floorplan
 TOP_STAGE_3_pdn := pdn
 TOP_STAGE_4_stitch := stitch
 TOP_STAGE_5_place := place
+TOP_STAGE_6_cts := cts
+TOP_STAGE_7_grt := global_route
+TOP_STAGE_8_route := route
+TOP_STAGE_final := finish
+TOP_STAGES := 2_floorplan 3_pdn 4_stitch 5_place 6_cts 7_grt 8_route final
 
-$(addprefix $(TOP_DIR)/,2_floorplan.odb 3_pdn.odb 4_stitch.odb 5_place.odb): %.odb: %.stamp
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): %.odb: %.stamp
 	$(call run_top,$(TOP_STAGE_$(notdir $*)))
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/5_place.odb
 	@test -f $@ && touch $@
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@ && touch $@
+
+# GDS
+# The partitions' own GDS come in whole. The memories inside them ship LEF views only and keep their pins.
+TOP_CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TOP_GDS_ALLOW_EMPTY := fake.*
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_MACRO_GDS) scripts/merge_gds.py
+	@echo "gds: $(TOP)"
+	@python3 scripts/merge_gds.py $< $@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) --cells $(TOP_CELL_GDS) $(TOP_MACRO_GDS) \
+	  --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # BUMP MAP
 # The map is committed beside the scripts, since sign-off reads it as the grid's sources.
@@ -87,15 +132,17 @@ flow/top/bump_map.toml: $(TOP_DIR)/3_pdn.odb flow/top/bumps.tcl
 # PICTURE
 # At 0.2 um a pixel the top's cells still show between the partitions.
 TOP_PICTURE_RESOLUTION := 0.2
-$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
-	@echo "picture: $(TOP)"
+# The routed picture is coarser, so that it stays small enough to keep with the runs.
+TOP_ROUTED_PICTURE_RESOLUTION := 0.5
+$(TOP_DIR)/placed.png $(TOP_DIR)/final.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/top/picture.tcl
+	@echo "picture: $(TOP) $*"
 	@PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  PICTURE_RESOLUTION=$(TOP_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 30 $(TOP_DIR)/logs/picture.log; exit 1; }
+	  PICTURE_RESOLUTION=$(if $(filter final,$*),$(TOP_ROUTED_PICTURE_RESOLUTION),$(TOP_PICTURE_RESOLUTION)) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/picture_$*.log; exit 1; }
 
 # TARGETS
-.PHONY: synth-$(TOP) place-$(TOP) picture-$(TOP) bumps-$(TOP)
+.PHONY: synth-$(TOP) place-$(TOP) picture-$(TOP) bumps-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) picture-final-$(TOP)
 synth-$(TOP): $(TOP_DIR)/synth.v
 	@cat $(TOP_DIR)/synth_summary.txt
 
@@ -104,4 +151,67 @@ place-$(TOP): $(TOP_DIR)/placed.def
 
 picture-$(TOP): $(TOP_DIR)/placed.png
 
+route-$(TOP): $(TOP_DIR)/8_route.odb
+	@cat $(TOP_DIR)/cts_summary.txt $(TOP_DIR)/grt_summary.txt $(TOP_DIR)/route_summary.txt
+
+final-$(TOP): $(TOP_DIR)/final.def
+	@cat $(TOP_DIR)/final_summary.txt
+
+gds-$(TOP): $(TOP_DIR)/final.gds
+
+picture-final-$(TOP): $(TOP_DIR)/final.png
+
 bumps-$(TOP): flow/top/bump_map.toml
+
+# FLAT TIMING
+# Both levels at once: each level's routed netlist and extracted parasitics, the top's constraints of each
+# mode, one corner a session. The top's parasitics come from its last stage, the partitions' are extracted
+# here from their routed databases.
+FLAT_DIR := $(TOP_DIR)/flat
+FLAT_MODES := func bist shift
+FLAT_CORNERS := slow fast
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_NETLISTS := $(TOP_DIR)/final.v $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.v)
+FLAT_MEMORY_LIBS := $(foreach level,$(PARTITIONS),$(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib))
+FLAT_PARASITICS := wrw_top $(TOP_DIR)/final.spef $(foreach lane,$(FLAT_LANES),$(lane) $(FLAT_DIR)/wrw_lane.spef) \
+  u_reorder $(FLAT_DIR)/wrw_reorder.spef
+
+# $(call flat_run,MODE,CORNER,PARASITICS,REPORT): one session of flat timing
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+  FLAT_PARASITICS="$(3)" FLAT_SDCS="constraints/mode_$(1).sdc $(TOP_SDC)" FLAT_REPORT=$(4) THREADS=$(THREADS) \
+  $(call lay_out,scripts/flat_timing.tcl)
+
+$(foreach level,$(PARTITIONS),$(FLAT_DIR)/$(level).spef): $(FLAT_DIR)/%.spef: $(PARTITION_VIEWS)/%/final.odb \
+    scripts/flat_timing_extract.tcl
+	@mkdir -p $(@D)
+	@echo "extraction: $*"
+	@FLAT_ODB=$< FLAT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(call lay_out,scripts/flat_timing_extract.tcl) > $(FLAT_DIR)/$*_extract.log 2>&1 \
+	  || { tail -n 30 $(FLAT_DIR)/$*_extract.log; rm -f $@; exit 1; }
+
+FLAT_INPUTS := $(FLAT_NETLISTS) $(TOP_DIR)/final.spef $(foreach level,$(PARTITIONS),$(FLAT_DIR)/$(level).spef) \
+  scripts/flat_timing.tcl $(TOP_SDC) $(TOP_CONSTRAINTS)
+
+# Every mode and corner runs, and the target fails if any of them does.
+.PHONY: flat-timing flat-timing-fault
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_run,$(mode),$(corner),$(FLAT_PARASITICS),$(FLAT_DIR)/$(mode)_$(corner).rpt) \
+	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 || failed=1; \
+	  grep -h '^FLAT TIMING' $(FLAT_DIR)/$(mode)_$(corner).rpt 2>/dev/null \
+	    || { tail -n 5 $(FLAT_DIR)/$(mode)_$(corner).log; echo "FLAT TIMING FAIL $(mode) $(corner): no verdict"; failed=1; };)) \
+	exit $$failed
+
+# The reorder's parasitics given for lane 0 must stop the run.
+FLAT_FAULT_PARASITICS := $(subst u_lane0 $(FLAT_DIR)/wrw_lane.spef,u_lane0 $(FLAT_DIR)/wrw_reorder.spef,$(FLAT_PARASITICS))
+flat-timing-fault: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/faults
+	@if $(call flat_run,func,slow,$(FLAT_FAULT_PARASITICS),$(BUILD)/faults/flat_timing.rpt) \
+	    > $(BUILD)/faults/flat_timing.log 2>&1; then \
+	  echo "flat-timing-fault: the run passed with the reorder's parasitics on u_lane0"; exit 1; \
+	elif grep -q 'describes wrw_reorder, not wrw_lane of u_lane0' $(BUILD)/faults/flat_timing.log; then \
+	  echo "flat-timing-fault: failed as it must: $$(grep -m1 -o 'flat_timing.tcl: .*' $(BUILD)/faults/flat_timing.log)"; \
+	else \
+	  tail -5 $(BUILD)/faults/flat_timing.log; echo "flat-timing-fault: failed for another reason"; exit 1; \
+	fi

@@ -8,8 +8,21 @@ if {[info exists read_views]} {
     read_lef $lef
   }
 }
-foreach liberty $::env(LIB_FILES) {
-  read_liberty $liberty
+
+# LIBRARIES
+# Stages from the clock tree on load the fast corner too, for hold.
+if {[info exists ::env(HOLD_LIB_FILES)]} {
+  define_corners slow fast
+  foreach liberty $::env(LIB_FILES) {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::env(HOLD_LIB_FILES) {
+    read_liberty -corner fast $liberty
+  }
+} else {
+  foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(THREADS)

@@ -30,3 +30,15 @@ set strap_m9 {1.6 10.0}
 
 # PLACEMENT
 set placement_density 0.60
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew 20          ;# ps, inside the 30 ps that the port registers may stray from the mean
+set hold_margin 15             ;# ps, for routing and for the partitions clocked up to 30 ps apart in flat timing
+
+# ROUTING
+set routing_adjustment 0.25    ;# share of each layer's tracks held back from global routing
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $::env(RESULTS)/6_cts.odb
+read_clocked_timing_setup
+
+# GLOBAL ROUTE
+# A quarter of each layer's tracks is held back for the detailed router. The route stops with an
+# error where it cannot end without overflow.
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
+global_route -congestion_report_file $::env(RESULTS)/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_stage_report grt_unrepaired
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+write_stage_report grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS)/grt_limits.rpt
+
+write_db $::env(RESULTS)/7_grt.odb
