@@ -42,6 +42,7 @@ FORCE:
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
+include tools/eqcheck.mk
 
 .PHONY: model
 model:
@@ -95,7 +96,7 @@ ci-early: ci-flow
 	done
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults
+	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults eqcheck-all eqcheck-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 
