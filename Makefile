@@ -82,18 +82,14 @@ CI_FUNCTION_wrw_reorder := lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-flow ci-early ci-checks
 ci-function:
 	signoff lock
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION_$$level) -j $(THREADS) --out $(SIGNOFF_CI)/$$level.function \
-	    || exit 1; \
-	done
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_FUNCTION_$(level)) -j $(THREADS) \
+	  --out $(SIGNOFF_CI)/$(level).function &&) true
 
 ci-flow: gds-wrw_lane gds-wrw_reorder place-wrw_top
 
 ci-early: ci-flow
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def -j $(THREADS) --out $(SIGNOFF_CI)/$$level.early \
-	    || exit 1; \
-	done
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/placed.def -j $(THREADS) \
+	  --out $(SIGNOFF_CI)/$(level).early &&) true
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults eqcheck-all eqcheck-fault
