@@ -287,7 +287,7 @@ timing-driven pass, port buffering, electrical repair and setup repair in
 functional mode, with the scan controls held low, as the partitions do.
 Timing is taken at the slow corner with 5% derates on cells and nets, 30 ps
 of setup uncertainty and ideal clocks. The partitions are timed through the
-arcs of their abstracts.
+arcs of their routed views.
 
 .. list-table::
    :header-rows: 1
@@ -296,32 +296,114 @@ arcs of their abstracts.
    * - figure
      - value
    * - top cells after synthesis
-     - 18,296 (2,820 um2)
+     - 18,292 (2,822 um2)
    * - top cells after placement (no taps)
-     - 23,973
+     - 23,773
    * - flops
      - 5,642
    * - cell area after placement
-     - 3,744 um2
+     - 3,731 um2
    * - port buffers
-     - 365 input, 405 output
+     - 366 input, 405 output
    * - scan chains 48 to 53
      - 923 to 924 flops each
    * - worst setup slack before repair
-     - -0.144 ns (TNS -0.845 ns)
+     - -0.273 ns (TNS -1.707 ns)
    * - worst setup slack after repair
-     - +0.054 ns
+     - +0.068 ns
 
-Before repair the worst paths are ``trst_n`` to the TAP (-144 ps against its
-952 ps bound), ``cpl_ready`` to its pin (-98 ps) and the tag lookup in
-``cpl_in`` (-62 ps). The lookup runs from the completion tag register at the
-west pins through the 256-entry tag table to the header and drop registers in
-the spine. The tag register must stay within 20 um of its pin, so the wire to
-the table comes on top of the table's read multiplexer. After repair the
-worst paths are ``cpl_ready`` (+54 ps), the tag lookup (+78 ps) and
-``rreq_ready`` (+86 ps).
+Before repair the worst paths are the tag lookup in ``cpl_in``, from the
+completion tag register at the west pins through the 256-entry tag table to
+the drop, beat and header registers in the spine (-273 ps). The tag register
+must stay within 20 um of its pin, so the wire to the table comes on top of
+the table's read multiplexer. After repair the worst paths are ``cpl_ready``
+to its pin (+68 ps), the configuration response (+72 ps) and the request
+arbiter's staging registers (+75 ps).
 
-``scan_en`` is left out of the functional timing. The reorder's abstract asks
-for 784 ps of setup at its ``scan_en`` pin, the delay of its own enable tree,
-which misses the functional period by 286 ps. The sign-off modes hold
-``scan_en`` at 0 in functional and BIST modes and time it at 5 ns in shift.
+``scan_en`` is left out of the functional timing. The reorder's view asks
+for far more setup at its ``scan_en`` pin than the functional period leaves,
+the delay of its own enable tree. The sign-off modes hold ``scan_en`` at 0 in
+functional and BIST modes and time it at 5 ns in shift.
+
+Clock tree
+----------
+
+The tree is built on the placed top from the ``clk`` pin in the channel
+between lanes 2 and 3, with BUFx4 to BUFx12 cells of the SLVT flavour and a
+skew limit of 20 ps. Clock wires are estimated as M5, since the platform's
+default of 51 ohm/um is more than twice M5's resistance. Each partition's
+``clk`` pin is a sink of the tree, and its view gives the latency inside the
+partition as a clock tree path (about 220 ps at the slow corner). The tree
+drives the partition pins that much earlier than the top's flops, so the
+partitions' registers and the top's own are clocked together.
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean arrival at the registers. Setup is repaired in functional mode
+at the slow corner and hold at both corners with the scan controls free,
+which also covers the shift paths. Hold is repaired to 15 ps rather than to
+0, for the wires that routing adds and because flat timing takes the port
+budgets from the mean arrival over all registers, partitions included (see
+*Partition budgets*, section "Flat timing").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure (sign-off, extracted)
+     - value
+   * - clock buffers, ``clk`` and ``tck``
+     - 179 and 26
+   * - mean latency of ``clk`` at SS, TT, FF
+     - 383, 297, 250 ps
+   * - skew of ``clk`` at the top's registers
+     - 8 ps
+   * - port registers from the mean arrival
+     - 3.5 ps at most (limit 30 ps)
+   * - clock slew at the registers
+     - 25 ps (limit 60 ps)
+
+Routing
+-------
+
+Global routing holds back a quarter of the tracks on M2 to M7 for the
+detailed router. Signals and clocks are routed on M1 to M7 under the grid's
+M8 and M9 straps. Repair on the global routes buffers about 5,900 nets that
+run into or over the partitions, which adds 6,700 buffers to the top's rows,
+and adds hold buffers where those changed the early paths. The empty rows
+are then filled with filler cells, and the taps stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - global route overflow
+     - 0 (47 gcell edges over the adjusted capacity, all with free tracks)
+   * - detailed route violations
+     - 0
+   * - wire length
+     - 381,865 um (M4 120,000, M2 95,000, M6 76,000, M3 59,000)
+   * - vias
+     - 295,236
+   * - top cells after routing (no taps or fillers)
+     - 31,286 (4,378 um2)
+   * - hold buffers
+     - 1,199 after the tree and 988 on the global routes
+
+The worst setup path on extracted wires is ``cpl_ready`` to its pin and the
+worst hold path is a completion input to its port register at the fast
+corner. Sign-off's figures for the routed top are in the runs record.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels at once, as *Partition budgets*
+describes, in func, bist and shift at the slow and the fast corner. Each
+report lists the mean clock arrival of every partition instance against the
+top's own registers, and the worst setup and hold paths out of and into each
+instance, with the time at the partition's port against its budget. On the
+routed views every partition's registers are clocked 25 to 26 ps before the
+top's at the slow corner and 12 to 17 ps before at the fast corner. The
+tree aims each partition pin by the clock tree path of its view, which lies
+above the mean latency inside the partition, so all five lead.

@@ -65,6 +65,39 @@ memories. A dash means the run did not reach that figure.
      - 4,681
      - 59.7%
      - `Placement of the partitions`_
+   * - wrw_top
+     - placement
+     - 921d473
+     - +68.2
+     - 0
+     - -
+     - -
+     - -
+     - 3,731
+     - 79.9%
+     - ``wrw_top_route.rst``
+   * - wrw_top
+     - global route
+     - 921d473
+     - +7.0
+     - 0
+     - +15.0
+     - 0
+     - -
+     - 4,378
+     - 80.6%
+     - ``wrw_top_route.rst``
+   * - wrw_top
+     - route
+     - 921d473
+     - +26.0
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 4,378
+     - 80.6%
+     - ``wrw_top_route.rst``
 
 First synthesis and the sizing parameter
 ----------------------------------------
