@@ -124,6 +124,16 @@ module wrw_tb;
   longint chase_max = 0;
   int chase_count = 0;
 
+  // Reads and deliveries of each queue since the last core reset
+  longint queue_reads[QUEUES];
+  longint queue_released[QUEUES];
+  bit queue_used[QUEUES];
+
+  // Turn check, from a doorbell that gives an idle queue work to that queue's first read
+  bit turn_check = 1'b0;
+  longint turn_start[int][int];
+  longint turn_most = 0;
+
   // Previous sample, for the hold rules of the design's outputs
   bit           held_rreq = 1'b0;
   logic [95:0]  held_rreq_data;
@@ -196,6 +206,12 @@ module wrw_tb;
     db_fall_time = -1.0;
     held_rreq = 1'b0;
     held_wqe = 1'b0;
+    turn_start.delete();
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      queue_reads[qid] = 0;
+      queue_released[qid] = 0;
+      queue_used[qid] = 1'b0;
+    end
   endfunction
 
   function void end_reset();
@@ -354,6 +370,7 @@ module wrw_tb;
     // TRANSFERS
     if (take_db) begin
       doorbells.sent();
+      turn_doorbell(db_data);
       model.accept_packet(db_data);
       if (first_doorbell < 0)
         first_doorbell = cycle;
@@ -373,12 +390,49 @@ module wrw_tb;
     if (take_rreq) begin
       entry = model.accept_request(rreq_data);
       dma.accept(entry.tag[7:0], entry.data, cycle);
+      turn_read(entry.qid);
     end
     if (take_wqe) begin
       model.accept_beat(wqe_data, wqe_qid, wqe_last, wqe_cfg);
-      if (!wqe_cfg && wqe_last)
+      if (!wqe_cfg && wqe_last) begin
         delivered_total++;
+        queue_released[wqe_qid]++;
+      end
     end
+  endfunction
+
+  // TURN CHECK
+  // While a queue waits for its first read, each other queue of its lane may end the turn it
+  // is in and take one more, so it gets at most 2 x QUANTUM reads, and one more that its lane
+  // had chosen before the doorbell arrived. QUANTUM must stay fixed while the check is on.
+  function void turn_doorbell(logic [127:0] packet);
+    int qid;
+    qid = int'(packet[74:64]);
+    if (!turn_check || packet[127:126] != KIND_DOORBELL || packet[95:80] == '0 || model.posted[qid] != 0)
+      return;
+    foreach (queue_set[index])
+      if (queue_set[index] % LANES == qid % LANES && queue_set[index] != qid)
+        turn_start[qid][queue_set[index]] = queue_reads[queue_set[index]];
+  endfunction
+
+  function void turn_read(int qid);
+    longint limit;
+    longint taken;
+    longint start[int];
+    queue_reads[qid]++;
+    if (!turn_start.exists(qid))
+      return;
+    limit = 2 * (model.quantum == 0 ? 1 : model.quantum) + 1;
+    start = turn_start[qid];
+    foreach (start[other]) begin
+      taken = queue_reads[other] - start[other];
+      if (taken > turn_most)
+        turn_most = taken;
+      if (taken > limit)
+        fail($sformatf("queue %0d had %0d reads while queue %0d waited for its turn, at most %0d allowed with QUANTUM %0d",
+                       other, taken, qid, limit, model.quantum));
+    end
+    turn_start.delete(qid);
   endfunction
 
   // WAITING
@@ -408,6 +462,16 @@ module wrw_tb;
   // POSTING AND CONFIGURATION
   task automatic post(input int qid, input int count);
     doorbells.push(doorbell_packet(qid, model.link(qid, count), count));
+    queue_used[qid] = 1'b1;
+  endtask
+
+  // Every queue posted since the last core reset gets one more WQE, so that a queue which an
+  // earlier case left unable to start is found.
+  task automatic revisit(input longint limit);
+    for (int qid = 0; qid < QUEUES; qid++)
+      if (queue_used[qid])
+        post(qid, 1);
+    drain(limit);
   endtask
 
   task automatic cfg_write(input logic [15:0] address, input logic [31:0] data);
@@ -507,12 +571,16 @@ module wrw_tb;
     end
   endtask
 
-  function void pick_queues(int count, int lanes, int first_lane = 0);
+  // A per_lane above zero takes the lanes in turn, that many queues each.
+  function void pick_queues(int count, int lanes, int first_lane = 0, int per_lane = 0);
     int taken[int];
     queue_set.delete();
     while (queue_set.size() < count) begin
       int qid;
-      qid = queue_in_lane(first_lane + int'($urandom() % lanes));
+      if (per_lane > 0)
+        qid = queue_in_lane(first_lane + queue_set.size() / per_lane);
+      else
+        qid = queue_in_lane(first_lane + int'($urandom() % lanes));
       if (!taken.exists(qid)) begin
         taken[qid] = 1;
         queue_set.push_back(qid);
@@ -775,8 +843,46 @@ module wrw_tb;
       if (first_doorbell != open_cycle)
         fail($sformatf("first doorbell after the reset taken at cycle %0d, db_ready rose at %0d", first_doorbell, open_cycle));
     end
+
+    // Counts with every bit set, cut short by a core reset
+    smooth_ports(60);
+    long_counts(2000);
+    core_reset(8);
+    wait_open(3000);
+    rough_ports();
+    pick_queues(48, LANES);
     traffic(2500);
     settle(12000);
+  endtask
+
+  // Every lane gets a doorbell of 2^b + r WQEs for each count bit b, with r at 0 or 1, so a
+  // lost count bit leaves at most r to fetch. Each queue must pass that within the limit.
+  task automatic long_counts(input longint limit);
+    int counts[int];
+    longint first_read[int];
+    longint start;
+    int behind;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        int qid;
+        do
+          qid = queue_in_lane(lane);
+        while (counts.exists(qid));
+        counts[qid] = (1 << bit_index) + int'($urandom() % 2);
+        first_read[qid] = queue_reads[qid];
+        post(qid, counts[qid]);
+      end
+    start = cycle;
+    do begin
+      @(sampled);
+      behind = -1;
+      foreach (counts[qid])
+        if (queue_reads[qid] - first_read[qid] < (counts[qid] < 2 ? counts[qid] : 2))
+          behind = qid;
+    end while (behind >= 0 && cycle - start <= limit);
+    if (behind >= 0)
+      fail($sformatf("queue %0d fetched %0d of a doorbell of %0d WQEs in %0d cycles", behind,
+                     queue_reads[behind] - first_read[behind], counts[behind], limit));
   endtask
 
   // RUN 8: TAP RESETS AND CORE RESETS AGAINST A BIST REQUEST
@@ -928,6 +1034,16 @@ module wrw_tb;
     end
     drain(4000);
 
+    // Doorbells racing the turns of a few queues in every lane
+    cfg_write(REG_QUANTUM, 1);
+    smooth_ports(20);
+    race_doorbells(3, 40, 12);
+    drain(4000);
+
+    // Sustained rate after the races, at the reset QUANTUM
+    cfg_write(REG_QUANTUM, 16);
+    sustained_rate(1200, 1000);
+
     // Long doorbells, one per lane, so that the counts pass 255
     smooth_ports(20);
     for (int lane = 0; lane < LANES; lane++)
@@ -943,7 +1059,77 @@ module wrw_tb;
     drain(3000);
     if (chase_max > 12)
       fail($sformatf("chase loop took %0d cycles, more than 12", chase_max));
+    revisit(4000);
     check_registers();
+  endtask
+
+  // Each idle queue posts one WQE, then one more a few cycles later, at its read request or at
+  // its delivery, so that doorbells meet the start and end of its turns.
+  task automatic race_doorbells(input int per_lane, input int rounds, input int spread);
+    pick_queues(per_lane * LANES, LANES, 0, per_lane);
+    foreach (queue_set[index]) begin
+      automatic int qid = queue_set[index];
+      bursts++;
+      fork
+        begin
+          race_queue(qid, rounds, spread);
+          bursts--;
+        end
+      join_none
+    end
+    while (bursts > 0)
+      @(sampled);
+  endtask
+
+  task automatic race_queue(input int qid, input int rounds, input int spread);
+    longint start;
+    for (int round = 0; round < rounds; round++) begin
+      start = cycle;
+      while (queue_released[qid] < queue_reads[qid] + model.linked[qid].size() && cycle - start < 3000)
+        @(sampled);
+      wait_cycles(uniform(0, spread));
+      post(qid, 1);
+      case (round % 4)
+        2: while (queue_reads[qid] < queue_released[qid] + 1 && cycle - start < 3000)
+          @(sampled);
+        3: while (queue_released[qid] < queue_reads[qid] + model.linked[qid].size() && cycle - start < 3000)
+          @(sampled);
+        default: ;
+      endcase
+      wait_cycles(uniform(0, round % 4 < 2 ? 3 : spread));
+      post(qid, 1);
+    end
+  endtask
+
+  // The rate rule's conditions: a DMA latency of 500 cycles, wqe_ready high and 256 busy
+  // queues, 64 in each lane. The window may cut one WQE at each end, so the count in it may
+  // fall one short of the rate.
+  task automatic sustained_rate(input longint warm_up, input longint window);
+    longint start;
+    longint delivered;
+    int index;
+    smooth_ports(500);
+    pick_queues(64 * LANES, LANES, 0, 64);
+    post_each(3);
+    start = cycle;
+    index = 0;
+    while (cycle < start + warm_up + window) begin
+      @(sampled);
+      if (cycle == start + warm_up)
+        delivered = delivered_total;
+      for (int check = 0; check < 4; check++) begin
+        int qid;
+        qid = queue_set[index];
+        index = (index + 1) % queue_set.size();
+        if (model.linked[qid].size() < 3)
+          post(qid, 3);
+      end
+    end
+    delivered = delivered_total - delivered;
+    $display("%0d WQEs delivered in %0d cycles at a DMA latency of 500", delivered, window);
+    if (delivered < window / 2 - 1)
+      fail($sformatf("%0d WQEs delivered in %0d cycles, fewer than 500 per 1,000", delivered, window));
+    drain(4000);
   endtask
 
   // RUN 10: BIST REQUEST IN MID-TRAFFIC
@@ -1015,6 +1201,36 @@ module wrw_tb;
     post(queue_set[1], 3);
     drain(6000);
 
+    // Turns of QUANTUM 1 in a crowded lane, with short doorbells all the while.
+    // Long stalls of the WQE port hold back every release, so turns end late and queues wait long.
+    cfg_write(REG_QUANTUM, 1);
+    wait_cycles(40);
+    smooth_ports(80);
+    wqe_pattern.set_bursts(200, 500, 50, 200);
+    pick_queues(128, 1);
+    turn_check = 1'b1;
+    foreach (queue_set[index])
+      post(queue_set[index], 12);
+    for (int round = 0; round < 5000; round++) begin
+      int qid;
+      @(sampled);
+      qid = queue_set[$urandom() % queue_set.size()];
+      if (model.linked[qid].size() < 2 && chance(50))
+        post(qid, uniform(1, 4));
+    end
+    drain(20000);
+    turn_check = 1'b0;
+    wqe_pattern.set_chance(100);
+    $display("at most %0d reads of one queue while another waited for its turn", turn_most);
+
+    // QUANTUM 1, then 0, with about 40 queues in each lane
+    pick_queues(160, LANES);
+    post_each(6);
+    drain(4000);
+    cfg_write(REG_QUANTUM, 0);
+    post_each(4);
+    drain(4000);
+
     // Queues kept busy without end must still let the waiting ones in
     dma.set_random(120, 180);
     pick_queues(80, 1, 1);
@@ -1032,6 +1248,7 @@ module wrw_tb;
     if (waiting_left(lane_queues) > 0)
       fail($sformatf("%0d WQEs of quiet queues still unrequested while 70 busy queues were served", waiting_left(lane_queues)));
     drain(12000);
+    revisit(4000);
     check_registers();
   endtask
 
