@@ -241,8 +241,9 @@ Clocks, resets and modes
   functional side. ``bist`` is ``func`` with the collars on the BIST side.
   ``shift`` has ``scan_en`` and ``test_mode`` high, and clock gates are held
   open by their test enable.
-* ``rst_n`` passes a two-flop reset synchronizer in the top, one distribution
-  flop, and one more flop at each partition input. Every ``clk`` flop has a
+* ``rst_n`` passes a three-flop reset synchronizer in the top, which clears at
+  once and releases on the third edge. Its last stage goes to the partitions,
+  which register it once more, and to one flop for the top's own units. Every ``clk`` flop has a
   synchronous reset or none, because ASAP7 scan flops have no asynchronous
   reset. ``trst_n`` resets the TAP asynchronously. TCK-domain flops are not on
   scan chains.

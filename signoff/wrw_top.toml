@@ -1,5 +1,6 @@
 include = ["signoff/wrw_top.limits.toml", "flow/top/bump_map.toml"]
 design = "design.json"
+patience = 2                       # drc, lvs and power of the top cover the whole die
 
 [files]
 synth = "build/wrw_top/synth.v"
@@ -59,7 +60,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the two-flop synchronizer u_reset_sync"
+reason = "core reset pin, asserted asynchronously and released through the three-flop synchronizer u_reset_sync"
 
 # Test modes take an entry of their own, as a reset bypass for test would change the structure there.
 [[crossing]]

@@ -134,11 +134,12 @@ module wrw_top
     .rst_n_out (synced_rst_n)
   );
 
-  // The top's own units take the reset one flop after the partitions' input, as each partition registers it once more.
-  always_ff @(posedge clk) begin
-    partition_rst_n <= synced_rst_n;
+  // The partitions take the synchronizer's last stage, which clears at once, so no partition sees an unknown
+  // reset while rst_n is low. The top's own units take it one flop later, as each partition registers it once more.
+  assign partition_rst_n = synced_rst_n;
+
+  always_ff @(posedge clk)
     unit_rst_n <= partition_rst_n;
-  end
 
   // DOORBELLS AND CONFIGURATION
   wrw_db_in u_db_in (
