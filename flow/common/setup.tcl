@@ -52,8 +52,10 @@ proc read_timing_setup {} {
   }
 }
 
-# Hold repair keeps a small margin at every end, for what routing and
-# extraction add to the estimates.
+# Repairs behind the clock tree keep a small margin at every end, for what
+# routing and extraction add to the estimates: at global route a margin of 0
+# left the lane 5 ps short of setup on extracted wires.
+set setup_margin 15
 set hold_margin 10
 
 # Stages behind the clock tree time propagated clocks, and the port budgets

@@ -92,7 +92,7 @@ report_clock_skew > $results/cts_skew_built.txt
 # SETUP REPAIR
 # Functional mode, as at placement: the scan controls are held low.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # HOLD REPAIR
