@@ -85,7 +85,8 @@ ci-function:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_FUNCTION_$(level)) -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/$(level).function &&) true
 
-ci-flow: gds-wrw_lane gds-wrw_reorder place-wrw_top
+# The top names the partitions' views by full path and never starts their layout, so they are built first.
+ci-flow: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top
 
 ci-early: ci-flow
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/placed.def -j $(THREADS) \
@@ -100,3 +101,19 @@ ci: ci-function ci-flow ci-early ci-checks
 # runs/*.png are generated here from the layout pictures, at a size fit for the README.
 runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
 	convert $< -resize 900x $@
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top \
+    $(foreach level,wrw_lane wrw_reorder,$(BUILD)/wrw_top/flat/$(level).spef)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sdc
+	$(foreach level,wrw_lane wrw_reorder,cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_*.lib $(HANDOFF)/ &&) true
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
+	cp $(BUILD)/wrw_top/final.spef $(HANDOFF)/wrw_top.spef
+	$(foreach level,wrw_lane wrw_reorder,cp $(BUILD)/wrw_top/flat/$(level).spef $(HANDOFF)/ &&) true
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	ls -l $(HANDOFF)
