@@ -9,6 +9,17 @@ read_timing_setup
 # max_clock_tree_path arcs of its view, so a block is clocked early by that much.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# PARTITION CLOCK DELAY
+# The tree aims each partition's clock pin by the clock tree path of its view, which lies above the mean
+# latency inside the partition, so the partitions' registers came 28 to 35 ps before the top's at the slow
+# corner. One buffer in front of each partition's clock pin takes most of that back. Repair would remove a
+# buffer placed by hand, so it is kept by dont_touch.
+foreach instance [concat $lane_instances $reorder_instance] {
+  set buffer [insert_buffer -buffer_cell $partition_clock_delay -load_pins [get_pins $instance/clk] \
+    -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delay]
+  set_dont_touch $buffer
+}
 read_clocked_timing_setup
 estimate_parasitics -placement
 write_stage_report cts_built
@@ -16,7 +27,7 @@ write_stage_report cts_built
 # SETUP REPAIR
 # In functional mode, as at placement, since the scan controls move only in shift.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # HOLD REPAIR

@@ -16,7 +16,7 @@ write_stage_report grt_unrepaired
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

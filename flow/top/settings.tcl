@@ -35,7 +35,9 @@ set placement_density 0.60
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 20          ;# ps, inside the 30 ps that the port registers may stray from the mean
-set hold_margin 15             ;# ps, for routing and for the partitions clocked up to 30 ps apart in flat timing
+set setup_margin 20            ;# ps, for the wires that routing and extraction add
+set hold_margin 8              ;# ps, for the wires that routing adds
+set partition_clock_delay BUFx2_ASAP7_75t_SL   ;# about 30 ps at SS before each partition clock pin
 
 # ROUTING
 set routing_adjustment 0.25    ;# share of each layer's tracks held back from global routing
