@@ -4,7 +4,10 @@ Runs
 Each row is a run that decided something. Timing is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the memories and 30 ps of
 uncertainty, in functional mode. Area is standard-cell area without the
-memories. A dash means the run did not reach that figure.
+memories. A dash means the run did not reach that figure. From the clock
+tree on, hold is the worst over the fast and slow corners, and the figures of
+sign-off runs are sign-off's own, with utilization counting the taps. The
+records of the routed partitions are notes of their own in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +68,61 @@ memories. A dash means the run did not reach that figure.
      - 4,681
      - 59.7%
      - `Placement of the partitions`_
+   * - wrw_reorder
+     - detailed route
+     - 916a019
+     - +10.9
+     - 0
+     - +11.0
+     - 0
+     - 2,779
+     - -
+     - -
+     - Router violations at the reorder's register files
+   * - wrw_lane
+     - sign-off
+     - 916a019
+     - +15.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,813
+     - 62.6%
+     - Supply drop at the lane's register file
+   * - wrw_reorder
+     - sign-off
+     - 916a019
+     - +4.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 4,924
+     - 62.2%
+     - Sign-off of the routed partitions
+   * - wrw_lane
+     - sign-off
+     - c0d3a45
+     - +33.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,827
+     - 62.7%
+     - Sign-off of the routed partitions
+   * - wrw_reorder
+     - sign-off
+     - c0d3a45
+     - +47.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,902
+     - 62.1%
+     - Sign-off of the routed partitions
    * - wrw_top
      - placement
      - 921d473

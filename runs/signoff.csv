@@ -1,0 +1,31 @@
+name,figure,value
+wrw_lane,bench_bist_cycles,2742
+wrw_lane,bench_chase_loop_cycles,9
+wrw_lane,bench_wqe_per_kcycle,500
+wrw_lane,cell_area_um2,8827.3
+wrw_lane,core_area_um2,19035.6
+wrw_lane,die_area_um2,19660.8
+wrw_lane,excepted_endpoints,0
+wrw_lane,exceptions,6
+wrw_lane,hold_slack_ns,0.006034
+wrw_lane,period_ns,0.952
+wrw_lane,power_mw,53.6928
+wrw_lane,setup_slack_ns,0.033473
+wrw_lane,synth_cells,54133
+wrw_lane,timed_endpoints,60873
+wrw_lane,wire_length_um,453763
+wrw_reorder,bench_bist_cycles,2742
+wrw_reorder,bench_chase_loop_cycles,9
+wrw_reorder,bench_wqe_per_kcycle,500
+wrw_reorder,cell_area_um2,4901.77
+wrw_reorder,core_area_um2,15377.8
+wrw_reorder,die_area_um2,16012.3
+wrw_reorder,excepted_endpoints,0
+wrw_reorder,exceptions,6
+wrw_reorder,hold_slack_ns,0.00883
+wrw_reorder,period_ns,0.952
+wrw_reorder,power_mw,161.653
+wrw_reorder,setup_slack_ns,0.047411
+wrw_reorder,synth_cells,24205
+wrw_reorder,timed_endpoints,50676
+wrw_reorder,wire_length_um,299074
