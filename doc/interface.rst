@@ -232,8 +232,11 @@ is free within them.
   Queues that are waiting get a turn after at most ``QUANTUM`` WQEs of a queue
   that is being served.
 * With a DMA latency of 500 cycles from the ``rreq`` transfer to beat 0, beat 1
-  one cycle later, ``wqe_ready`` always high and enough active queues (at least
-  256), the walker delivers at least 500 WQEs per 1,000 cycles.
+  one cycle later, ``wqe_ready`` always high, ``QUANTUM`` at its reset value
+  of 16 and enough active queues (at least 256), the walker delivers at least
+  500 WQEs per 1,000 cycles. A small ``QUANTUM`` with many more active queues
+  than contexts costs rate, because every turn ends in an unbind and a bind
+  (469 WQEs per 1,000 cycles at ``QUANTUM`` 1 and 96 queues a lane).
 * Without contention, ``rreq_valid`` for a queue's next WQE rises at most 12
   cycles after the transfer of beat 0 of the WQE before it.
 
