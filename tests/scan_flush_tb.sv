@@ -9,7 +9,7 @@ module scan_flush_tb;
   localparam realtime PERIOD = 5.0;
   localparam int MARGIN = 64;            // bits compared beyond the longest chain
   localparam int MAX_CHAINS = 54;
-  localparam int CHAINS = LEVEL == "wrw_top" ? 48 : LEVEL == "wrw_lane" ? 9 : LEVEL == "wrw_reorder" ? 8 : 0;
+  localparam int CHAINS = LEVEL == "wrw_top" ? 54 : LEVEL == "wrw_lane" ? 10 : LEVEL == "wrw_reorder" ? 8 : 0;
 
   // SCAN PINS
   logic                  clk = 1'b0;
@@ -132,7 +132,14 @@ module scan_flush_tb;
   int longest = 0;
   int missing = 0;
 
-  initial
+  // A chain that the stitch report names beyond CHAINS would go unshifted, so it counts as missing.
+  int extra_length;
+
+  initial begin
+    if ($value$plusargs($sformatf("length%0d=%%d", CHAINS), extra_length)) begin
+      $display("scan_flush: the report names more than %0d chains", CHAINS);
+      missing++;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain])
           || !$value$plusargs($sformatf("inverted%0d=%%d", chain), expected_inverted[chain])) begin
@@ -142,6 +149,7 @@ module scan_flush_tb;
         longest = expected_length[chain];
       end
     end
+  end
 
   // SHIFT
   // Twice the longest chain is shifted, so that a chain up to that long is still measured. A new bit goes in
