@@ -55,6 +55,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# PORT BITS FIXED BY THE INTERFACE
+[[allow]]
+what = "constant_output"
+names = [
+  "rreq_data[0]", "rreq_data[1]", "rreq_data[2]", "rreq_data[3]", "rreq_data[4]", "rreq_data[5]",
+  "rreq_data[83]", "rreq_data[84]", "rreq_data[85]", "rreq_data[86]", "rreq_data[87]", "rreq_data[88]",
+  "rreq_data[89]", "rreq_data[90]", "rreq_data[91]", "rreq_data[92]", "rreq_data[93]", "rreq_data[94]",
+  "rreq_data[95]",
+]
+reason = "a read request carries a 64-byte aligned address, so bits 5:0 are zero, and bits 95:83 are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "db_data[75]", "db_data[76]", "db_data[77]", "db_data[78]", "db_data[79]", "db_data[96]",
+  "db_data[97]", "db_data[98]", "db_data[99]", "db_data[100]", "db_data[101]", "db_data[102]",
+  "db_data[103]", "db_data[104]", "db_data[105]", "db_data[106]", "db_data[107]", "db_data[108]",
+  "db_data[109]", "db_data[110]", "db_data[111]", "db_data[112]", "db_data[113]", "db_data[114]",
+  "db_data[115]", "db_data[116]", "db_data[117]", "db_data[118]", "db_data[119]", "db_data[120]",
+  "db_data[121]", "db_data[122]", "db_data[123]", "db_data[124]", "db_data[125]",
+]
+reason = "doorbell and configuration packets leave bits 79:75 and 125:96 unused, and the interface says they are ignored"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
