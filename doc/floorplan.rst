@@ -333,17 +333,23 @@ between lanes 2 and 3, with BUFx4 to BUFx12 cells of the SLVT flavour and a
 skew limit of 20 ps. Clock wires are estimated as M5, since the platform's
 default of 51 ohm/um is more than twice M5's resistance. Each partition's
 ``clk`` pin is a sink of the tree, and its view gives the latency inside the
-partition as a clock tree path (about 220 ps at the slow corner). The tree
-drives the partition pins that much earlier than the top's flops, so the
-partitions' registers and the top's own are clocked together.
+partition as a clock tree path, so the tree drives the partition pins about
+200 ps earlier than the top's flops.
+
+The clock tree path of a view lies above the mean latency of the
+partition's registers. Balanced by it alone, the partitions' registers came
+28 to 35 ps before the top's at the slow corner, over the 30 ps that the
+budgets allow between the levels. The tree script therefore puts one BUFx2
+(SLVT) in front of each partition's clock pin, about 30 ps at the slow
+corner and 15 ps at the fast one, and keeps it by dont_touch.
 
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the registers. Setup is repaired in functional mode
-at the slow corner and hold at both corners with the scan controls free,
-which also covers the shift paths. Hold is repaired to 15 ps rather than to
-0, for the wires that routing adds and because flat timing takes the port
-budgets from the mean arrival over all registers, partitions included (see
-*Partition budgets*, section "Flat timing").
+at the slow corner with a margin of 20 ps, and hold at both corners with the
+scan controls free, which also covers the shift paths, with a margin of
+8 ps for the wires that routing adds. Hold repair on the port paths costs
+their setup: the ``rreq_ready`` paths carry three hold buffers and are the
+worst setup paths of the top.
 
 .. list-table::
    :header-rows: 1
@@ -351,14 +357,12 @@ budgets from the mean arrival over all registers, partitions included (see
 
    * - figure (sign-off, extracted)
      - value
-   * - clock buffers, ``clk`` and ``tck``
-     - 179 and 26
    * - mean latency of ``clk`` at SS, TT, FF
-     - 383, 297, 250 ps
+     - 396, 307, 257 ps
    * - skew of ``clk`` at the top's registers
-     - 8 ps
+     - 18 ps
    * - port registers from the mean arrival
-     - 3.5 ps at most (limit 30 ps)
+     - 11 ps at most (limit 30 ps)
    * - clock slew at the registers
      - 25 ps (limit 60 ps)
 
@@ -367,8 +371,8 @@ Routing
 
 Global routing holds back a quarter of the tracks on M2 to M7 for the
 detailed router. Signals and clocks are routed on M1 to M7 under the grid's
-M8 and M9 straps. Repair on the global routes buffers about 5,900 nets that
-run into or over the partitions, which adds 6,700 buffers to the top's rows,
+M8 and M9 straps. Repair on the global routes buffers about 5,600 nets that
+run into or over the partitions, which adds 5,900 buffers to the top's rows,
 and adds hold buffers where those changed the early paths. The empty rows
 are then filled with filler cells, and the taps stay.
 
@@ -379,21 +383,19 @@ are then filled with filler cells, and the taps stay.
    * - figure
      - value
    * - global route overflow
-     - 0 (47 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 (254 gcell edges over the adjusted capacity, all with free tracks)
    * - detailed route violations
      - 0
    * - wire length
-     - 381,865 um (M4 120,000, M2 95,000, M6 76,000, M3 59,000)
+     - 385,340 um (M4 123,000, M2 94,000, M6 77,000, M3 58,000)
    * - vias
-     - 295,236
+     - 297,058
    * - top cells after routing (no taps or fillers)
-     - 31,286 (4,378 um2)
+     - 31,421 (4,390 um2)
+   * - clock buffers, ``clk`` and ``tck``
+     - 242 and 23, and the five partition clock buffers
    * - hold buffers
-     - 1,199 after the tree and 988 on the global routes
-
-The worst setup path on extracted wires is ``cpl_ready`` to its pin and the
-worst hold path is a completion input to its port register at the fast
-corner. Sign-off's figures for the routed top are in the runs record.
+     - 1,184 after the tree and 1,355 on the global routes
 
 Flat timing
 -----------
@@ -402,8 +404,7 @@ Flat timing
 describes, in func, bist and shift at the slow and the fast corner. Each
 report lists the mean clock arrival of every partition instance against the
 top's own registers, and the worst setup and hold paths out of and into each
-instance, with the time at the partition's port against its budget. On the
-routed views every partition's registers are clocked 25 to 26 ps before the
-top's at the slow corner and 12 to 17 ps before at the fast corner. The
-tree aims each partition pin by the clock tree path of its view, which lies
-above the mean latency inside the partition, so all five lead.
+instance, with the time at the partition's port against its budget. With the
+partition clock buffers the lanes' registers are clocked within 7 ps of the
+top's and the reorder's 15 ps before them at the slow corner, and 11 ps
+before them at the fast corner.

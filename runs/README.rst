@@ -156,6 +156,28 @@ records of the routed partitions are notes of their own in this folder.
      - 4,378
      - 80.6%
      - ``wrw_top_route.rst``
+   * - wrw_top
+     - route
+     - 5bc3ad7
+     - +14.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,390
+     - 80.6%
+     - ``wrw_top_signoff.rst``
+   * - wrw_top
+     - sign-off
+     - 5bc3ad7
+     - +18.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,390
+     - 80.6%
+     - ``wrw_top_signoff.rst``
 
 First synthesis and the sizing parameter
 ----------------------------------------
