@@ -93,7 +93,7 @@ ci-early: ci-flow
 	  --out $(SIGNOFF_CI)/$(level).early &&) true
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults eqcheck-all eqcheck-fault
+	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults eqcheck-all eqcheck-fault flat-timing flat-timing-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 
