@@ -66,7 +66,7 @@ define eqcheck_run
 	@cd "$$(readlink -f $(1))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }
 endef
 
-EQCHECK_TOOL_FILES := tools/eqcheck.mk tools/eqcheck_job.yaml tools/eqcheck_netlist.tcl
+EQCHECK_TOOL_FILES := tools/equivalence.mk tools/eqcheck_job.yaml tools/eqcheck_netlist.tcl
 
 # Only exit 0 passes: 2 is no answer, for example at the time limit.
 define eqcheck_level
@@ -110,3 +110,8 @@ eqcheck-fault: $(EQCHECK_DB_$(EQCHECK_FAULT_LEVEL)) $(EQCHECK_DESIGN_$(EQCHECK_F
 	else \
 	  echo "eqcheck-fault: failed as it must: $$difference"; \
 	fi
+
+# Names of the step for the rest of the flow.
+.PHONY: equivalence-all equivalence-fault
+equivalence-all: eqcheck-all
+equivalence-fault: eqcheck-fault
