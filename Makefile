@@ -42,7 +42,7 @@ FORCE:
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: model
 model:
@@ -93,7 +93,7 @@ ci-early: ci-flow
 	  --out $(SIGNOFF_CI)/$(level).early &&) true
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults eqcheck-all eqcheck-fault flat-timing flat-timing-fault
+	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 
