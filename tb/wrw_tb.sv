@@ -14,7 +14,7 @@ module wrw_tb;
 
   // DESIGN PINS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         db_valid = 1'b0;
   logic         db_ready;
   logic [127:0] db_data = '0;
@@ -169,6 +169,11 @@ module wrw_tb;
     wqe_pattern = new(100);
     forever #(period_ns / 2.0) clk = !clk;
   end
+
+  // RESET AT POWER-UP
+  // rst_n falls 100 ps in, ahead of the first clock edge, so that the
+  // asynchronous resets act as an edge from any starting state of the flops.
+  initial #0.1 rst_n = 1'b0;
 
   function void fail(string message);
     model.fail(message);

@@ -26,7 +26,9 @@ module wrw_tb_tap (
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
+    // trst_n falls 100 ps in, ahead of the first tck edge, as an edge from any start.
+    trst_n = 1'b1;
+    #0.1 trst_n = 1'b0;
     forever #(half_ns) tck = !tck;
   end
 
