@@ -6,6 +6,9 @@ package wrw_ref_pkg;
   localparam int LANES = 4;
   localparam int TAGS = 256;
   localparam int MAX_POSTED = 65535;
+  localparam int CONTEXTS = 64;            // chase contexts of a lane
+  localparam int AHEAD_LIMIT = 4;          // WQEs of a queue issued and not yet released
+  localparam int CHASE_LIMIT = 12;         // beat 0 to the next rreq_valid of the queue
 
   // PACKETS
   localparam logic [1:0] KIND_DOORBELL = 2'b00;
@@ -47,6 +50,9 @@ package wrw_ref_pkg;
   localparam int BIST_DONE = 2;
   localparam int BIST_PASSED = 3;
   localparam int BIST_FLAGS = 36;
+  localparam int MARCH_CYCLES = 10 * 256;  // March C- over the 256-word tables, one operation a cycle
+  localparam int BIST_IDLE_LIMIT = 6000;   // request to done from an idle walker
+  localparam int STATUS_LAG_TCK = 8;
 
   // TAP CONTROLLER STATES
   typedef enum int {

@@ -396,6 +396,7 @@ module wrw_tb;
       entry = model.accept_request(rreq_data);
       dma.accept(entry.tag[7:0], entry.data, cycle);
       turn_read(entry.qid);
+      ahead_check(entry.qid);
     end
     if (take_wqe) begin
       model.accept_beat(wqe_data, wqe_qid, wqe_last, wqe_cfg);
@@ -438,6 +439,17 @@ module wrw_tb;
                        other, taken, qid, limit, model.quantum));
     end
     turn_start.delete(qid);
+  endfunction
+
+  // AHEAD LIMIT
+  // The lane counts a WQE as released only after it has left the WQE port, so the reads of a
+  // queue at rreq, less its WQEs delivered, can never pass the lane's ahead limit.
+  function void ahead_check(int qid);
+    longint ahead;
+    ahead = queue_reads[qid] - queue_released[qid];
+    if (ahead > AHEAD_LIMIT)
+      fail($sformatf("queue %0d has %0d reads requested and not delivered, at most %0d allowed",
+                     qid, ahead, AHEAD_LIMIT));
   endfunction
 
   // WAITING
@@ -577,7 +589,7 @@ module wrw_tb;
   endtask
 
   // A per_lane above zero takes the lanes in turn, that many queues each.
-  function void pick_queues(int count, int lanes, int first_lane = 0, int per_lane = 0);
+  function void pick_queues(int count, int lanes, int first_lane = 0, int per_lane = 0, bit unused_only = 1'b0);
     int taken[int];
     queue_set.delete();
     while (queue_set.size() < count) begin
@@ -586,7 +598,7 @@ module wrw_tb;
         qid = queue_in_lane(first_lane + queue_set.size() / per_lane);
       else
         qid = queue_in_lane(first_lane + int'($urandom() % lanes));
-      if (!taken.exists(qid)) begin
+      if (!taken.exists(qid) && !(unused_only && queue_used[qid])) begin
         taken[qid] = 1;
         queue_set.push_back(qid);
       end
@@ -656,19 +668,35 @@ module wrw_tb;
   endfunction
 
   // Polls the first bits of BIST_STATUS until done and returns the cycles from the request.
-  task automatic poll_bist(output longint cycles);
+  // The march cannot end before every table word has had its ten operations, counted from the
+  // fall of cpl_ready. From an idle walker, done must be seen within the limit plus the status
+  // lag and one poll.
+  task automatic poll_bist(input bit from_idle, output longint cycles);
     logic [39:0] status;
     realtime request;
+    realtime previous;
+    longint march;
+    longint limit;
     request = tap.update_time;
     tap.scan_ir(IR_BIST_STATUS);
     cycles = -1;
+    previous = $realtime;
     for (int poll = 0; poll < 150; poll++) begin
       tap.bist_status(4, status);
       note_status(status, tap.capture_time);
       if (status[BIST_DONE]) begin
         cycles = longint'((tap.capture_time - request) / period_ns);
+        march = longint'((tap.capture_time - last_cpl_ready) / period_ns);
+        $display("BIST done seen %0d cycles after cpl_ready fell", march);
+        if (march < MARCH_CYCLES)
+          fail($sformatf("BIST done %0d cycles after cpl_ready fell, shorter than a March C- of %0d cycles",
+                         march, MARCH_CYCLES));
+        limit = BIST_IDLE_LIMIT + longint'((STATUS_LAG_TCK * 2.0 * tap.half_ns + tap.capture_time - previous) / period_ns);
+        if (from_idle && cycles > limit)
+          fail($sformatf("BIST done seen %0d cycles after the request, more than %0d", cycles, limit));
         return;
       end
+      previous = tap.capture_time;
     end
     fail("BIST not done after 150 polls");
   endtask
@@ -779,10 +807,10 @@ module wrw_tb;
     request_bist();
     if (planted) begin
       request_bist();
-      poll_bist(cycles);
+      poll_bist(1'b1, cycles);
       $display("BIST with a planted fault and a second request done %0d cycles after the request", cycles);
     end else begin
-      poll_bist(cycles);
+      poll_bist(1'b1, cycles);
       $display("FIGURE bist_cycles %0d", cycles);
     end
     check_bist_status(expected);
@@ -854,6 +882,13 @@ module wrw_tb;
     long_counts(2000);
     core_reset(8);
     wait_open(3000);
+
+    // Bits 0 to 11 of every context's count, in three rounds
+    for (int round = 0; round < 3; round++) begin
+      context_counts(round, 3000);
+      core_reset(8);
+      wait_open(3000);
+    end
     rough_ports();
     pick_queues(48, LANES);
     traffic(2500);
@@ -861,12 +896,9 @@ module wrw_tb;
   endtask
 
   // Every lane gets a doorbell of 2^b + r WQEs for each count bit b, with r at 0 or 1, so a
-  // lost count bit leaves at most r to fetch. Each queue must pass that within the limit.
+  // lost count bit leaves at most r to fetch.
   task automatic long_counts(input longint limit);
     int counts[int];
-    longint first_read[int];
-    longint start;
-    int behind;
     for (int lane = 0; lane < LANES; lane++)
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         int qid;
@@ -874,9 +906,29 @@ module wrw_tb;
           qid = queue_in_lane(lane);
         while (counts.exists(qid));
         counts[qid] = (1 << bit_index) + int'($urandom() % 2);
-        first_read[qid] = queue_reads[qid];
-        post(qid, counts[qid]);
       end
+    fetch_counts(counts, limit);
+  endtask
+
+  // Every context of every lane gets a doorbell of 2^b + 1 WQEs, with b = 4 x round + lane, so
+  // a lost bit of any context's count stops its queue after one read.
+  task automatic context_counts(input int round, input longint limit);
+    int counts[int];
+    pick_queues(CONTEXTS * LANES, LANES, 0, CONTEXTS);
+    foreach (queue_set[index])
+      counts[queue_set[index]] = (1 << (4 * round + queue_set[index] % LANES)) + 1;
+    fetch_counts(counts, limit);
+  endtask
+
+  // Each queue must fetch two WQEs, or all of a shorter doorbell, within the limit.
+  task automatic fetch_counts(input int counts[int], input longint limit);
+    longint first_read[int];
+    longint start;
+    int behind;
+    foreach (counts[qid]) begin
+      first_read[qid] = queue_reads[qid];
+      post(qid, counts[qid]);
+    end
     start = cycle;
     do begin
       @(sampled);
@@ -1062,8 +1114,8 @@ module wrw_tb;
     chase_beat0 = -1;
     post(queue_in_lane(3), 8);
     drain(3000);
-    if (chase_max > 12)
-      fail($sformatf("chase loop took %0d cycles, more than 12", chase_max));
+    if (chase_max > CHASE_LIMIT)
+      fail($sformatf("chase loop took %0d cycles, more than %0d", chase_max, CHASE_LIMIT));
     revisit(4000);
     check_registers();
   endtask
@@ -1169,7 +1221,7 @@ module wrw_tb;
     wait_cycles(100);
     rreq_pattern.force_value = -1;
     wqe_pattern.force_value = -1;
-    poll_bist(cycles);
+    poll_bist(1'b0, cycles);
     $display("BIST from a busy walker done %0d cycles after the request", cycles);
     check_bist_status(bist_result('0));
 
@@ -1228,6 +1280,13 @@ module wrw_tb;
     wqe_pattern.set_chance(100);
     $display("at most %0d reads of one queue while another waited for its turn", turn_most);
 
+    // Every context of lane 0, each bound and freed above, held at its ahead limit
+    cfg_write(REG_QUANTUM, 16);
+    fill_lane(0, 300, 1'b1);
+    fill_lane(0, 300, 1'b0);
+    quantum_turns(0, 33);
+    cfg_write(REG_QUANTUM, 1);
+
     // QUANTUM 1, then 0, with about 40 queues in each lane
     pick_queues(160, LANES);
     post_each(6);
@@ -1255,6 +1314,119 @@ module wrw_tb;
     drain(12000);
     revisit(4000);
     check_registers();
+  endtask
+
+  // One fresh queue for each context of a lane, with wqe_ready held low so that nothing is
+  // released. Half the queues post one WQE. The other half post one and, once it is requested,
+  // five more, across a tail read whose next pointer is stale. These must stop at exactly the
+  // ahead limit with tags to spare. The first half is bound before the second is posted, and
+  // the long lists are the first half in one call and the second half in the other.
+  task automatic fill_lane(input int lane, input int latency, input bit long_first);
+    longint first[int];
+    bit long_list[int];
+    bit grown[int];
+    bit second_posted;
+    longint start;
+    longint limit;
+    int started;
+    int total;
+    int expected;
+    smooth_ports(latency);
+    pick_queues(CONTEXTS, 1, lane, 0, 1'b1);
+    wqe_pattern.force_value = 0;
+    foreach (queue_set[index]) begin
+      first[queue_set[index]] = queue_reads[queue_set[index]];
+      long_list[queue_set[index]] = (index < CONTEXTS / 2) == long_first;
+      if (index < CONTEXTS / 2)
+        post(queue_set[index], 1);
+    end
+
+    // Four round trips for each queue, and 1,000 cycles for the doorbells and binds
+    expected = CONTEXTS / 2 * (AHEAD_LIMIT + 1);
+    second_posted = 1'b0;
+    start = cycle;
+    limit = AHEAD_LIMIT * (latency + 1 + CHASE_LIMIT) + 1000;
+    do begin
+      @(sampled);
+      started = 0;
+      total = 0;
+      foreach (first[qid]) begin
+        if (queue_reads[qid] > first[qid]) begin
+          started++;
+          if (long_list[qid] && !grown.exists(qid)) begin
+            post(qid, AHEAD_LIMIT + 1);
+            grown[qid] = 1'b1;
+          end
+        end
+        total += int'(queue_reads[qid] - first[qid]);
+      end
+      if (!second_posted && started == CONTEXTS / 2) begin
+        for (int index = CONTEXTS / 2; index < CONTEXTS; index++)
+          post(queue_set[index], 1);
+        second_posted = 1'b1;
+      end
+    end while (total < expected && cycle - start <= limit);
+    wait_cycles(latency + CHASE_LIMIT);
+    $display("lane %0d held %0d reads with wqe_ready low, %0d cycles after its first doorbell", lane, total, cycle - start);
+    foreach (first[qid])
+      if (queue_reads[qid] - first[qid] != (long_list[qid] ? AHEAD_LIMIT : 1))
+        fail($sformatf("queue %0d of lane %0d has %0d reads with wqe_ready low, expected %0d with one context for each of %0d queues",
+                       qid, lane, queue_reads[qid] - first[qid], long_list[qid] ? AHEAD_LIMIT : 1, CONTEXTS));
+    wqe_pattern.force_value = -1;
+    drain(4000);
+  endtask
+
+  // Every context of a lane serves a list of exactly QUANTUM WQEs, then one more queue posts.
+  // A context is freed only when its queue has used its quantum or emptied its list, so the
+  // last queue cannot be read before some queue of the lane has had QUANTUM reads.
+  task automatic quantum_turns(input int lane, input int quantum);
+    longint first[int];
+    longint start;
+    longint limit;
+    longint most;
+    int latency;
+    int last;
+    int started;
+    latency = 20;
+    cfg_write(REG_QUANTUM, quantum);
+    smooth_ports(latency);
+    pick_queues(CONTEXTS + 1, 1, lane, 0, 1'b1);
+    last = queue_set[CONTEXTS];
+    foreach (queue_set[index])
+      first[queue_set[index]] = queue_reads[queue_set[index]];
+    for (int index = 0; index < CONTEXTS; index++)
+      post(queue_set[index], quantum);
+
+    // Every queue read within one round trip, and 1,000 cycles for the doorbells and binds
+    start = cycle;
+    limit = latency + 1 + CHASE_LIMIT + 1000;
+    do begin
+      @(sampled);
+      started = 0;
+      for (int index = 0; index < CONTEXTS; index++)
+        if (queue_reads[queue_set[index]] > first[queue_set[index]])
+          started++;
+    end while (started < CONTEXTS && cycle - start <= limit);
+    if (started < CONTEXTS)
+      fail($sformatf("%0d of %0d queues of lane %0d read within %0d cycles", started, CONTEXTS, lane, limit));
+
+    // The lists leave the WQE port at two cycles a WQE, and twice that is allowed
+    post(last, 1);
+    start = cycle;
+    limit = 2 * 2 * CONTEXTS * quantum;
+    while (queue_reads[last] == first[last] && cycle - start <= limit)
+      @(sampled);
+    if (queue_reads[last] == first[last])
+      fail($sformatf("queue %0d of lane %0d not read within %0d cycles", last, lane, limit));
+    most = 0;
+    for (int index = 0; index < CONTEXTS; index++)
+      if (queue_reads[queue_set[index]] - first[queue_set[index]] > most)
+        most = queue_reads[queue_set[index]] - first[queue_set[index]];
+    $display("queue %0d of lane %0d read when the most reads of another queue were %0d, QUANTUM %0d", last, lane, most, quantum);
+    if (most < quantum)
+      fail($sformatf("queue %0d got a context when no queue of lane %0d had used a QUANTUM of %0d (at most %0d reads)",
+                     last, lane, quantum, most));
+    drain(8000);
   endtask
 
   function automatic int waiting_left(int queues[$]);
