@@ -52,6 +52,12 @@ module wrw_lane
   always_ff @(posedge clk)
     rst_n_q <= rst_n;
 
+  // The units' assertions wait for the port's reset as well, because the register
+  // has no reset of its own and holds any value before the first clock edge.
+  logic check_enable;
+
+  assign check_enable = rst_n && rst_n_q;
+
   // SIGNALS
   logic                                    hold;
   logic                                    pipe_idle;
@@ -145,6 +151,7 @@ module wrw_lane
   wrw_lane_dbl_queue u_dbl_queue (
     .clk        (clk),
     .rst_n      (rst_n_q),
+    .check_enable (check_enable),
     .open       (bist_cleared && !hold),
     .dbl_valid  (dbl_valid),
     .dbl_ready  (dbl_ready),
@@ -162,6 +169,7 @@ module wrw_lane
   wrw_lane_qtab_pipe u_qtab_pipe (
     .clk                     (clk),
     .rst_n                   (rst_n_q),
+    .check_enable            (check_enable),
     .hold                    (hold),
     .db_valid                (db_valid),
     .db_qidx                 (db_qidx),
@@ -228,6 +236,7 @@ module wrw_lane
   wrw_lane_sched #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_sched (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .check_enable (check_enable),
     .wait_set     (wait_set),
     .wait_clear   (wait_clear),
     .wait_qidx    (wait_qidx),
@@ -245,6 +254,7 @@ module wrw_lane
   wrw_lane_ctx_array #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_ctx (
     .clk                     (clk),
     .rst_n                   (rst_n_q),
+    .check_enable            (check_enable),
     .cfg_quantum             (cfg_quantum),
     .rel_valid               (rel_valid),
     .rel_qidx                (rel_qidx),
@@ -293,6 +303,7 @@ module wrw_lane
   wrw_lane_issue #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_issue (
     .clk              (clk),
     .rst_n            (rst_n_q),
+    .check_enable     (check_enable),
     .hold             (hold),
     .eligible         (eligible),
     .context_pointer  (context_pointer),

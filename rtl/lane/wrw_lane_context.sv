@@ -4,6 +4,7 @@ module wrw_lane_context
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic [7:0]            quantum_load,
   input  logic                  waiting_any,
 
@@ -156,15 +157,15 @@ module wrw_lane_context
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pick || state == FREE);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !load || state == BINDING);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !vacate || state == BINDING || state == UNBINDING);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !forward || state == BOUND || state == UNBINDING);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rel_hit || ahead != '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !pick || state == FREE);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !load || state == BINDING);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !vacate || state == BINDING || state == UNBINDING);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !forward || state == BOUND || state == UNBINDING);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !rel_hit || ahead != '0);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !header || (bound && outstanding && qidx == header_qidx && sequence_number == header_sequence + 8'd1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue || (ready && !forward && !header && !load));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !issue || (ready && !forward && !header && !load));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ready == (bound && !empty && pointer_valid && !outstanding && ahead < 3'd4 && !spent));
 
 endmodule

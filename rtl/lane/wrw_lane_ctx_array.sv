@@ -6,6 +6,7 @@ module wrw_lane_ctx_array
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    check_enable,
 
   // LANE INPUTS
   input  logic [7:0]                              cfg_quantum,
@@ -96,6 +97,7 @@ module wrw_lane_ctx_array
     wrw_lane_context u_context (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .check_enable         (check_enable),
       .quantum_load         (quantum_load),
       .waiting_any          (waiting_any),
       .pick                 (pick && pick_context == 6'(index)),
@@ -185,9 +187,9 @@ module wrw_lane_ctx_array
 
   // CHECKS
   // Every release belongs to exactly one bound context.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !rel_valid_q || (rel_hit != '0 && (rel_hit & (rel_hit - 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~eligible) == '0);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (grant & ~eligible) == '0);
 
 endmodule

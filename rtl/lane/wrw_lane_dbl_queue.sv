@@ -4,6 +4,7 @@ module wrw_lane_dbl_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  open,
 
   // DOORBELL PORT
@@ -89,8 +90,8 @@ module wrw_lane_dbl_queue
       dbl_ready <= open && (count + 3'(push) <= 3'(DEPTH - 2));
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || count != 3'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || in_count != '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !push || count != 3'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !push || in_count != '0);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !pop || head_valid);
 
 endmodule

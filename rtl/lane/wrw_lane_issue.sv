@@ -6,6 +6,7 @@ module wrw_lane_issue
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    check_enable,
   input  logic                                    hold,
 
   // CONTEXTS
@@ -182,8 +183,8 @@ module wrw_lane_issue
     end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !free_valid || (!free_map[free_ridx] && !(spare_valid && spare_ridx == free_ridx)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue || !skid_valid);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !issue || !skid_valid);
 
 endmodule

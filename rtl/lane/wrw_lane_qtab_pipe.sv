@@ -4,6 +4,7 @@ module wrw_lane_qtab_pipe
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  hold,
 
   // DOORBELL QUEUE
@@ -287,11 +288,11 @@ module wrw_lane_qtab_pipe
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !(doorbell && !table_bound) || table_remaining <= table_sum);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !pending_forward || pending_remaining <= pending_remaining + pending_count);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !(write && launch && bank == launch_qidx[0]));
 
 endmodule

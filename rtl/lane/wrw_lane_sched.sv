@@ -6,6 +6,7 @@ module wrw_lane_sched
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     check_enable,
 
   // WAITING MAP UPDATE
   input  logic                     wait_set,
@@ -169,6 +170,6 @@ module wrw_lane_sched
     end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wait_set && wait_clear));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(wait_set && wait_clear));
 
 endmodule

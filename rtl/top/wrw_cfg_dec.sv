@@ -2,6 +2,7 @@
 module wrw_cfg_dec (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
 
   // PACKETS
   input  logic        cfg_push,
@@ -70,6 +71,7 @@ module wrw_cfg_dec (
   ) u_response (
     .clk       (clk),
     .rst_n     (rst_n),
+    .check_enable (check_enable),
     .push      (cfg_push && !cfg_write),
     .in_ready  (cfg_ready),
     .in_data   ({cfg_tag, cfg_address, value}),

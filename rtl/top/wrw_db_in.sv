@@ -4,6 +4,7 @@ module wrw_db_in
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_enable,
   input  logic                                walker_open,
 
   // NORTH PINS
@@ -124,6 +125,7 @@ module wrw_db_in
     ) u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
+      .check_enable (check_enable),
       .push      (lane_push[lane]),
       .in_ready  (lane_ready[lane]),
       .in_data   ({head.qid[QID_BITS-1:2], head.low[63:6], head.count}),

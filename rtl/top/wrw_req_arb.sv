@@ -4,6 +4,7 @@ module wrw_req_arb
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_enable,
   input  logic                                walker_open,
 
   // LANE REQUESTS
@@ -55,6 +56,7 @@ module wrw_req_arb
     ) u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
+      .check_enable (check_enable),
       .push      (req_valid[lane] && req_ready[lane]),
       .in_ready  (req_ready[lane]),
       .in_data   ({req_addr[lane], req_qidx[lane], req_ridx[lane]}),
@@ -121,6 +123,7 @@ module wrw_req_arb
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .check_enable (check_enable),
     .push      (stage_valid && output_ready),
     .in_ready  (output_ready),
     .in_data   (stage_data),

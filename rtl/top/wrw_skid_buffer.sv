@@ -4,6 +4,7 @@ module wrw_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_enable,
 
   // INPUT SIDE
   input  logic             push,
@@ -42,7 +43,7 @@ module wrw_skid_buffer #(
 
   // CHECKS
   always_ff @(posedge clk)
-    if (rst_n)
+    if (check_enable)
       assert (in_ready || !push);
 
 endmodule

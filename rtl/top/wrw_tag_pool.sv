@@ -4,6 +4,7 @@ module wrw_tag_pool
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_enable,
 
   // ALLOCATION
   input  logic                 grant,
@@ -68,7 +69,7 @@ module wrw_tag_pool
 
   // CHECKS
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (check_enable) begin
       assert (tag_available || !grant);
       assert (!all_free || !release_tag);
     end

@@ -141,10 +141,17 @@ module wrw_top
   always_ff @(posedge clk)
     unit_rst_n <= partition_rst_n;
 
+  // The units' assertions wait for the partitions' reset as well, because the
+  // register has no reset of its own and holds any value before the first clock edge.
+  logic check_enable;
+
+  assign check_enable = partition_rst_n && unit_rst_n;
+
   // DOORBELLS AND CONFIGURATION
   wrw_db_in u_db_in (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .check_enable  (check_enable),
     .walker_open   (walker_open),
     .db_valid      (db_valid),
     .db_ready      (db_ready),
@@ -167,6 +174,7 @@ module wrw_top
   wrw_cfg_dec u_cfg_dec (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .check_enable (check_enable),
     .cfg_push     (cfg_push),
     .cfg_ready    (cfg_ready),
     .cfg_write    (cfg_write),
@@ -188,6 +196,7 @@ module wrw_top
   wrw_req_arb u_req_arb (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .check_enable  (check_enable),
     .walker_open   (walker_open),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -210,6 +219,7 @@ module wrw_top
   wrw_tag_pool u_tag_pool (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .check_enable  (check_enable),
     .grant         (grant),
     .grant_lane    (grant_lane),
     .grant_ridx    (grant_ridx),
