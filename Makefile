@@ -72,6 +72,27 @@ check-floorplan-fault: $(BUILD)/wrw_lane/placed.def
 	  tail -5 $(BUILD)/faults/turned.log; echo "check-floorplan-fault: failed for another reason"; exit 1; \
 	fi
 
+# VT SHARES OF THE ROUTED NETLISTS
+# Each level's own cells, with fill and taps left out, and the partitions counted as macros at the top.
+SLVT_LIMIT := 25
+level_libs = $(LIBS_slow) $(if $(filter wrw_top,$(1)),$(TOP_MACRO_LIBS),$(call partition_macro_libs,$(1)))
+
+.PHONY: slvt-share slvt-share-fault
+slvt-share: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/final.v)
+	$(foreach level,$(PLACED_LEVELS),python3 scripts/cell_summary.py $(BUILD)/$(level)/final.v --max-slvt $(SLVT_LIMIT) \
+	  --liberty $(call level_libs,$(level)) --output $(BUILD)/$(level)/final_summary_cells.txt && \
+	  echo "$(level): SLVT $$(grep slvt_pct $(BUILD)/$(level)/final_summary_cells.txt | cut -d' ' -f2)% of the cells" &&) true
+
+# The lane's netlist against a limit of 1%; the check must fail on it.
+slvt-share-fault: $(BUILD)/wrw_lane/final.v
+	@if python3 scripts/cell_summary.py $< --max-slvt 1 --liberty $(call level_libs,wrw_lane) > /dev/null 2> $(BUILD)/slvt_fault.log; then \
+	  echo "slvt-share-fault: the check passed a share over its limit"; exit 1; \
+	elif grep -q 'over 1%' $(BUILD)/slvt_fault.log; then \
+	  echo "slvt-share-fault: failed as it must: $$(cat $(BUILD)/slvt_fault.log)"; \
+	else \
+	  cat $(BUILD)/slvt_fault.log; echo "slvt-share-fault: failed for another reason"; exit 1; \
+	fi
+
 # SIGN-OFF RUNS OF CI
 SIGNOFF_CI := $(BUILD)/ci
 LEVELS := wrw_top wrw_lane wrw_reorder
@@ -93,9 +114,25 @@ ci-early: ci-flow
 	  --out $(SIGNOFF_CI)/$(level).early &&) true
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
+	$(MAKE) check-floorplan check-floorplan-fault slvt-share slvt-share-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
 
 ci: ci-function ci-flow ci-early ci-checks
+
+# SIGN-OFF
+# Every level is built from its sources to GDS first. The whole runs go one at a time, the partitions
+# ahead of the top, whose levels check reads their verdicts. The project's own checks follow, and the
+# target fails at the end if any run or check did.
+SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
+OWN_CHECKS := check-floorplan slvt-share reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
+  equivalence-all flat-timing
+
+.PHONY: signoff
+signoff: ci-flow abstract-wrw_top
+	@rm -f $(BUILD)/signoff_failed
+	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(THREADS) > $(BUILD)/signoff_$(level).log 2>&1 \
+	  || echo $(level) >> $(BUILD)/signoff_failed; tail -n 1 $(BUILD)/signoff_$(level).log;)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo own-checks >> $(BUILD)/signoff_failed
+	@if test -s $(BUILD)/signoff_failed; then echo "signoff: failed: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
 # PICTURES FOR THE RECORDS
 # runs/*.png are generated here from the layout pictures, at a size fit for the README.
@@ -106,11 +143,11 @@ runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top \
+handoff: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top abstract-wrw_top \
     $(foreach level,wrw_lane wrw_reorder,$(BUILD)/wrw_top/flat/$(level).spef)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc
-	$(foreach level,wrw_lane wrw_reorder,cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_*.lib $(HANDOFF)/ &&) true
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_*.lib $(HANDOFF)/ &&) true
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level).gds && \
 	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
 	cp $(BUILD)/wrw_top/final.spef $(HANDOFF)/wrw_top.spef

@@ -133,7 +133,7 @@ PARTITION_ROUTE_STAGES := 9_cts 10_groute 11_route final
 $(foreach stage,$(PARTITION_ROUTE_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
 	$(call run_partition_layout,flow/partition/$(PARTITION_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow,fast)
 
-$(call in_partitions,final.def): %/final.def: %/final.odb
+$(call in_partitions,final.def) $(call in_partitions,final.v): %: $$(@D)/final.odb
 	@test -f $@ && touch $@
 
 # GDS
@@ -173,13 +173,13 @@ PARTITION_CORNERS := slow typical fast
 abstract_views = $(1)/$(notdir $(1)).lef $(foreach corner,$(PARTITION_CORNERS),$(1)/$(notdir $(1))_$(corner).lib)
 
 $(foreach corner,$(PARTITION_CORNERS),$(call in_partitions,abstract_$(corner).stamp)): %.stamp: \
-    $$(@D)/$(PARTITION_ABSTRACT_STAGE).odb flow/partition/abstract.tcl $$(call partition_sdc,$$(notdir $$(@D))) \
+    $$(@D)/$(PARTITION_ABSTRACT_STAGE).odb flow/common/abstract.tcl $$(call partition_sdc,$$(notdir $$(@D))) \
     $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$(@D)),$(subst abstract_,,$(notdir $*))) $(call lay_out,))
 
 $(foreach level,$(PARTITIONS),$(foreach corner,$(PARTITION_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib)): \
     $(BUILD)/%.lib: $(BUILD)/$$(dir $$*)abstract_$$(lastword $$(subst _, ,$$*)).stamp
-	$(call run_partition_layout,flow/partition/abstract.tcl,abstract_$(lastword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
+	$(call run_partition_layout,flow/common/abstract.tcl,abstract_$(lastword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))
 
 $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef): %.lef: %_slow.lib
 	@test -f $@ && touch $@

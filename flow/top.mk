@@ -141,8 +141,32 @@ $(TOP_DIR)/placed.png $(TOP_DIR)/final.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.def f
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_$*.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/picture_$*.log; exit 1; }
 
+# ABSTRACT
+# The top's own views for the chip, written like the partitions': one session a corner, with the
+# partitions' views of that corner.
+TOP_CORNERS := slow typical fast
+top_abstract_env = LEVEL=$(TOP) CORNER=$(1) RESULTS=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  LIB_FILES="$(LIBS_$(1)) $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_$(1).lib)" \
+  DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" SDC_FILE=$(TOP_SDC) MACRO_CELLS="" ABSTRACT_STAGE=final
+TOP_VIEWS := $(TOP_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib)
+
+$(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/abstract_$(corner).stamp): $(TOP_DIR)/abstract_%.stamp: \
+    $(TOP_DIR)/final.odb flow/common/abstract.tcl flow/common/setup.tcl $(TOP_SDC) \
+    $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_$$*.lib) FORCE
+	$(call content_stamp,$(call top_abstract_env,$*))
+
+$(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib): $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/abstract_%.stamp
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "layout: abstract $* for $(TOP)"
+	@$(call top_abstract_env,$*) $(call lay_out,flow/common/abstract.tcl) > $(TOP_DIR)/logs/abstract_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/abstract_$*.log; exit 1; }
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib
+	@test -f $@ && touch $@
+
 # TARGETS
-.PHONY: synth-$(TOP) place-$(TOP) picture-$(TOP) bumps-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) picture-final-$(TOP)
+.PHONY: synth-$(TOP) place-$(TOP) picture-$(TOP) bumps-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) picture-final-$(TOP) \
+  abstract-$(TOP)
 synth-$(TOP): $(TOP_DIR)/synth.v
 	@cat $(TOP_DIR)/synth_summary.txt
 
@@ -162,6 +186,8 @@ gds-$(TOP): $(TOP_DIR)/final.gds
 picture-final-$(TOP): $(TOP_DIR)/final.png
 
 bumps-$(TOP): flow/top/bump_map.toml
+
+abstract-$(TOP): $(TOP_VIEWS)
 
 # FLAT TIMING
 # Both levels at once: each level's routed netlist and extracted parasitics, the top's constraints of each

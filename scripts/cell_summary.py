@@ -27,6 +27,9 @@ def read_areas(paths):
     return areas
 
 
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
 def flavour(cell):
     for suffix, name in (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT"), ("_SRAM", "SRAM")):
         if cell.endswith("_ASAP7_75t" + suffix):
@@ -45,7 +48,9 @@ def main():
     areas = read_areas(args.liberty)
     with open(args.netlist) as handle:
         text = handle.read()
-    counts = Counter(match.group(1) for match in INSTANCE.finditer(text) if match.group(1) not in KEYWORDS)
+    # Fill, taps and decaps hold no logic, so they count in no share.
+    counts = Counter(match.group(1) for match in INSTANCE.finditer(text)
+                     if match.group(1) not in KEYWORDS and not PHYSICAL.match(match.group(1)))
     unknown = sorted(cell for cell in counts if cell not in areas)
     if unknown:
         sys.exit(f"cell_summary: no Liberty area for {', '.join(unknown[:5])}")

@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# The top derates the partition as a cell, so only the memories' own margin stays inside.
+# The level above derates this block as a cell, so only the memories' own margin stays inside.
 unset_timing_derate
 foreach macro $::env(MACRO_CELLS) {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
