@@ -93,6 +93,27 @@ slvt-share-fault: $(BUILD)/wrw_lane/final.v
 	  cat $(BUILD)/slvt_fault.log; echo "slvt-share-fault: failed for another reason"; exit 1; \
 	fi
 
+# ABSTRACT VIEWS
+# Each level's LEF and Liberty of every corner against its routed netlist and outline.
+view_args = $(1) --netlist $(BUILD)/$(1)/final.v --def $(BUILD)/$(1)/final.def --lef $(BUILD)/$(1)/$(1).lef \
+  --slow $(BUILD)/$(1)/$(1)_slow.lib --typical $(BUILD)/$(1)/$(1)_typical.lib
+
+.PHONY: check-views check-views-fault
+check-views: abstract-wrw_lane abstract-wrw_reorder abstract-wrw_top
+	$(foreach level,$(PLACED_LEVELS),python3 scripts/check_views.py $(call view_args,$(level)) \
+	  --fast $(BUILD)/$(level)/$(level)_fast.lib &&) true
+
+# The slow view given as the fast one, as when a view is written with both corners loaded; the check must fail.
+check-views-fault: abstract-wrw_lane
+	@if python3 scripts/check_views.py $(call view_args,wrw_lane) --fast $(BUILD)/wrw_lane/wrw_lane_slow.lib \
+	    > $(BUILD)/views_fault.log 2>&1; then \
+	  echo "check-views-fault: the check passed a fast view with the slow delays"; exit 1; \
+	elif grep -q 'is not fastest at the fast corner' $(BUILD)/views_fault.log; then \
+	  echo "check-views-fault: failed as it must: $$(grep -m1 'not fastest' $(BUILD)/views_fault.log)"; \
+	else \
+	  cat $(BUILD)/views_fault.log; echo "check-views-fault: failed for another reason"; exit 1; \
+	fi
+
 # SIGN-OFF RUNS OF CI
 SIGNOFF_CI := $(BUILD)/ci
 LEVELS := wrw_top wrw_lane wrw_reorder
@@ -107,14 +128,14 @@ ci-function:
 	  --out $(SIGNOFF_CI)/$(level).function &&) true
 
 # The top names the partitions' views by full path and never starts their layout, so they are built first.
-ci-flow: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top
+ci-flow: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top abstract-wrw_top
 
 ci-early: ci-flow
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/placed.def -j $(THREADS) \
 	  --out $(SIGNOFF_CI)/$(level).early &&) true
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault slvt-share slvt-share-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
+	$(MAKE) check-floorplan check-floorplan-fault slvt-share slvt-share-fault check-views check-views-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 
@@ -123,11 +144,11 @@ ci: ci-function ci-flow ci-early ci-checks
 # ahead of the top, whose levels check reads their verdicts. The project's own checks follow, and the
 # target fails at the end if any run or check did.
 SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
-OWN_CHECKS := check-floorplan slvt-share reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
+OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
   equivalence-all flat-timing
 
 .PHONY: signoff
-signoff: ci-flow abstract-wrw_top
+signoff: ci-flow
 	@rm -f $(BUILD)/signoff_failed
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(THREADS) > $(BUILD)/signoff_$(level).log 2>&1 \
 	  || echo $(level) >> $(BUILD)/signoff_failed; tail -n 1 $(BUILD)/signoff_$(level).log;)
