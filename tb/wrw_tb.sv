@@ -776,8 +776,10 @@ module wrw_tb;
     logic [39:0] expected;
     watchdog_cycles = 60000;
     failing = '0;
-    if (planted)
+    if (planted) begin
       failing[lane_flag(2, 4) - 4] = 1'b1;
+      failing[lane_flag(1, 3) - 4] = 1'b1;
+    end
     expected = bist_result(failing);
     smooth_ports(80);
     start_run();
@@ -806,9 +808,13 @@ module wrw_tb;
     // MARCH
     request_bist();
     if (planted) begin
+      fork
+        late_fault();
+      join_none
       request_bist();
       poll_bist(1'b1, cycles);
       $display("BIST with a planted fault and a second request done %0d cycles after the request", cycles);
+      wrw_tb_faults::fail_spec = "u_lane2 u_ort";
     end else begin
       poll_bist(1'b1, cycles);
       $display("FIGURE bist_cycles %0d", cycles);
@@ -831,6 +837,17 @@ module wrw_tb;
     cfg_read(REG_STATUS);
     post_each(2);
     settle(4000);
+  endtask
+
+  // The march lasts at least MARCH_CYCLES from the fall of cpl_ready and ends with a read of
+  // every table word in ascending order, so its last 160 cycles read only the last words. A
+  // fault in lane 1's bank 1 state table from then on must still fail that table. The fault
+  // of lane 2's outstanding-read table is off meanwhile, after the reads that find it.
+  task automatic late_fault();
+    while (cpl_ready)
+      @(sampled);
+    wait_cycles(MARCH_CYCLES - 160);
+    wrw_tb_faults::fail_spec = "u_lane1 u_bank1_state";
   endtask
 
   // RUNS 5 AND 6: RANDOM TRAFFIC
