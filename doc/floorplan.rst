@@ -235,11 +235,11 @@ Power grid
      - whole die, down to the partitions' M6 supply pins
    * - M8
      - horizontal
-     - 1.6, 10
+     - 1.9, 6
      - whole die
    * - M9
      - vertical
-     - 1.6, 10
+     - 1.9, 6
      - whole die, under every bump column; supply pins of the top
 
 Pitches are given for each rail, VDD and VSS alternating. The M7 straps take
@@ -251,9 +251,10 @@ grid that adds only the M6 to M7 vias over their own M6 straps.
 
 The bumps sit on a checkerboard of 15 um, so each rail has a bump every 30 um
 in x and y and the two rails are offset by 15 um in both. The array is
-centred on the die. The M9 straps of each rail repeat every 10 um from the
-first bump column, so a strap of the right rail runs under the centre of
-every 12 um pad. The 495 x 248 um outline holds 136 VDD and 128 VSS bumps.
+centred on the die. The M9 straps of each rail repeat every 6 um from the
+first bump column, so two straps of the right rail run under every 12 um
+pad. M8 and M9 carry no signals, so their straps are 1.9 um wide (the rules
+allow 2 um) and 1.1 um apart. The 495 x 248 um outline holds 136 VDD and 128 VSS bumps.
 
 ``bumps.tcl`` writes ``flow/top/bump_map.toml`` from the built grid, with
 points every 2 um along each M9 strap of the bump's rail under its pad. The
@@ -267,6 +268,17 @@ drop analysis of the placed top over this grid, fed at the bump pads, gives
 0.69% on VDD and 0.66% on VSS. The worst point lies on the M1 rails in the
 middle of the spine, not on the bump grid. These figures rest on estimated
 partition power and are checked by the sign-off run with the bump map.
+
+The sign-off run counts each partition with the power of its own run: 53.7 mW
+a lane and 161.7 mW for the reorder, 393 mW in all. The reorder's figure holds
+140.7 mW of memories, since the sign-off adds the 3 mW of the limits to the
+5.8 mW that the register file's Liberty states, so each of the 16 counts
+8.8 mW. The first grid, with M8 and M9 straps of 1.6 um every 10 um, then
+dropped 2.44% on VDD and 3.55% on VSS. The drop gathers at each partition's
+centre, where the analysis takes the partition's current in, while the top's
+cells 10 um away sit below 1 mV. Straps of 1.9 um every 6 um bring VSS to
+2.02% at the reorder's centre and VDD under 2%; straps of 2.0 um gave 2.01%,
+so the strap width no longer decides it.
 
 Scan chains
 -----------
