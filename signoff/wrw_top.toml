@@ -116,7 +116,7 @@ reason = "BIST status word, held on clk while status_request is high and loaded 
 
 # OUTLINE
 # The outline at RTL freeze: partitions routed at their utilization targets, channels of 11.66 um,
-# the west strip and the spine, 495.504 x 248.4 um.
+# the west strip and the spine, 495.504 x 248.4 um (123,083.2 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 123083
+max = 123090
