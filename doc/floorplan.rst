@@ -277,8 +277,10 @@ a lane and 161.7 mW for the reorder, 393 mW in all. The reorder's figure holds
 dropped 2.44% on VDD and 3.55% on VSS. The drop gathers at each partition's
 centre, where the analysis takes the partition's current in, while the top's
 cells 10 um away sit below 1 mV. Straps of 1.9 um every 6 um bring VSS to
-2.02% at the reorder's centre and VDD under 2%; straps of 2.0 um gave 2.01%,
-so the strap width no longer decides it.
+2.02% at the reorder's centre and VDD to 1.44%. A VDD bump column passes
+2.2 um from that centre and the nearest VSS columns 12.8 um, which is why
+the rails differ. Straps of 2.0 um gave 2.01%, so the strap width no longer
+decides it.
 
 Scan chains
 -----------
