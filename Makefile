@@ -160,6 +160,9 @@ signoff: ci-flow
 runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
 	convert $< -resize 900x $@
 
+runs/wrw_top.png: $(BUILD)/wrw_top/final.png
+	convert $< -resize 1040x $@
+
 # HAND-OFF VIEWS
 HANDOFF := $(BUILD)/handoff
 

@@ -178,6 +178,78 @@ records of the routed partitions are notes of their own in this folder.
      - 4,390
      - 80.6%
      - ``wrw_top_signoff.rst``
+   * - wrw_lane
+     - sign-off
+     - 0ee981f
+     - +33.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,827
+     - 62.7%
+     - ``signoff_levels.rst``
+   * - wrw_reorder
+     - sign-off
+     - 5a3550c
+     - +47.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,902
+     - 62.1%
+     - ``signoff_levels.rst``
+   * - wrw_top
+     - sign-off
+     - d70f7d8
+     - +21.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,373
+     - -
+     - ``signoff_levels.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 100239e, the last change to ``rtl/``, which only
+holds the units' assertions until the reset port has acted. Later RTL changes
+need a reason from a report, a review or a failing test. The routed sizes at
+that commit, each partition at its utilization target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 16 18
+
+   * - level
+     - die (um)
+     - area (um2)
+     - utilization
+     - target
+   * - wrw_lane
+     - 185.76 x 105.84
+     - 19,660.8
+     - 62.4%
+     - 62%
+   * - wrw_reorder
+     - 71.28 x 224.64
+     - 16,012.3
+     - 61.1%
+     - 60%
+   * - wrw_top
+     - 495.504 x 248.4 (1.99:1)
+     - 123,083.2
+     - -
+     - 2:1 outline
+
+Utilization is our own measure (cells and macros over the core, no fill or
+taps) from the finish stage. The outline follows from the four lanes in two
+rows of two, the reorder on the east edge, channels of 11.66 um, the 25 um
+west strip and the 35 um spine. Each level's die area stands as a goal in
+its sign-off configuration.
 
 First synthesis and the sizing parameter
 ----------------------------------------
