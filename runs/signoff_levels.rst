@@ -8,6 +8,15 @@ d70f7d8 (SIGNOFF OPEN, 31 minutes, 12 jobs). The top's ``levels`` check
 passes on both partitions' runs. The one open item is the top's static drop
 on VSS.
 
+``make signoff`` then rebuilt every level on a clean checkout of commit
+61f243d (flow 16 minutes, 8 threads) and gave the same verdicts and
+figures: PASS, PASS and OPEN on ``ir`` alone, in 64 minutes for the three
+runs. Its ``lock`` check had no locked files beside that checkout and was
+not applicable there; the runs above passed it. Its own checks all passed:
+floorplan and chains, Vt shares (SLVT 6.0%, 0.3% and 9.1% of the cells),
+the abstract views, the four-state reset check, the scan flush of all 54
+chains, equivalence of each level's routed netlist, and flat timing.
+
 Gate-level simulation from random starts
 ----------------------------------------
 
@@ -118,7 +127,10 @@ Figures of the top run
      - +851.8
      - +8.4
 
-Slack is in ps. The port registers sit within 5.1 ps of the mean clock
+Slack is in ps. Flat timing across both levels, with all four lane
+placements and extracted parasitics, gives setup +19.2 ps and hold +23.1 ps
+at SS, and setup +135.5 ps and hold +8.5 ps at FF, in functional and BIST
+mode (shift: setup +376.6 ps at SS). The port registers sit within 5.1 ps of the mean clock
 arrival at SS. The deck check ran on 250 of the die's 1,250 windows and found
 nothing beyond the 18 rules that stock blocks break too. The top's 4,373 um2
 of cells and the partitions give a die of 495.504 x 248.4 um, within the
