@@ -22,10 +22,12 @@ They are built from the committed sources, never committed themselves.
    * - GDS
      - ``wrw_top.gds`` with the partitions merged, and each partition's own
    * - LEF
-     - abstract of each partition (the top's own abstract is not built yet)
+     - abstract of the top and of each partition
    * - Liberty
-     - timing views of each partition at the slow, typical and fast corners,
-       each written in a session of its own
+     - timing views of the top and of each partition at the slow, typical
+       and fast corners, each written in a session of its own from
+       constraints without driving cells; ``make check-views`` compares
+       their pins with the netlists and their delays across the corners
    * - netlist
      - final Verilog of each level
    * - SPEF
