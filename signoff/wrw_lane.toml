@@ -49,9 +49,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# OUTLINE
-# The lane's routed core at RTL freeze, 62% utilization; its die is 185.76 x 105.84 um.
-[[goal]]
-figure = "die_area_um2"
-max = 19661

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# the reorder's die at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16013

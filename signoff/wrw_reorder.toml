@@ -74,9 +74,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["test_mode"]
 reason = "the reorder has no clock gate for test_mode to open; the port keeps the scan ports alike in every partition"
-
-# OUTLINE
-# The reorder's routed core at RTL freeze, 60% utilization; its die is 71.28 x 224.64 um.
-[[goal]]
-figure = "die_area_um2"
-max = 16013

@@ -97,3 +97,9 @@ max = 12
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+# OUTLINE AT RTL FREEZE
+# 2:1 outline from the partitions at their utilization, channels of at most 12 um, the west strip and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 123090

@@ -113,10 +113,3 @@ scheme = "qualified"
 from = ["u_bist_ctl.status_held"]
 to = ["u_tap.status_shadow"]
 reason = "BIST status word, held on clk while status_request is high and loaded into tck when the synchronized request is seen"
-
-# OUTLINE
-# The outline at RTL freeze: partitions routed at their utilization targets, channels of 11.66 um,
-# the west strip and the spine, 495.504 x 248.4 um (123,083.2 um2).
-[[goal]]
-figure = "die_area_um2"
-max = 123090
