@@ -118,22 +118,17 @@ module wrw_lane
   logic [CONTEXT_COUNT-1:0]                eligible;
   logic [CONTEXT_COUNT-1:0][ADDR_BITS-1:0] context_pointer;
   logic [CONTEXT_COUNT-1:0][QIDX_BITS-1:0] context_qidx;
-  logic [CONTEXT_COUNT-1:0][7:0]           context_sequence;
   logic [CONTEXT_COUNT-1:0]                context_tail;
 
   logic                                    write_valid;
   logic [RIDX_BITS-1:0]                    write_ridx;
   logic [5:0]                              write_context;
   logic                                    write_tail;
-  logic [QIDX_BITS-1:0]                    write_qidx;
-  logic [7:0]                              write_sequence;
 
   logic                                    apply_valid;
   logic [RIDX_BITS-1:0]                    apply_ridx;
   logic [5:0]                              apply_context;
   logic                                    apply_tail;
-  logic [QIDX_BITS-1:0]                    apply_qidx;
-  logic [7:0]                              apply_sequence;
   logic [ADDR_BITS-1:0]                    apply_next;
 
   logic                                    bist_sel;
@@ -149,20 +144,20 @@ module wrw_lane
 
   // DOORBELLS
   wrw_lane_dbl_queue u_dbl_queue (
-    .clk        (clk),
-    .rst_n      (rst_n_q),
+    .clk          (clk),
+    .rst_n        (rst_n_q),
     .check_enable (check_enable),
-    .open       (bist_cleared && !hold),
-    .dbl_valid  (dbl_valid),
-    .dbl_ready  (dbl_ready),
-    .dbl_qidx   (dbl_qidx),
-    .dbl_addr   (dbl_addr),
-    .dbl_count  (dbl_count),
-    .head_valid (db_valid),
-    .head_qidx  (db_qidx),
-    .head_addr  (db_addr),
-    .head_count (db_count),
-    .pop        (db_take)
+    .open         (bist_cleared && !hold),
+    .dbl_valid    (dbl_valid),
+    .dbl_ready    (dbl_ready),
+    .dbl_qidx     (dbl_qidx),
+    .dbl_addr     (dbl_addr),
+    .dbl_count    (dbl_count),
+    .head_valid   (db_valid),
+    .head_qidx    (db_qidx),
+    .head_addr    (db_addr),
+    .head_count   (db_count),
+    .pop          (db_take)
   );
 
   // QUEUE TABLES
@@ -288,70 +283,60 @@ module wrw_lane
     .header_valid            (apply_valid),
     .header_context          (apply_context),
     .header_tail             (apply_tail),
-    .header_qidx             (apply_qidx),
-    .header_sequence         (apply_sequence),
     .header_next             (apply_next),
     .grant                   (grant),
     .eligible                (eligible),
     .context_pointer         (context_pointer),
     .context_qidx            (context_qidx),
-    .context_sequence        (context_sequence),
     .context_tail            (context_tail)
   );
 
   // ISSUE
   wrw_lane_issue #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_issue (
-    .clk              (clk),
-    .rst_n            (rst_n_q),
-    .check_enable     (check_enable),
-    .hold             (hold),
-    .eligible         (eligible),
-    .context_pointer  (context_pointer),
-    .context_qidx     (context_qidx),
-    .context_sequence (context_sequence),
-    .context_tail     (context_tail),
-    .grant            (grant),
-    .free_valid       (apply_valid),
-    .free_ridx        (apply_ridx),
-    .write_valid      (write_valid),
-    .write_ridx       (write_ridx),
-    .write_context    (write_context),
-    .write_tail       (write_tail),
-    .write_qidx       (write_qidx),
-    .write_sequence   (write_sequence),
-    .req_valid        (req_valid),
-    .req_ready        (req_ready),
-    .req_addr         (req_addr),
-    .req_qidx         (req_qidx),
-    .req_ridx         (req_ridx)
+    .clk             (clk),
+    .rst_n           (rst_n_q),
+    .check_enable    (check_enable),
+    .hold            (hold),
+    .eligible        (eligible),
+    .context_pointer (context_pointer),
+    .context_qidx    (context_qidx),
+    .context_tail    (context_tail),
+    .grant           (grant),
+    .free_valid      (apply_valid),
+    .free_ridx       (apply_ridx),
+    .write_valid     (write_valid),
+    .write_ridx      (write_ridx),
+    .write_context   (write_context),
+    .write_tail      (write_tail),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_addr        (req_addr),
+    .req_qidx        (req_qidx),
+    .req_ridx        (req_ridx)
   );
 
   // OUTSTANDING READS
   wrw_lane_ort u_ort (
-    .clk            (clk),
-    .rst_n          (rst_n_q),
-    .hdr_valid      (hdr_valid),
-    .hdr_ridx       (hdr_ridx),
-    .hdr_next       (hdr_next),
-    .write_valid    (write_valid),
-    .write_ridx     (write_ridx),
-    .write_context  (write_context),
-    .write_tail     (write_tail),
-    .write_qidx     (write_qidx),
-    .write_sequence (write_sequence),
-    .apply_valid    (apply_valid),
-    .apply_ridx     (apply_ridx),
-    .apply_context  (apply_context),
-    .apply_tail     (apply_tail),
-    .apply_qidx     (apply_qidx),
-    .apply_sequence (apply_sequence),
-    .apply_next     (apply_next),
-    .bist_sel       (bist_sel),
-    .bist_ren       (bist_ort_ren),
-    .bist_wen       (bist_ort_wen),
-    .bist_addr      (bist_ort_addr),
-    .bist_wdata     (bist_ort_wdata),
-    .rdata          (ort_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n_q),
+    .hdr_valid     (hdr_valid),
+    .hdr_ridx      (hdr_ridx),
+    .hdr_next      (hdr_next),
+    .write_valid   (write_valid),
+    .write_ridx    (write_ridx),
+    .write_context (write_context),
+    .write_tail    (write_tail),
+    .apply_valid   (apply_valid),
+    .apply_ridx    (apply_ridx),
+    .apply_context (apply_context),
+    .apply_tail    (apply_tail),
+    .apply_next    (apply_next),
+    .bist_sel      (bist_sel),
+    .bist_ren      (bist_ort_ren),
+    .bist_wen      (bist_ort_wen),
+    .bist_addr     (bist_ort_addr),
+    .bist_wdata    (bist_ort_wdata),
+    .rdata         (ort_rdata)
   );
 
   // BIST

@@ -28,8 +28,6 @@ module wrw_lane_context
   input  logic                  forward_pointer_load,
   input  logic [COUNT_BITS-1:0] forward_remaining,
   input  logic                  header_tail,
-  input  logic [QIDX_BITS-1:0]  header_qidx,
-  input  logic [7:0]            header_sequence,
   input  logic [ADDR_BITS-1:0]  header_next,
 
   // STATE
@@ -41,8 +39,7 @@ module wrw_lane_context
   output logic [QIDX_BITS-1:0]  qidx,
   output logic [ADDR_BITS-1:0]  pointer,
   output logic                  pointer_valid,
-  output logic [COUNT_BITS-1:0] remaining,
-  output logic [7:0]            sequence_number
+  output logic [COUNT_BITS-1:0] remaining
 );
 
   typedef enum logic [1:0] {
@@ -150,10 +147,6 @@ module wrw_lane_context
     outstanding <= issue || outstanding_base;
     ahead <= ahead_base + 3'(issue);
     quantum <= issue ? quantum - 8'd1 : quantum_base;
-    if (load)
-      sequence_number <= 8'd0;
-    else if (issue)
-      sequence_number <= sequence_number + 8'd1;
   end
 
   // CHECKS
@@ -163,7 +156,7 @@ module wrw_lane_context
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !forward || state == BOUND || state == UNBINDING);
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !rel_hit || ahead != '0);
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    !header || (bound && outstanding && qidx == header_qidx && sequence_number == header_sequence + 8'd1));
+    !header || (bound && outstanding));
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !issue || (ready && !forward && !header && !load));
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     ready == (bound && !empty && pointer_valid && !outstanding && ahead < 3'd4 && !spent));

@@ -48,8 +48,6 @@ module wrw_lane_ctx_array
   input  logic                                    header_valid,
   input  logic [5:0]                              header_context,
   input  logic                                    header_tail,
-  input  logic [QIDX_BITS-1:0]                    header_qidx,
-  input  logic [7:0]                              header_sequence,
   input  logic [ADDR_BITS-1:0]                    header_next,
 
   // ISSUE
@@ -57,7 +55,6 @@ module wrw_lane_ctx_array
   output logic [CONTEXT_COUNT-1:0]                eligible,
   output logic [CONTEXT_COUNT-1:0][ADDR_BITS-1:0] context_pointer,
   output logic [CONTEXT_COUNT-1:0][QIDX_BITS-1:0] context_qidx,
-  output logic [CONTEXT_COUNT-1:0][7:0]           context_sequence,
   output logic [CONTEXT_COUNT-1:0]                context_tail
 );
 
@@ -117,8 +114,6 @@ module wrw_lane_ctx_array
       .forward_pointer_load (forward_pointer_load),
       .forward_remaining    (forward_remaining),
       .header_tail          (header_tail),
-      .header_qidx          (header_qidx),
-      .header_sequence      (header_sequence),
       .header_next          (header_next),
       .free                 (context_free[index]),
       .ready                (ready[index]),
@@ -128,8 +123,7 @@ module wrw_lane_ctx_array
       .qidx                 (context_qidx[index]),
       .pointer              (context_pointer[index]),
       .pointer_valid        (pointer_valid[index]),
-      .remaining            (remaining[index]),
-      .sequence_number      (context_sequence[index])
+      .remaining            (remaining[index])
     );
 
     // A forwarded doorbell holds its context from the pipeline's read of remaining to the update.

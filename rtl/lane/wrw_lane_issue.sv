@@ -13,7 +13,6 @@ module wrw_lane_issue
   input  logic [CONTEXT_COUNT-1:0]                eligible,
   input  logic [CONTEXT_COUNT-1:0][ADDR_BITS-1:0] context_pointer,
   input  logic [CONTEXT_COUNT-1:0][QIDX_BITS-1:0] context_qidx,
-  input  logic [CONTEXT_COUNT-1:0][7:0]           context_sequence,
   input  logic [CONTEXT_COUNT-1:0]                context_tail,
   output logic [CONTEXT_COUNT-1:0]                grant,
 
@@ -24,8 +23,6 @@ module wrw_lane_issue
   output logic [RIDX_BITS-1:0]                    write_ridx,
   output logic [5:0]                              write_context,
   output logic                                    write_tail,
-  output logic [QIDX_BITS-1:0]                    write_qidx,
-  output logic [7:0]                              write_sequence,
 
   // READ REQUESTS
   output logic                                    req_valid,
@@ -119,18 +116,15 @@ module wrw_lane_issue
   // SELECT
   logic [ADDR_BITS-1:0] issue_addr;
   logic [QIDX_BITS-1:0] issue_qidx;
-  logic [7:0]           issue_sequence;
   logic                 issue_tail;
 
   always_comb begin
     issue_addr = '0;
     issue_qidx = '0;
-    issue_sequence = '0;
     issue_tail = 1'b0;
     for (int index = 0; index < CONTEXT_COUNT; index++) begin
       issue_addr = issue_addr | ({ADDR_BITS{grant[index]}} & context_pointer[index]);
       issue_qidx = issue_qidx | ({QIDX_BITS{grant[index]}} & context_qidx[index]);
-      issue_sequence = issue_sequence | ({8{grant[index]}} & context_sequence[index]);
       issue_tail = issue_tail | (grant[index] & context_tail[index]);
     end
   end
@@ -139,8 +133,6 @@ module wrw_lane_issue
   assign write_ridx = spare_ridx;
   assign write_context = grant_index;
   assign write_tail = issue_tail;
-  assign write_qidx = issue_qidx;
-  assign write_sequence = issue_sequence;
 
   // REQUEST BUFFER
   // req_ready only loads the output register, and a new request waits while the skid entry is full.

@@ -1,4 +1,4 @@
-// Outstanding-read table: context, queue and sequence of each read in flight.
+// Outstanding-read table: context and tail flag of each read in flight.
 module wrw_lane_ort
   import wrw_pkg::*;
 (
@@ -15,16 +15,12 @@ module wrw_lane_ort
   input  logic [RIDX_BITS-1:0] write_ridx,
   input  logic [5:0]           write_context,
   input  logic                 write_tail,
-  input  logic [QIDX_BITS-1:0] write_qidx,
-  input  logic [7:0]           write_sequence,
 
   // HEADER APPLY
   output logic                 apply_valid,
   output logic [RIDX_BITS-1:0] apply_ridx,
   output logic [5:0]           apply_context,
   output logic                 apply_tail,
-  output logic [QIDX_BITS-1:0] apply_qidx,
-  output logic [7:0]           apply_sequence,
   output logic [ADDR_BITS-1:0] apply_next,
 
   // BIST
@@ -64,11 +60,11 @@ module wrw_lane_ort
     else
       write_valid_q <= write_valid;
 
-  // Entry: context [5:0], tail [6], qidx [15:7], sequence [23:16].
+  // Entry: context [5:0], tail [6].
   always_ff @(posedge clk)
     if (write_valid) begin
       write_ridx_q <= write_ridx;
-      write_word <= {40'd0, write_sequence, write_qidx, write_tail, write_context};
+      write_word <= {57'd0, write_tail, write_context};
     end
 
   // TABLE
@@ -111,7 +107,5 @@ module wrw_lane_ort
 
   assign apply_context = rdata[5:0];
   assign apply_tail = rdata[6];
-  assign apply_qidx = rdata[15:7];
-  assign apply_sequence = rdata[23:16];
 
 endmodule
