@@ -49,6 +49,7 @@ model:
 	$(MAKE) -C model
 
 include scripts/checks.mk
+include scripts/collar.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
