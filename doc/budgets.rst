@@ -58,6 +58,91 @@ top's own budget (430 ps in functional and BIST modes, 20% of the period in
 shift) and 50 ps more for the top's port buffer and the short wire across the
 east strip.
 
+Measured slack
+--------------
+
+The first table below gives, for each row of the budget table, the worst
+margin that flat timing finds on each side of the boundary. The boundary is
+the partition's own port cell, as in flat timing. The partition side holds the
+inside budget and the top side the outside one. A setup margin is what is
+left of that side's budget. A hold margin counts from the mean clock arrival,
+since the minimum delays are 0, and the hold uncertainty falls on the
+capturing side. Each side is taken at its own worst port and transition, so
+the two sides of a row need not add up to the slack of one path. The boundary
+reports name the port behind every figure.
+
+The second table gives the mean clock arrival at each partition's registers
+less the top's own, in the mode where the two are furthest apart. The top's
+clock tree must keep this difference within the bound on ``s`` given under
+Flat timing.
+
+.. Written by scripts/budget_table.py (make budget-table). Edit the script, not the tables.
+
+These figures come from ``make flat-timing`` and ``make boundary-slack`` on
+commit ``0adcd5435ab6`` with changes not yet committed. Each cell gives the
+slow and fast corners in that order, in ps. Flat timing failed in func slow,
+bist slow and shift slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - ports
+     - mode
+     - partition side, setup
+     - partition side, hold
+     - top side, setup
+     - top side, hold
+   * - partition ports, ``rst_n`` included
+     - func, bist
+     - -7.1 / 126.4
+     - 28.6 / 13.6
+     - -36.1 / 197.6
+     - -3.3 / -0.9
+   * - partition ports, ``rst_n`` included
+     - shift
+     - 1207.3 / 1340.8
+     - 28.6 / 13.6
+     - 1987.9 / 2221.6
+     - -3.3 / -0.9
+   * - reorder ``wqe_*``
+     - func, bist
+     - 18.3 / 214.4
+     - 67.3 / 39.1
+     - -75.3 / -17.2
+     - -6.6 / -6.8
+   * - reorder ``wqe_*``
+     - shift
+     - 3496.3 / 3692.4
+     - 67.3 / 39.1
+     - -75.3 / -17.2
+     - -6.6 / -6.8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition
+     - slow (ps)
+     - fast (ps)
+   * - ``u_lane0``
+     - +70.7
+     - +19.4
+   * - ``u_lane1``
+     - +69.6
+     - +18.5
+   * - ``u_lane2``
+     - +70.6
+     - +19.3
+   * - ``u_lane3``
+     - +69.8
+     - +18.7
+   * - ``u_reorder``
+     - -13.2
+     - -12.1
+
+.. End of the tables written by scripts/budget_table.py.
+
 Derivation
 ----------
 

@@ -42,3 +42,29 @@ check-collars-fault: $(BUILD)/$(COLLAR_FAULT_LEVEL)/final.v scripts/check_collar
 	@mkdir -p $(COLLAR_DIR)/faults
 	$(call collar_fault,buffer,$(COLLAR_FAULT_READ),drives BUFx2_ASAP7_75t_R fault_buffer/A)
 	$(call collar_fault,mux,$(COLLAR_FAULT_ADDRESS),more than one 2:1 multiplexer)
+
+# MEASURED SLACK BESIDE THE PARTITION BUDGETS
+# Every session of flat timing is repeated with the boundary report, which keeps the worst margin on each side of
+# every partition port group. The measured tables of the budgets note are written from both sets of reports.
+BUDGET_DIR ?= $(BUILD)/budgets
+BUDGET_NOTE := doc/budgets.rst
+BOUNDARY_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUDGET_DIR)/$(mode)_$(corner).rpt))
+
+# $(call boundary_run,MODE,CORNER,REPORT): one session of the boundary report, on the inputs of flat timing
+boundary_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+  FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_SDCS="constraints/mode_$(1).sdc $(TOP_SDC)" BOUNDARY_REPORT=$(3) \
+  BOUNDARY_COMMIT=$$(git describe --always --dirty --abbrev=12) THREADS=$(THREADS) $(call lay_out,scripts/boundary_slack.tcl)
+
+$(BOUNDARY_REPORTS): $(BUDGET_DIR)/%.rpt: $(FLAT_INPUTS) scripts/boundary_slack.tcl
+	@mkdir -p $(@D)
+	@echo "boundary slack: $*"
+	@$(call boundary_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) > $(BUDGET_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(BUDGET_DIR)/$*.log; rm -f $@; exit 1; }
+
+.PHONY: boundary-slack budget-table
+boundary-slack: $(BOUNDARY_REPORTS)
+
+# The generator refuses flat timing reports older than their inputs, so flat-timing must have run on them.
+budget-table: $(BOUNDARY_REPORTS) scripts/budget_table.py
+	$(PYTHON) scripts/budget_table.py --flat $(FLAT_DIR) --boundary $(BUDGET_DIR) --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --update $(BUDGET_NOTE)
