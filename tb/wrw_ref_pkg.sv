@@ -145,6 +145,7 @@ package wrw_ref_pkg;
   typedef struct {
     logic [511:0] data;
     int           qid;
+    int           place;       // position in its queue's list since the last core reset
   } host_wqe_t;
 
   typedef struct {
@@ -153,6 +154,8 @@ package wrw_ref_pkg;
     logic [57:0]  index;
     logic [511:0] data;
     longint       issued;
+    int           place;       // -1 for a read that is not the queue's next WQE
+    logic [1:0]   beats;       // completion beats transferred
   } read_t;
 
   typedef enum int {VALUE_EXACT, VALUE_STATUS, VALUE_DROPPED, VALUE_DOORBELLS, VALUE_RELEASED} check_t;
@@ -184,6 +187,11 @@ package wrw_ref_pkg;
     longint freed_at[TAGS];
     longint posted_total;
     longint fetched_total;
+
+    // ORDER OF EACH QUEUE
+    int listed[QUEUES];                  // WQEs linked since the last core reset
+    int next_place[QUEUES];              // list position of the next WQE to leave
+    int header_tag[QUEUES];              // tag of the read still owed its beat 0, or -1
 
     // COUNTERS SINCE THE LAST CORE RESET
     longint doorbells;
@@ -222,6 +230,9 @@ package wrw_ref_pkg;
         posted[qid] = 0;
         has_tail[qid] = 1'b0;
         tail[qid] = '0;
+        listed[qid] = 0;
+        next_place[qid] = 0;
+        header_tag[qid] = -1;
       end
       reads.delete();
       posted_total = 0;
@@ -284,6 +295,8 @@ package wrw_ref_pkg;
         logic [57:0] index;
         index = fresh_index();
         wqe.qid = qid;
+        wqe.place = listed[qid];
+        listed[qid]++;
         for (int word = 0; word < 16; word++)
           wqe.data[32 * word +: 32] = $urandom();
         wqe.data[63:0] = dangling_pointer();
@@ -374,6 +387,7 @@ package wrw_ref_pkg;
     function read_t accept_request(logic [95:0] data);
       read_t entry;
       int qid;
+      int previous;
       logic [57:0] index;
       qid = int'(data[82:72]);
       index = data[63:6];
@@ -382,11 +396,26 @@ package wrw_ref_pkg;
       entry.index = index;
       entry.issued = cycle;
       entry.data = {8{$urandom(), $urandom()}};
+      entry.place = -1;
+      entry.beats = 2'b00;
       if (data[95:83] != '0 || data[5:0] != '0)
         fail($sformatf("rreq_data %h has reserved bits set", data));
       if (entry.tag != next_tag)
         fail($sformatf("read tag %0d, expected %0d in ring order", entry.tag, next_tag));
       next_tag = (entry.tag + 1) % TAGS;
+
+      // ORDERING AT ISSUE
+      // A queue is bound to one context, which has one read outstanding, so the queue's next
+      // read waits for beat 0 of the one before. A tag waits until its slot has been read out,
+      // which needs both beats of its previous read.
+      if (header_tag[qid] >= 0)
+        fail($sformatf("read of queue %0d with tag %0d before beat 0 of its read with tag %0d arrived",
+                       qid, entry.tag, header_tag[qid]));
+      header_tag[qid] = entry.tag;
+      previous = newest(entry.tag);
+      if (previous >= 0 && reads[previous].beats != 2'b11)
+        fail($sformatf("tag %0d handed out again with beats %b of its read for queue %0d arrived",
+                       entry.tag, reads[previous].beats, reads[previous].qid));
       if (posted[qid] == 0)
         fail($sformatf("read of %h for queue %0d, which has no posted WQE left", {index, 6'd0}, qid));
       else if (linked[qid][0] != index)
@@ -396,10 +425,39 @@ package wrw_ref_pkg;
         posted[qid]--;
         fetched_total++;
         entry.data = host[index].data;
+        entry.place = host[index].place;
         host.delete(index);
       end
       reads.push_back(entry);
       return entry;
+    endfunction
+
+    // Index in reads of the newest read with this tag, or -1. Reads hold consecutive tags.
+    function int newest(int tag);
+      int distance;
+      if (reads.size() == 0)
+        return -1;
+      distance = (reads[reads.size() - 1].tag - tag + TAGS) % TAGS;
+      if (distance >= reads.size())
+        return -1;
+      return reads.size() - 1 - distance;
+    endfunction
+
+    // TRANSFERS ON THE COMPLETION CHANNEL
+    // A beat of a live tag answers the newest read of that tag. Its beat 0 carries the next
+    // pointer, so it ends the wait of the read's queue.
+    function void accept_completion(int tag, logic beat);
+      int index;
+      index = newest(tag);
+      if (index < 0) begin
+        fail($sformatf("bench: completion beat %0d for tag %0d, which has no read", beat, tag));
+        return;
+      end
+      if (reads[index].beats[beat])
+        fail($sformatf("bench: beat %0d of tag %0d sent twice", beat, tag));
+      reads[index].beats[beat] = 1'b1;
+      if (!beat && header_tag[reads[index].qid] == tag)
+        header_tag[reads[index].qid] = -1;
     endfunction
 
     // TRANSFERS ON THE WQE PORT
@@ -451,6 +509,14 @@ package wrw_ref_pkg;
       if (data != head.data[256 * inside_wqe +: 256])
         fail($sformatf("beat %0d of the WQE of tag %0d, queue %0d differs from what was read",
                        inside_wqe, head.tag, head.qid));
+      if (head.beats != 2'b11)
+        fail($sformatf("WQE of tag %0d, queue %0d left with completion beats %b arrived", head.tag, head.qid, head.beats));
+      if (inside_wqe && head.place >= 0) begin
+        if (head.place != next_place[head.qid])
+          fail($sformatf("WQE %0d of the list of queue %0d left where WQE %0d was due",
+                         head.place, head.qid, next_place[head.qid]));
+        next_place[head.qid] = head.place + 1;
+      end
       if (inside_wqe) begin
         void'(reads.pop_front());
         released++;

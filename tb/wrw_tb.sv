@@ -381,10 +381,13 @@ module wrw_tb;
         first_doorbell = cycle;
     end
     if (take_cpl) begin
-      if (dma.offer.free_tag)
+      if (dma.offer.free_tag) begin
         model.dropped_free++;
-      else if (!dma.offer.beat)
-        chase_beat0 = cycle;
+      end else begin
+        model.accept_completion(dma.offer.tag, dma.offer.beat);
+        if (!dma.offer.beat)
+          chase_beat0 = cycle;
+      end
       dma.sent();
     end
     if (rreq_valid && !previous_rreq_valid && chase_beat0 >= 0) begin
