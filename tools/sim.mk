@@ -10,3 +10,9 @@ sim_reset = $(call sim_run,$(1),reset_xcheck_tb,$(2))
 
 # Scan shift with the expected chains as plusargs in a second file list.
 sim_scan = $(call sim_run,$(1),scan_flush_tb,$(2),-f $(3))
+
+# Whole-hierarchy BIST run: $(call sim_bist,FILE_LIST,START,PLUSARGS). START is x for a four-state run from
+# unknown flops and memories, or 0, 1 or random:SEED for a two-state start of every flop and memory word of
+# the design.
+sim_bist = $(SIM) sim -f $(1) --top bist_hier_tb --threads $(SIM_THREADS) -nospecify \
+  $(if $(filter-out x,$(2)),--two-state=$(2) --two-state-module wrw_top) $(3)
