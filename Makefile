@@ -49,6 +49,7 @@ model:
 	$(MAKE) -C model
 
 include scripts/checks.mk
+include scripts/bist_hier.mk
 include scripts/collar.mk
 
 # FLOORPLAN AND SCAN TARGETS
