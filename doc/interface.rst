@@ -188,10 +188,11 @@ buffer, so at most 256 reads are outstanding.
 Completions
 -----------
 
-``cpl_ready`` is high whenever the walker is out of reset and not in BIST. A
-beat for a tag that has no read outstanding (a free tag) is accepted, dropped
-and counted in ``DROPPED``. A beat 0 of an outstanding tag carries the next
-pointer that the walker follows.
+``cpl_ready`` is high whenever the walker is out of reset and no BIST march
+has begun since the last core reset. A beat for a tag that has no read
+outstanding (a free tag) is accepted, dropped and counted in ``DROPPED``. A
+beat 0 of an outstanding tag carries the next pointer that the walker
+follows.
 
 ``cpl_idle`` is high when the DMA engine has sent every completion of every
 read that it has accepted from the walker. The walker reads it only after a
@@ -335,94 +336,408 @@ way.
 Test access port
 ----------------
 
-The TAP has the 16-state controller of IEEE 1149.1. ``tms`` and ``tdi`` are
-sampled on the rising edge of ``tck`` and ``tdo`` changes on the falling edge.
-``tdo`` is low outside the Shift-IR and Shift-DR states. Data registers shift
-least significant bit first.
+The TAP has the 16-state controller of IEEE 1149.1 and runs on ``tck`` alone.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and ``tdo``
+changes on the falling edge. ``tdo`` is driven low outside the Shift-IR and
+Shift-DR states, since the walker has no three-state output. A capture and an
+update take place at the rising edge that leaves Capture-IR, Capture-DR,
+Update-IR or Update-DR. Every register shifts least significant bit first,
+and ``tdi`` enters at the register's last bit, so a longer scan returns
+``tdi`` delayed by the register's length.
 
-The instruction register is 4 bits wide and captures 0001.
+The instruction register is 4 bits wide. It captures 0001 and is set to
+``IDCODE`` in Test-Logic-Reset. A new code takes effect at Update-IR.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 10 60
+   :widths: 10 16 10 22 42
 
    * - code
      - instruction
      - length
-     - data register
+     - captures
+     - at Update-DR
    * - 0001
      - ``IDCODE``
      - 32
-     - 0x1057_2001, selected after a TAP reset
+     - 0x1057_2001
+     - nothing
    * - 1000
      - ``BIST_CTRL``
      - 1
-     - captures 0. An Update-DR with bit 0 at 1 requests a BIST run.
+     - 0
+     - see below
    * - 1001
      - ``BIST_STATUS``
      - 40
-     - captures the BIST status below; updates nothing
-   * - 1111
+     - the BIST status below
+     - nothing
+   * - any other
      - ``BYPASS``
      - 1
-     - captures 0
-   * - other
-     - ``BYPASS``
-     - 1
-     - captures 0
-
-The IDCODE holds version 1 in ``[31:28]``, part number 0x0572 in ``[27:12]``,
-a manufacturer code of zero in ``[11:1]`` and 1 in ``[0]``. The manufacturer
-code is a parameter of ``wrw_top`` to be set at chip integration.
+     - 0
+     - nothing
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 20 64
+
+   * - bits of ``IDCODE``
+     - value
+     - field
+   * - ``[31:28]``
+     - 1
+     - version
+   * - ``[27:12]``
+     - 0x0572
+     - part number
+   * - ``[11:1]``
+     - 0
+     - manufacturer code, the parameter ``MANUFACTURER`` of ``wrw_top``, to
+       be set at chip integration
+   * - ``[0]``
+     - 1
+     - fixed by IEEE 1149.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - bits of ``BIST_CTRL``
+     - name
+     - captures
+     - at Update-DR
+   * - ``[0]``
+     - start
+     - 0
+     - 1 requests a BIST run, 0 does nothing
+
+``BIST_CTRL`` holds no state of its own, so it has no reset value. The
+request is held in the TAP until the clk side acknowledges it, 3 ``tck``
+periods or less after the Update-DR. The clk side takes it within 2 core
+cycles, and a ``trst_n`` that falls within that time can withdraw it. A later
+TAP reset leaves the run as it is.
+
+``BIST_STATUS`` is a copy of the clk side's status, taken at Capture-DR. A
+core reset sets every bit to 0, and a TAP reset keeps them. The status is
+unknown from power-up until the first core reset has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 62
 
    * - bits of ``BIST_STATUS``
-     - meaning
+     - name
+     - reset
+     - set while
    * - ``[0]``
-     - draining: a BIST run was requested and the walker is emptying
+     - draining
+     - 0
+     - a request has been taken and the walker is emptying
    * - ``[1]``
-     - running: the march test is running
+     - running
+     - 0
+     - the march runs
    * - ``[2]``
      - done
+     - 0
+     - every memory has finished its march, held until the next core reset
    * - ``[3]``
-     - passed: done with no failing macro
+     - passed
+     - 0
+     - done is set and no fail flag is set
    * - ``[39:4]``
-     - one fail flag for each of the 36 memories, in the order below
+     - fail flags
+     - 0
+     - one for each of the 36 memories, set by the first read that differs
+       from the expected word and held until the next core reset
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - status bit
-     - memory
-   * - ``4 + 5l + 0``
-     - lane ``l``, bank 0 pointer table (256x64)
-   * - ``4 + 5l + 1``
-     - lane ``l``, bank 0 state table (256x64)
-   * - ``4 + 5l + 2``
-     - lane ``l``, bank 1 pointer table (256x64)
-   * - ``4 + 5l + 3``
-     - lane ``l``, bank 1 state table (256x64)
-   * - ``4 + 5l + 4``
-     - lane ``l``, outstanding-read table (64x64)
-   * - ``24 + 4c + g``
-     - reorder buffer, column ``c`` (``wqe_data`` bits ``[64c+63:64c]``), row
-       group ``g`` (128x64)
+A fail flag can rise while running is set. The flags are final once done
+reads 1.
 
 The status seen through the TAP lags the clk side by at most 8 ``tck``
 periods, because each change crosses by a four-phase handshake and a second
-change waits for the first to finish. It is cleared by ``rst_n`` and kept
-through ``trst_n``. A BIST request before the walker has opened after a core
-reset starts the drain at once, so the walker does not open.
+change waits for the first to finish.
+
+Memory of each fail flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Instances are given under ``wrw_top`` and stay the same from RTL to the
+routed netlists. The place in the partition is given in the partition's own
+frame. Lanes 2 and 3 are mirrored about the x axis (MX), so their north edge
+lies on the south edge of the die, as *Floorplan of the top level* shows
+under Partitions. The corner is the macro's lower left corner in the top's
+coordinates, taken from the routed layouts.
+
+A lane's bank 0 holds the queues of even index in the lane (queue bit 2 at
+0) and bank 1 those of odd index. In the reorder, column ``c`` holds bits
+``[64c+63:64c]`` of a beat. Row groups 0 and 1 hold beat 0 and beat 1 of
+tags 0 to 127, and row groups 2 and 3 those of tags 128 to 255. The slot
+memories stand in four stacks of four, with column ``c`` in stack ``c``
+counted from the west and row group ``g`` in row ``g`` counted from the
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 20 20 13
+
+   * - bit
+     - instance of the macro
+     - memory
+     - place in the partition
+     - corner (um)
+   * - 4
+     - ``u_lane0.u_qtab.u_bank0_ptr.u_macro``
+     - bank 0 pointer table, 256x64
+     - west end, north
+     - 26.352, 205.200
+   * - 5
+     - ``u_lane0.u_qtab.u_bank0_state.u_macro``
+     - bank 0 state table, 256x64
+     - west end, below bank 0 pointers
+     - 26.352, 162.000
+   * - 6
+     - ``u_lane0.u_qtab.u_bank1_ptr.u_macro``
+     - bank 1 pointer table, 256x64
+     - east end, north
+     - 192.672, 205.200
+   * - 7
+     - ``u_lane0.u_qtab.u_bank1_state.u_macro``
+     - bank 1 state table, 256x64
+     - east end, below bank 1 pointers
+     - 192.672, 162.000
+   * - 8
+     - ``u_lane0.u_ort.u_table.u_macro``
+     - outstanding-read table, 64x64
+     - middle of the south edge
+     - 113.616, 155.520
+   * - 9
+     - ``u_lane1.u_qtab.u_bank0_ptr.u_macro``
+     - bank 0 pointer table, 256x64
+     - west end, north
+     - 223.776, 205.200
+   * - 10
+     - ``u_lane1.u_qtab.u_bank0_state.u_macro``
+     - bank 0 state table, 256x64
+     - west end, below bank 0 pointers
+     - 223.776, 162.000
+   * - 11
+     - ``u_lane1.u_qtab.u_bank1_ptr.u_macro``
+     - bank 1 pointer table, 256x64
+     - east end, north
+     - 390.096, 205.200
+   * - 12
+     - ``u_lane1.u_qtab.u_bank1_state.u_macro``
+     - bank 1 state table, 256x64
+     - east end, below bank 1 pointers
+     - 390.096, 162.000
+   * - 13
+     - ``u_lane1.u_ort.u_table.u_macro``
+     - outstanding-read table, 64x64
+     - middle of the south edge
+     - 311.040, 155.520
+   * - 14
+     - ``u_lane2.u_qtab.u_bank0_ptr.u_macro``
+     - bank 0 pointer table, 256x64
+     - west end, north
+     - 26.352, 1.200
+   * - 15
+     - ``u_lane2.u_qtab.u_bank0_state.u_macro``
+     - bank 0 state table, 256x64
+     - west end, below bank 0 pointers
+     - 26.352, 44.400
+   * - 16
+     - ``u_lane2.u_qtab.u_bank1_ptr.u_macro``
+     - bank 1 pointer table, 256x64
+     - east end, north
+     - 192.672, 1.200
+   * - 17
+     - ``u_lane2.u_qtab.u_bank1_state.u_macro``
+     - bank 1 state table, 256x64
+     - east end, below bank 1 pointers
+     - 192.672, 44.400
+   * - 18
+     - ``u_lane2.u_ort.u_table.u_macro``
+     - outstanding-read table, 64x64
+     - middle of the south edge
+     - 113.616, 64.880
+   * - 19
+     - ``u_lane3.u_qtab.u_bank0_ptr.u_macro``
+     - bank 0 pointer table, 256x64
+     - west end, north
+     - 223.776, 1.200
+   * - 20
+     - ``u_lane3.u_qtab.u_bank0_state.u_macro``
+     - bank 0 state table, 256x64
+     - west end, below bank 0 pointers
+     - 223.776, 44.400
+   * - 21
+     - ``u_lane3.u_qtab.u_bank1_ptr.u_macro``
+     - bank 1 pointer table, 256x64
+     - east end, north
+     - 390.096, 1.200
+   * - 22
+     - ``u_lane3.u_qtab.u_bank1_state.u_macro``
+     - bank 1 state table, 256x64
+     - east end, below bank 1 pointers
+     - 390.096, 44.400
+   * - 23
+     - ``u_lane3.u_ort.u_table.u_macro``
+     - outstanding-read table, 64x64
+     - middle of the south edge
+     - 311.040, 64.880
+   * - 24
+     - ``u_reorder.g_column[0].g_group[0].u_slot.u_macro``
+     - slots, column 0, row group 0, 128x64
+     - stack 0, row 0
+     - 426.384, 51.840
+   * - 25
+     - ``u_reorder.g_column[0].g_group[1].u_slot.u_macro``
+     - slots, column 0, row group 1, 128x64
+     - stack 0, row 1
+     - 426.384, 88.560
+   * - 26
+     - ``u_reorder.g_column[0].g_group[2].u_slot.u_macro``
+     - slots, column 0, row group 2, 128x64
+     - stack 0, row 2
+     - 426.384, 125.280
+   * - 27
+     - ``u_reorder.g_column[0].g_group[3].u_slot.u_macro``
+     - slots, column 0, row group 3, 128x64
+     - stack 0, row 3
+     - 426.384, 162.000
+   * - 28
+     - ``u_reorder.g_column[1].g_group[0].u_slot.u_macro``
+     - slots, column 1, row group 0, 128x64
+     - stack 1, row 0
+     - 446.272, 51.840
+   * - 29
+     - ``u_reorder.g_column[1].g_group[1].u_slot.u_macro``
+     - slots, column 1, row group 1, 128x64
+     - stack 1, row 1
+     - 446.272, 88.560
+   * - 30
+     - ``u_reorder.g_column[1].g_group[2].u_slot.u_macro``
+     - slots, column 1, row group 2, 128x64
+     - stack 1, row 2
+     - 446.272, 125.280
+   * - 31
+     - ``u_reorder.g_column[1].g_group[3].u_slot.u_macro``
+     - slots, column 1, row group 3, 128x64
+     - stack 1, row 3
+     - 446.272, 162.000
+   * - 32
+     - ``u_reorder.g_column[2].g_group[0].u_slot.u_macro``
+     - slots, column 2, row group 0, 128x64
+     - stack 2, row 0
+     - 455.328, 51.840
+   * - 33
+     - ``u_reorder.g_column[2].g_group[1].u_slot.u_macro``
+     - slots, column 2, row group 1, 128x64
+     - stack 2, row 1
+     - 455.328, 88.560
+   * - 34
+     - ``u_reorder.g_column[2].g_group[2].u_slot.u_macro``
+     - slots, column 2, row group 2, 128x64
+     - stack 2, row 2
+     - 455.328, 125.280
+   * - 35
+     - ``u_reorder.g_column[2].g_group[3].u_slot.u_macro``
+     - slots, column 2, row group 3, 128x64
+     - stack 2, row 3
+     - 455.328, 162.000
+   * - 36
+     - ``u_reorder.g_column[3].g_group[0].u_slot.u_macro``
+     - slots, column 3, row group 0, 128x64
+     - stack 3, row 0
+     - 474.784, 51.840
+   * - 37
+     - ``u_reorder.g_column[3].g_group[1].u_slot.u_macro``
+     - slots, column 3, row group 1, 128x64
+     - stack 3, row 1
+     - 474.784, 88.560
+   * - 38
+     - ``u_reorder.g_column[3].g_group[2].u_slot.u_macro``
+     - slots, column 3, row group 2, 128x64
+     - stack 3, row 2
+     - 474.784, 125.280
+   * - 39
+     - ``u_reorder.g_column[3].g_group[3].u_slot.u_macro``
+     - slots, column 3, row group 3, 128x64
+     - stack 3, row 3
+     - 474.784, 162.000
+
+TAP reset and core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resets gives both resets and their timing. Either reset alone leaves the
+other side as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - state
+     - TAP reset alone
+     - ``rst_n`` alone
+   * - TAP controller
+     - Test-Logic-Reset
+     - unchanged
+   * - instruction
+     - ``IDCODE``
+     - unchanged
+   * - ``tdo``
+     - low
+     - unchanged
+   * - request not yet taken by the clk side
+     - withdrawn
+     - lost, no run starts
+   * - run under way
+     - carries on
+     - stopped, the memories return to the walker
+   * - ``BIST_STATUS``
+     - kept
+     - zero, one status lag after the end of the reset
+   * - walker
+     - unchanged
+     - reset, then opens as Resets describes
 
 BIST run
 --------
 
-A BIST run tests all 36 memories with a March C- (10N) in parallel, at the
-core clock. It is started through the TAP and changes the walker's mode:
+A BIST run tests all 36 memories with a March C- at the core clock, one
+operation a cycle, and changes the walker's mode. Its elements are up w0, up
+r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0, with words of all zeros or
+all ones. A memory fails when any read differs from the expected word.
+
+Each lane runs its five memories from one address sequence over 256 words.
+The outstanding-read table takes part only at addresses below 64, so its
+march is spread over the lane's. The reorder runs its 16 memories over 128
+words. The lanes therefore set the length of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 44
+
+   * - macro
+     - memories
+     - words
+     - march cycles
+   * - ``fakeram_256x64``
+     - 16, in the lanes
+     - 256
+     - 2,560
+   * - ``fakeregfile_64x64``
+     - 4, in the lanes
+     - 64
+     - 640 operations within the lane's 2,560 cycles
+   * - ``fakeregfile_128x64``
+     - 16, in the reorder
+     - 128
+     - 1,280
+
+Modes
+~~~~~
 
 #. The request reaches the clk side as one event per Update-DR, however long
    ``tck`` and ``clk`` are apart. A request while a run is under way, or
@@ -431,18 +746,120 @@ core clock. It is started through the TAP and changes the walker's mode:
    outstanding reads are still accepted, and fetched WQEs still leave on the
    WQE port. A transfer already offered on ``rreq`` or ``wqe`` is held until
    it completes. No transfer is withdrawn.
-#. Running: once every read has been answered and the last fetched WQE has
-   left, ``cpl_ready`` falls and the march runs. It takes about 2,600 cycles,
-   and the run from the request to done takes under 6,000 cycles when the
-   walker was idle.
+#. Running: once every read has been answered, the last fetched WQE has
+   left, no configuration packet is pending and the queue-table clear after
+   the core reset has finished, ``cpl_ready`` falls and the march runs.
 #. Done: the status holds the result. ``db_ready``, ``cpl_ready``,
    ``rreq_valid`` and ``wqe_valid`` stay low until the next ``rst_n``, since
    the march has overwritten the memories.
 
-A memory fails when any read of the march differs from the expected word. The
-test team runs it as follows: reset the TAP, load ``BIST_CTRL`` and shift in
-1, load ``BIST_STATUS`` and poll until done, read the fail flags, then pulse
-``rst_n`` to return to service.
+Configuration packets wait behind ``db_ready`` from the drain on, so the
+``STATUS`` register cannot be read during or after a run. The data outputs
+have no meaning while their ``valid`` is low, and ``scan_out`` has none
+outside scan modes.
+
+We count a run from the rising edge of ``tck`` that leaves Update-DR with
+``BIST_CTRL`` set to 1. From an idle walker whose clear has finished, the
+events follow that edge by these numbers of core cycles. The synchronizer
+can add one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - core cycles after Update-DR
+   * - draining, ``db_ready`` low
+     - 4
+   * - ``cpl_ready`` low, march starts
+     - 8
+   * - the reorder's march ends
+     - 1,294
+   * - the lanes' march ends, done on the clk side
+     - 2,576
+   * - done in ``BIST_STATUS``
+     - 2,576 plus the status lag
+
+Polled with 4-bit scans at 50 MHz, done is first seen about 2,740 core
+cycles after the request, both by the testbench on the RTL and by the run on
+the routed netlists. Under traffic the drain lasts until the DMA engine has
+answered every read and segmentation has taken every WQE, which has no bound
+of its own, so a pattern then polls for done.
+
+Test sequence
+~~~~~~~~~~~~~
+
+The test team runs BIST as follows, with ``clk`` at 1.05 GHz, ``tck`` within
+its range, ``scan_en``, ``test_mode``, ``db_valid`` and ``cpl_valid`` low, and
+``cpl_idle``, ``rreq_ready`` and ``wqe_ready`` high. Each row gives
+the ``tms`` values of successive rising edges of ``tck`` and the states that
+they reach. ``tms`` and ``tdi`` are changed after a falling edge, and
+``tdo`` is taken at the rising edge of each shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 32 40
+
+   * - step
+     - ``tms``
+     - ``tdi`` and ``tdo``
+     - states and action
+   * - 1
+     - 1 throughout
+     - ``rst_n`` and ``trst_n`` low, then high
+     - Hold both resets low for the times that Resets gives, then release
+       them. The TAP is in Test-Logic-Reset with ``IDCODE`` selected.
+   * - 2
+     - 0
+     -
+     - Run-Test/Idle. Stay there until at least 300 core cycles have passed
+       since ``rst_n`` rose, so that the queue-table clear has finished.
+   * - 3
+     - 1, 0, 0, then 31 times 0 and once 1, then 1, 0
+     - ``tdo`` gives 0x1057_2001, bit 0 first
+     - Select-DR, Capture-DR, Shift-DR, 32 shifts ending in Exit1-DR,
+       Update-DR, Run-Test/Idle. This reads ``IDCODE``.
+   * - 4
+     - 1, 1, 0, 0, then 0, 0, 0, 1, then 1, 0
+     - ``tdi`` 0, 0, 0, 1 (code 1000), ``tdo`` gives 1, 0, 0, 0
+     - Select-DR, Select-IR, Capture-IR, Shift-IR, 4 shifts ending in
+       Exit1-IR, Update-IR, Run-Test/Idle. ``BIST_CTRL`` is selected.
+   * - 5
+     - 1, 0, 0, then 1, then 1, 0
+     - ``tdi`` 1, ``tdo`` gives 0
+     - Select-DR, Capture-DR, Shift-DR, 1 shift ending in Exit1-DR,
+       Update-DR, Run-Test/Idle. The edge that leaves Update-DR requests the
+       run.
+   * - 6
+     - 1, 1, 0, 0, then 0, 0, 0, 1, then 1, 0
+     - ``tdi`` 1, 0, 0, 1 (code 1001), ``tdo`` gives 1, 0, 0, 0
+     - ``BIST_STATUS`` is selected, as in step 4.
+   * - 7
+     - 0
+     -
+     - Run-Test/Idle until 2,700 core cycles and then the status lag have
+       passed since the request, which is 137 ``tck`` periods at 50 MHz.
+   * - 8
+     - 1, 0, 0, then 39 times 0 and once 1, then 1, 0
+     - ``tdi`` any, ``tdo`` gives ``BIST_STATUS``, bit 0 first
+     - Select-DR, Capture-DR, Shift-DR, 40 shifts ending in Exit1-DR,
+       Update-DR, Run-Test/Idle. If done reads 0, the step is repeated.
+   * - 9
+     - 0
+     - ``rst_n`` low, then high
+     - Apply a core reset. The walker returns to service as Resets
+       describes, and ``BIST_STATUS`` reads zero one status lag after the
+       reset has ended.
+
+A good part reads 0x00_0000_000C in step 8, with done and passed set and no
+fail flag. A failing part reads done set, passed clear and a fail flag for
+each failing memory. The run must not be judged before done reads 1.
+
+A pattern may also poll from step 6 on instead of waiting in step 7. A scan
+of the first 4 bits of ``BIST_STATUS`` (``tms`` 0, 0, 0, 1 in Shift-DR)
+reads draining, running, done and passed, and the full 40 bits are read once
+done is set. The TAP needs no reset between runs and no reset to return to
+service, and a new run can be requested once the walker has opened again.
 
 Requests that meet
 ------------------
