@@ -173,6 +173,61 @@ The bench's DMA model therefore returns beat 0 exactly 500 cycles after the
   port's release instead would add the output stage and the release path to
   the loop and push it past 512 cycles.
 
+Drain time
+----------
+
+A bench case ends by waiting until the walker has fetched and delivered all
+its work, and fails after a limit. We set each limit from the slowest drain
+that the rules allow for the case, so that only a fault can exceed it. Three
+rules set the drain:
+
+* A queue is bound to at most one context, and a context has one read
+  outstanding. A queue therefore fetches one WQE per round trip, which lasts
+  at most L + 12 cycles, where L is the DMA model's latency from the ``rreq``
+  transfer to beat 0 and 12 is the chase-loop limit.
+* A lane serves at most ``CONTEXTS`` queues at once. Other queues wait, and a
+  served queue gives up its context after ``QUANTUM`` WQEs while they do.
+  With no queue waiting, a context reloads its quantum and keeps its queue.
+* The WQE port moves at most one WQE every two cycles, and the 256 tags
+  cover at most 256 reads in one tag loop.
+
+The second case of the ``review`` run (R2) posts 80 WQEs on one queue, one
+per doorbell, with 1 to 110 cycles between doorbells, at a fixed DMA latency
+of 90 cycles. The queue holds one of its lane's 64 contexts and no other
+queue waits, so the ``QUANTUM`` of 2 left by the first case costs no turn.
+One WQE per round trip is far below what the port and the tags can carry.
+Each WQE therefore takes at most 90 + 12 = 102 cycles, and all 80 take at
+most 8,160 cycles from the first read. We allow 100 cycles more for the bind
+before the first read and the reorder's release of the last WQE.
+
+The limit counts from the last doorbell. The 80 doorbells may all come within
+80 cycles, so the limit must cover nearly the whole fetch, and we set it to
+80 x (90 + 12) + 100 = 8,260 cycles. The earlier limit of 4,000 cycles held
+only when the doorbells took longer than about 4,060 cycles, against 4,440 on
+average, and it failed with 7 of 48 seeds, seed 6 among them. Seed 6 shows
+the queue served at the rate the rules allow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``review`` with ``+seed=6``, case R2
+     - cycles
+   * - start of the case to the last doorbell
+     - 4,025
+   * - last doorbell to the end of the drain
+     - 4,033
+   * - ``rreq`` transfer to the next one of the queue
+     - 100 to 102
+   * - beat 0 to the next ``rreq`` of the queue
+     - 10 to 12
+   * - first doorbell to first ``rreq``, last ``rreq`` to its WQE
+     - 21 and 101
+
+The second half of R2 posts 60 WQEs with 20 to 70 cycles between doorbells at
+a random latency of 30 to 60 cycles. Its drain is at most
+60 x (60 + 12) + 100 - 59 x 20 = 3,240 cycles, within its limit of 4,000.
+
 Memories
 --------
 

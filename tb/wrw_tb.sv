@@ -1082,6 +1082,7 @@ module wrw_tb;
   // RUN 9: DIRECTED CASES
   task automatic run_review();
     int qid;
+    int latency;
     watchdog_cycles = 80000;
     start_run();
 
@@ -1097,13 +1098,18 @@ module wrw_tb;
     drain(15000);
 
     // R2: one WQE per doorbell, faster than the round trip
-    smooth_ports(90);
+    // The queue has one read outstanding at a time, and all 80 doorbells may come within 80
+    // cycles. The drain may then take 80 round trips of the latency and CHASE_LIMIT, and 100
+    // cycles more for the first bind and the last release (Work-request walker: specification,
+    // Drain time).
+    latency = 90;
+    smooth_ports(latency);
     qid = queue_in_lane(1);
     for (int number = 0; number < 80; number++) begin
       wait_cycles(uniform(1, 110));
       post(qid, 1);
     end
-    drain(4000);
+    drain(80 * (latency + CHASE_LIMIT) + 100);
     dma.set_random(30, 60);
     for (int number = 0; number < 60; number++) begin
       wait_cycles(uniform(20, 70));
