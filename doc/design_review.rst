@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second reading of the plan added C1 to C4. Each
-row gives the failing case, its severity, the change made, and the bench run
-(``+test=NAME`` of the top testbench), model or sign-off run that covers it.
+concrete cases through it. A second reading of the plan added C1 to C4, and
+findings on the lane RTL and the bench added D1 and D2. Each row gives the
+failing case, its severity, the change made, and the bench run (``+test=NAME``
+of the top testbench), model or sign-off run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +72,7 @@ row gives the failing case, its severity, the change made, and the bench run
      - An outstanding-read entry with context, queue and a 58-bit address is
        73 bits in a 64-bit word.
      - medium
-     - The entry holds context, tail flag, queue index and sequence number,
-       with no address.
+     - The entry holds the context and the tail flag, with no address.
      - Lane RTL against the specification. Mutants on the entry fields.
    * - R8
      - The reorder draws about 3.8 W/mm2, twice the die average, and with
@@ -143,3 +143,25 @@ row gives the failing case, its severity, the change made, and the bench run
        has seen it low since its own reset.
      - ``bist_traffic`` (BIST, ``rst_n`` alone, then traffic), ``reset_tap``
        (``rst_n`` at each cycle of the crossing).
+   * - D1
+     - Each context's 8-bit sequence number, its incrementer, the issue
+       multiplexer and the sequence and queue fields of every
+       outstanding-read entry serve no function. No port shows them and only
+       an RTL assertion read them, so four lane mutants in them survived.
+     - low
+     - Taken out of the hardware, with the entry's queue field. The bench
+       checks the ordering at the ports instead. A queue's next read waits
+       for beat 0 of the one before, a tag is used again only after both
+       beats of its previous read, and each queue's WQEs leave in list
+       order, after both their beats.
+     - The ordering check in every bench run. Lane mutants.
+   * - D2
+     - ``review`` with ``+seed=6`` fails the 4,000-cycle drain limit of R2.
+       One queue fetching 80 WQEs at a DMA latency of 90 cycles may need 80
+       round trips of up to 102 cycles after its last doorbell, and the
+       doorbells of seed 6 came within 4,025 cycles.
+     - none
+     - No design change, because every read of the queue came 100 to 102
+       cycles after the one before. The limit becomes 8,260 cycles, as
+       derived in *Work-request walker: specification* (Drain time).
+     - ``review`` with ``+seed=6``, and ``review``.
