@@ -20,17 +20,13 @@ foreach net {VDD VSS} {
 # SOURCE POINTS
 # Each bump feeds its rail at points spaced 2 um along every strap of that rail under its pad.
 set point_step 2.0
-set half_pad [expr {$bump_pad / 2}]
 foreach net {VDD VSS} {
   set points($net) {}
 }
-for {set column 0} {$column < $bump_columns} {incr column} {
+set column 0
+foreach x $bump_columns {
   for {set row 0} {$row < $bump_rows} {incr row} {
-    if {($column + $row) % 2} {
-      continue
-    }
-    set net [expr {$column % 2 ? "VSS" : "VDD"}]
-    set x [expr {$bump_x0 + $column * $bump_step}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set y [expr {$bump_y0 + $row * $bump_step}]
     set fed 0
     foreach strap $straps($net) {
@@ -52,6 +48,7 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     }
     incr bumps($net)
   }
+  incr column
 }
 
 # MAP FOR SIGN-OFF

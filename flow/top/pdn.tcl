@@ -13,20 +13,48 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source [file join [file dirname [info script]] bump_array.tcl]
 
 # CORE GRID
-# M9 straps run under every bump column; each rail repeats at a third of the bump pitch.
-lassign $strap_m7 m7_width m7_pitch
+# Every partition takes its current in on the vertical line through its centre. The M7 straps run in
+# VDD and VSS pairs and the M9 straps alternate, each at the pitch nearest its setting that centres
+# a pair on every one of those lines, so that both rails reach each partition alike.
+proc entry_pitch {shortest longest repeat} {
+  set best_pitch $shortest
+  set best_error inf
+  for {set pitch $shortest} {$pitch <= $longest + 1e-9} {set pitch [expr {$pitch + 0.001}]} {
+    set error 0.0
+    foreach entry $::entries {
+      set phase [expr {fmod($entry - [lindex $::entries 0], $pitch / $repeat)}]
+      set error [expr {max($error, min($phase, $pitch / $repeat - $phase))}]
+    }
+    if {$error < $best_error - 1e-9} {
+      set best_pitch $pitch
+      set best_error $error
+    }
+  }
+  puts [format "entry pitch %.3f um, entries within %.3f um of a centred set" $best_pitch $best_error]
+  return $best_pitch
+}
+
+lassign $strap_m7 m7_width m7_pitch m7_pair
 lassign $strap_m8 m8_width m8_pitch
 lassign $strap_m9 m9_width m9_pitch
-set m9_offset [expr {fmod($bump_x0, $m9_pitch)}]
+set m7_pitch [entry_pitch [expr {$m7_pitch - 0.3}] [expr {$m7_pitch + 0.3}] 1]
+# Straps of M9 this wide need 1 um between them.
+set m9_pitch [entry_pitch [expr {2 * ($m9_width + 1.0)}] [expr {$m9_pitch + 0.6}] 2]
+set entry [lindex $entries 0]
+set m7_offset [expr {fmod($entry - $m7_pair / 2, $m7_pitch)}]
+set m9_offset [expr {fmod($entry - $m9_pitch / 4, $m9_pitch)}]
+# The M6 pairs keep 1.5 um or more from the north and south edges, where the router needs M6 to reach
+# the pins.
+set m6_pairs [expr {int(floor(($die_height - 0.672 - 3.0) / 5.4)) + 1}]
+set m6_offset [expr {($die_height - ($m6_pairs - 1) * 5.4 - 0.672) / 2 + 0.144}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pair - $m7_width}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -starts_with POWER \
-  -spacing [expr {$m9_pitch / 2 - $m9_width}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

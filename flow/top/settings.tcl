@@ -24,9 +24,9 @@ set pin_layers_vertical {M5 M7}
 # POWER GRID
 set bump_pitch 30.0            ;# between bumps of one rail
 set bump_pad 12.0              ;# square pad over the M9 straps
-set strap_m7 {0.544 5.4}       ;# width and pitch of each rail
-# M8 and M9 carry no signals, so their straps run near the 2 um width limit, 1.1 um apart. A pitch of
-# 6 um, a fifth of the bump pitch, keeps straps of both rails under every bump column.
+set strap_m7 {0.544 5.4 1.0}   ;# width and pitch of each rail, and the centres of a pair
+# M8 and M9 carry no signals, so their straps run near the 2 um width limit. The pdn stage moves the
+# M7 and M9 pitches to the nearest ones that centre a set of straps on every partition's centre line.
 set strap_m8 {1.9 6.0}
 set strap_m9 {1.9 6.0}
 
