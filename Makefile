@@ -117,29 +117,100 @@ check-views-fault: abstract-wrw_lane
 	fi
 
 # SIGN-OFF RUNS OF CI
+# make ci runs the jobs below side by side in a make of its own and fails at the end if any of them did.
+# Each job writes its log to $(SIGNOFF_CI)/JOB.log and prints its verdict lines, or the end of that log.
 SIGNOFF_CI := $(BUILD)/ci
 LEVELS := wrw_top wrw_lane wrw_reorder
 CI_FUNCTION_wrw_top := lock,design,bench,coverage,mutants
 CI_FUNCTION_wrw_lane := lock,design,bench,coverage,mutants
 CI_FUNCTION_wrw_reorder := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
-ci-function:
-	signoff lock
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_FUNCTION_$(level)) -j $(THREADS) \
-	  --out $(SIGNOFF_CI)/$(level).function &&) true
+# Cores of each sign-off run, which runs that many simulations or timing sessions at a time. The top's
+# mutants are the longest job of CI, so they get the most. An early run times three modes at three
+# corners and then audits each mode on two cores, so 5 cores take it through in two rounds.
+CI_CORES_wrw_top := 10
+CI_CORES_wrw_lane := 3
+CI_CORES_wrw_reorder := 3
+CI_EARLY_CORES := 5
 
-# The top names the partitions' views by full path and never starts their layout, so they are built first.
-ci-flow: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top abstract-wrw_top
+# Makes of their own for the flow and for the own checks. A flow's stages run at THREADS, which the
+# recorded layouts depend on, but keep about two cores busy on the average, so two flows go side by side.
+CI_FLOW_JOBS := 2
+CI_CHECK_JOBS := 4
 
-ci-early: ci-flow
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/placed.def -j $(THREADS) \
-	  --out $(SIGNOFF_CI)/$(level).early &&) true
+# Other make files add their checks and fault cases here.
+CI_CHECKS += check-floorplan check-floorplan-fault slvt-share slvt-share-fault check-views check-views-fault \
+  reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault \
+  flat-timing flat-timing-fault
 
+# Lines that a passing job prints, from sign-off runs and from the own checks
+CI_SIGNOFF_LINES := '^(PASS|FAIL|OPEN|N/A|LOCK|SIGNOFF) '
+CI_CHECK_LINES := 'PASS|as it must|Verdict|SLVT [0-9.]+%'
+
+# $(call ci_job,JOB,COMMAND[,LINES]): one job, timed from the start of make ci, which prints the lines of
+# its log that match LINES. The job's name goes to $(SIGNOFF_CI)/passed or $(SIGNOFF_CI)/failed.
+CI_SHORTEN := -e 's/; not run: .*//' -e 's/\(Verdict: [A-Z]* (exit 0)\).*/\1/'
+define ci_job
+	@mkdir -p $(SIGNOFF_CI)
+	@start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_CI)/$(1).log 2>&1; then \
+	  echo $(1) >> $(SIGNOFF_CI)/passed; \
+	  lines=$(if $(3),"$$(grep -E $(3) $(SIGNOFF_CI)/$(1).log | sed $(CI_SHORTEN))"); \
+	  printf '%s\n' "ci: $(1) passed in $$(($$(date +%s) - start)) s (started at $$((start - $${CI_START:-$$start})) s)" \
+	    $${lines:+"$$lines"}; \
+	else \
+	  echo $(1) >> $(SIGNOFF_CI)/failed; \
+	  printf '%s\n' "ci: $(1) FAILED after $$(($$(date +%s) - start)) s, the end of $(SIGNOFF_CI)/$(1).log:" \
+	    "$$(tail -n 40 $(SIGNOFF_CI)/$(1).log)"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: ci ci-lock ci-function ci-flow ci-early ci-checks \
+  $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-early-$(level))
+
+ci-lock:
+	$(call ci_job,lock,signoff lock,$(CI_SIGNOFF_LINES))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(call ci_job,$*.function,signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) -j $(CI_CORES_$*) \
+	  --out $(SIGNOFF_CI)/$*.function,$(CI_SIGNOFF_LINES))
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+# Each level's flow is one make, so that no two makes write the stamps of one level. The top names the
+# partitions' views by full path and never starts their layout, so it waits for both partitions.
+$(addprefix ci-flow-,$(PARTITIONS)): ci-flow-%:
+	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$*)
+
+ci-flow-wrw_top: $(addprefix ci-flow-,$(PARTITIONS))
+	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top)
+
+ci-flow: ci-flow-wrw_top
+
+# Each early run starts as soon as its own level is built.
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-flow-%
+	$(call ci_job,$*.early,signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(CI_EARLY_CORES) \
+	  --out $(SIGNOFF_CI)/$*.early,$(CI_SIGNOFF_LINES))
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+# The equivalence step picks each level's last database when its make starts, so the checks run in a make
+# of their own once every level is built.
 ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-fault slvt-share slvt-share-fault check-views check-views-fault reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault flat-timing flat-timing-fault
+	$(call ci_job,checks,$(MAKE) --no-print-directory -k -j $(CI_CHECK_JOBS) $(CI_CHECKS),$(CI_CHECK_LINES))
 
-ci: ci-function ci-flow ci-early ci-checks
+CI_JOBS := ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-early-$(level)) ci-checks
+
+ci:
+	@rm -f $(SIGNOFF_CI)/passed $(SIGNOFF_CI)/failed
+	@start=$$(date +%s); \
+	CI_START=$$start $(MAKE) --no-print-directory -k -j $(CI_JOBS); \
+	status=$$?; \
+	passed=$$(cat $(SIGNOFF_CI)/passed 2>/dev/null | wc -l); \
+	echo "ci: $$(($$(date +%s) - start)) s in all$$(test -s $(SIGNOFF_CI)/failed && echo ', failed:' $$(cat $(SIGNOFF_CI)/failed))"; \
+	echo "ci: $$passed passed, $$(($(words $(CI_JOBS)) - passed)) failed"; \
+	exit $$status
 
 # SIGN-OFF
 # Every level is built from its sources to GDS first. The whole runs go one at a time, the partitions
@@ -154,7 +225,8 @@ signoff: ci-flow
 	@rm -f $(BUILD)/signoff_failed
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(THREADS) > $(BUILD)/signoff_$(level).log 2>&1 \
 	  || echo $(level) >> $(BUILD)/signoff_failed; tail -n 1 $(BUILD)/signoff_$(level).log;)
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo own-checks >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory -k -j $(CI_CHECK_JOBS) --output-sync=target $(OWN_CHECKS) \
+	  || echo own-checks >> $(BUILD)/signoff_failed
 	@if test -s $(BUILD)/signoff_failed; then echo "signoff: failed: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
 # PICTURES FOR THE RECORDS
