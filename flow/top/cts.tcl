@@ -11,12 +11,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # PARTITION CLOCK DELAY
-# The tree aims each partition's clock pin by the clock tree path of its view, which lies above the mean
-# latency inside the partition, so the partitions' registers came 28 to 35 ps before the top's at the slow
-# corner. One buffer in front of each partition's clock pin takes most of that back. Repair would remove a
-# buffer placed by hand, so it is kept by dont_touch.
+# The tree aims each partition's clock pin by the clock tree path of its view, which need not be the
+# mean latency inside the partition. Where the partition's registers would come early, a buffer in front
+# of its clock pin takes it back. Repair would remove a buffer placed by hand, so it is kept by dont_touch.
 foreach instance [concat $lane_instances $reorder_instance] {
-  set buffer [insert_buffer -buffer_cell $partition_clock_delay -load_pins [get_pins $instance/clk] \
+  set master [[[ord::get_db_block] findInst $instance] getMaster]
+  set cell [dict get $partition_clock_delay [$master getName]]
+  if {$cell eq ""} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $instance/clk] \
     -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delay]
   set_dont_touch $buffer
 }

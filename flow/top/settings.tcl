@@ -39,7 +39,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 20          ;# ps, inside the 30 ps that the port registers may stray from the mean
 set setup_margin 20            ;# ps, for the wires that routing and extraction add
 set hold_margin 8              ;# ps, for the wires that routing adds
-set partition_clock_delay BUFx2_ASAP7_75t_SL   ;# about 30 ps at SS before each partition clock pin
+# One buffer in front of each partition's clock pin brings its registers near the top's. The lane's tree
+# runs about 30 ps above the clock tree path of its view, so it takes a fast BUFx12 (about 20 ps at SS),
+# the reorder a BUFx2 (about 30 ps).
+set partition_clock_delay {wrw_lane BUFx12_ASAP7_75t_SL wrw_reorder BUFx2_ASAP7_75t_SL}
 
 # ROUTING
 set routing_adjustment 0.25    ;# share of each layer's tracks held back from global routing
