@@ -70,3 +70,39 @@ bist-hierarchy-fault: $(BIST_HIER_DIR)/files.f
 	else \
 	  $(call bist_hier_show,$(BIST_HIER_DIR)/misnamed.log); echo "bist-hierarchy-fault: failed for another reason"; exit 1; \
 	fi
+
+# FAIL-FLAG TABLE
+# The corners in the interface specification come from the final layouts, which these targets read and
+# never rebuild, so the layouts are not prerequisites.
+BIST_MAP_DIR ?= $(BUILD)/bistmap
+BIST_MAP_DOC ?= doc/interface.rst
+BIST_MAP_LAYOUTS = --top $(BUILD)/wrw_top/final.def \
+  --partitions $(BUILD)/wrw_lane/final.def $(BUILD)/wrw_reorder/final.def \
+  --lefs $(foreach macro,$(sort $(MACROS_wrw_lane) $(MACROS_wrw_reorder)),$(LEF_DIR)/$(macro).lef)
+
+.PHONY: bist-map check-bist-map check-bist-map-fault
+bist-map:
+	$(PYTHON) scripts/bist_map.py --doc $(BIST_MAP_DOC) $(BIST_MAP_LAYOUTS) --write
+
+check-bist-map:
+	$(PYTHON) scripts/bist_map.py --doc $(BIST_MAP_DOC) $(BIST_MAP_LAYOUTS) --check
+
+# A copy of the specification with lane 3's bank 0 state table (bit 20) one site east of its place.
+# The check must fail on that row.
+BIST_MAP_MOVED := u_lane3.u_qtab.u_bank0_state.u_macro
+
+check-bist-map-fault:
+	@mkdir -p $(BIST_MAP_DIR)
+	@awk -v name='``$(BIST_MAP_MOVED)``' 'index($$0, name) { row = NR } \
+	  row && NR == row + 3 { printf "     - %.3f, %s\n", $$2 + 0.054, $$3; next } { print }' \
+	  $(BIST_MAP_DOC) > $(BIST_MAP_DIR)/moved.rst
+	@if cmp -s $(BIST_MAP_DOC) $(BIST_MAP_DIR)/moved.rst; then \
+	  echo "check-bist-map-fault: the copy holds no moved corner"; exit 1; fi
+	@if $(PYTHON) scripts/bist_map.py --doc $(BIST_MAP_DIR)/moved.rst $(BIST_MAP_LAYOUTS) --check \
+	    > $(BIST_MAP_DIR)/moved.log 2>&1; then \
+	  echo "check-bist-map-fault: the check passed a moved corner"; exit 1; \
+	elif grep -q '^bit 20 ($(BIST_MAP_MOVED)): the document gives' $(BIST_MAP_DIR)/moved.log; then \
+	  echo "check-bist-map-fault: failed as it must: $$(grep -m1 '^bit 20 ' $(BIST_MAP_DIR)/moved.log)"; \
+	else \
+	  tail -5 $(BIST_MAP_DIR)/moved.log; echo "check-bist-map-fault: failed for another reason"; exit 1; \
+	fi
