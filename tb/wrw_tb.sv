@@ -362,6 +362,9 @@ module wrw_tb;
     // OPEN PORTS
     if (!bist_pending && !cpl_ready)
       fail("cpl_ready low while the walker is open");
+    if (bist_pending && !cpl_ready && (model.reads.size() != 0 || model.inside_wqe || !dma.idle()))
+      fail($sformatf("cpl_ready fell for BIST with %0d WQEs undelivered and %0d beats unsent", model.reads.size(),
+                     dma.pending.size() + dma.offering));
     if (bist_pending && !db_ready && db_fall_time < 0.0)
       db_fall_time = $realtime;
     if (drain_time >= 0.0 && db_ready)
@@ -817,6 +820,11 @@ module wrw_tb;
       request_bist();
       poll_bist(1'b1, cycles);
       $display("BIST with a planted fault and a second request done %0d cycles after the request", cycles);
+
+      // Faults after done, first in every reorder memory, then in lane 2's table, leave the result
+      wrw_tb_faults::fail_spec = "u_reorder u_slot";
+      wait_cycles(400);
+      check_bist_status(expected);
       wrw_tb_faults::fail_spec = "u_lane2 u_ort";
     end else begin
       poll_bist(1'b1, cycles);
@@ -840,6 +848,15 @@ module wrw_tb;
     cfg_read(REG_STATUS);
     post_each(2);
     settle(4000);
+
+    // EVERY MEMORY FAILING
+    // Each fail flag must reach BIST_STATUS, which a memory that never fails cannot show.
+    if (!planted) begin
+      wrw_tb_faults::fail_spec = "u_macro";
+      request_bist();
+      poll_bist(1'b1, cycles);
+      check_bist_status(bist_result('1));
+    end
   endtask
 
   // The march lasts at least MARCH_CYCLES from the fall of cpl_ready and ends with a read of
@@ -1245,7 +1262,23 @@ module wrw_tb;
     if (status[3:0] != 4'b0001)
       fail($sformatf("BIST_STATUS %b while both outputs were stalled, expected draining", status[3:0]));
     wait_cycles(100);
+
+    // Every read answered with the WQE port stalled, then the port stalled again with only the
+    // second beat of the last WQE left. The walker must still be draining.
     rreq_pattern.force_value = -1;
+    while (!dma.idle())
+      @(sampled);
+    if (model.reads.size() == 0)
+      fail("no WQE left to hold at the end of the drain");
+    wqe_pattern.force_value = 1;
+    while (model.reads.size() > 1 || (model.reads.size() == 1 && !model.inside_wqe))
+      @(sampled);
+    wqe_pattern.force_value = 0;
+    wait_cycles(200);
+    tap.bist_status(4, status);
+    note_status(status, tap.capture_time);
+    if (status[3:0] != 4'b0001)
+      fail($sformatf("BIST_STATUS %b while the last beat waited, expected draining", status[3:0]));
     wqe_pattern.force_value = -1;
     poll_bist(1'b0, cycles);
     $display("BIST from a busy walker done %0d cycles after the request", cycles);
