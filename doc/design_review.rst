@@ -164,4 +164,4 @@ of the top testbench), model or sign-off run that covers it.
      - No design change, because every read of the queue came 100 to 102
        cycles after the one before. The limit becomes 8,260 cycles, as
        derived in *Work-request walker: specification* (Drain time).
-     - ``review`` with ``+seed=6``, and ``review``.
+     - ``review`` with ``+seed=6``.
