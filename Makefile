@@ -49,6 +49,7 @@ model:
 	$(MAKE) -C model
 
 include scripts/checks.mk
+include scripts/handoff.mk
 include scripts/bist_hier.mk
 include scripts/collar.mk
 
@@ -236,19 +237,3 @@ runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
 
 runs/wrw_top.png: $(BUILD)/wrw_top/final.png
 	convert $< -resize 1040x $@
-
-# HAND-OFF VIEWS
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: gds-wrw_lane gds-wrw_reorder abstract-wrw_lane abstract-wrw_reorder gds-wrw_top abstract-wrw_top \
-    $(foreach level,wrw_lane wrw_reorder,$(BUILD)/wrw_top/flat/$(level).spef)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sdc
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_*.lib $(HANDOFF)/ &&) true
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level).gds && \
-	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
-	cp $(BUILD)/wrw_top/final.spef $(HANDOFF)/wrw_top.spef
-	$(foreach level,wrw_lane wrw_reorder,cp $(BUILD)/wrw_top/flat/$(level).spef $(HANDOFF)/ &&) true
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	ls -l $(HANDOFF)
