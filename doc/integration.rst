@@ -10,8 +10,11 @@ walker*.
 Views
 -----
 
-``make handoff`` collects the views of every level into ``build/handoff``.
-They are built from the committed sources, never committed themselves.
+``make handoff`` collects the views of every level into ``build/handoff``,
+beside a generated ``manifest.rst``. The manifest lists each file with its
+purpose and the commit that it was built from, the result of every
+constraint check, and the figures that are estimates. The views are built
+from the committed sources, never committed themselves.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +23,114 @@ They are built from the committed sources, never committed themselves.
    * - view
      - files
    * - GDS
-     - ``wrw_top.gds`` with the partitions merged, and each partition's own
+     - ``<level>.gds``; ``wrw_top.gds`` holds the partitions' own GDS, which
+       the top's flow merges in, and each partition ships its own too
    * - LEF
-     - abstract of the top and of each partition
+     - ``<level>.lef``, abstract of the top and of each partition
    * - Liberty
-     - timing views of the top and of each partition at the slow, typical
-       and fast corners, each written in a session of its own from
-       constraints without driving cells; ``make check-views`` compares
-       their pins with the netlists and their delays across the corners
+     - ``<level>_slow.lib``, ``_typical.lib`` and ``_fast.lib``, each written
+       in a session of its own from constraints without driving cells
    * - netlist
-     - final Verilog of each level
+     - ``<level>.v``, the routed Verilog, whose fill and tap cells have no
+       timing view
    * - SPEF
-     - extracted parasitics of each level, as used by the flat timing
+     - ``<level>.spef``, one file for all three corners
    * - SDC
-     - the constraints of each level and mode, from ``constraints/``
+     - ``<level>_func.sdc``, ``_bist.sdc`` and ``_shift.sdc``, constraints
+       that stand alone
 
-Timing figures at the typical corner and through the memories rest on the
-kit's typical-only memory views with a 10% derate, so they are estimates.
+``make check-views`` compares the pins of the LEF and Liberty views with the
+netlists, their delays across the corners, the GDS top cells (with both
+partitions inside ``wrw_top.gds``), the design named in each SPEF and the
+check of every SDC file.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, so it has one RC corner. Sign-off
+extracts at its SS, TT and FF corners with those rules and gets the same file
+each time, so we ship one SPEF a level for all three timing corners.
+
+The SPEF is extracted from the routed DEF with the kit's rules and the
+platform's via resistances (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2
+for V6 and V7), which the technology LEF lacks. It is identical to sign-off's
+own extraction apart from its date.
+
+The layout flow's own extraction is not shipped. It puts 6 to 8% more
+capacitance on the nets, and far more of it to ground (on the reorder
+57.5 pF in all and 31.2 pF to ground, against 54.0 and 20.1 pF). With it the
+reorder's worst setup slack at the slow corner drops from 47.4 to 43.5 ps,
+more than the 2 ps that the check allows. At the top the two extractions stay
+within 1.3 ps.
+
+Constraints
+~~~~~~~~~~~
+
+The files in ``constraints/`` take the mean clock arrival from the sign-off
+tool's own procedures and choose the mode through a Tcl variable, so another
+timer cannot read them. ``make handoff-sdc`` writes one file for each level
+and mode instead.
+
+* Each file comes from a timing session of the routed netlist and the shipped
+  SPEF, with all three corners loaded, that reads the constraint files as
+  sign-off does. Every command that they issue is written with its values
+  resolved, under the comments that head it there, so each exception keeps
+  its written reason.
+* Port delays count from the mean clock arrival at the registers, so each
+  file gives them against a reference pin. It is the clock pin of the
+  register whose arrival is nearest the mean at all three corners. Sign-off
+  picks the nearest register at each corner on its own, so a port path can
+  differ from sign-off's by the gap between the two registers (below 1 ps on
+  the layouts checked so far).
+* Times are in ps and capacitances in fF, as ``set_units`` states. The clocks
+  are propagated and the analysis is on-chip variation.
+* The timer must also check recovery, removal and clock gating, which no SDC
+  command turns on.
+* A derate on a memory that the level does not hold is left out. At the top
+  the memories sit inside the partitions, whose views carry their derate.
+
+``make check-handoff-sdc`` reads each file at each corner in a fresh session
+of the timer with the shipped netlist, SPEF and Liberty views alone (the
+kit's, and at the top the partitions' views of that corner). A check fails
+on any of these:
+
+* a warning while the SDC or the SPEF is read, such as an object that matches
+  nothing, a unit that differs, or a net that the netlist lacks;
+* a loaded net without parasitics, or an instance with pins and no Liberty
+  view;
+* a finding of ``check_setup`` (unconstrained endpoints, unclocked registers,
+  several clocks on a register, loops);
+* a path of this machine in the file, or a first line that does not say that
+  the file is generated;
+* a worst setup or hold slack more than 2 ps from sign-off's figure for that
+  mode and corner;
+* a level's DEF, or at the top a partition's Liberty view, whose digest
+  differs from the one in sign-off's report. The figures then belong to
+  another layout, and sign-off must run again.
+
+One case is allowed by name. In scan shift the timer finds no rising clock
+edge at the flops behind the lane's BIST clock gate (``u_bist.u_clock_gate``).
+With ``test_mode`` at 1 the gate cell's conditional falling arc always
+applies, and the timer then drops the cell's arc without a condition, the
+only one with a rising delay. The scan paths into and out of these flops are
+therefore untimed in shift, with sign-off's own constraints too, although
+sign-off's check of constrained endpoints passes them. The check counts
+them and fails on any other register without a rising clock edge.
+
+``make handoff-sdc-fault`` raises the reorder's completion input delay by
+20 ps, and the check must fail on the setup slack.
+
+Estimates
+~~~~~~~~~
+
+The memories have typical Liberty views only, which the constraints take at
+every corner with a 10% derate. Every timing figure of a path to or from a
+memory at the slow or fast corner is therefore an estimate. That covers
+sign-off's figures of those paths and the slacks through the memories that
+each check prints and the manifest lists. No arc of the partitions' or the
+top's Liberty views runs through a memory, because every partition port is
+driven and received by a flop, but their clock arrival includes the
+memories' typical clock pin load.
 
 Placement in the chip
 ---------------------

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# make handoff collects every level's views into HANDOFF. They are built from the committed sources, never
-# committed themselves.
+# make handoff collects every level's views into HANDOFF with a manifest beside them. They are built from the
+# committed sources, never committed themselves.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS ?= $(BUILD)/handoff_logs
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -30,11 +30,12 @@ handoff_memory_libs = $(foreach macro,$(HANDOFF_MEMORIES_$(1)) $(HANDOFF_DERATED
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+HANDOFF_MANIFEST := $(HANDOFF)/manifest.rst
 
-.PHONY: handoff handoff-sdc check-handoff-sdc handoff-sdc-fault
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-sdc check-handoff-sdc handoff-sdc-fault check-handoff-views
+handoff: $(HANDOFF_MANIFEST)
 	@for file in $$(find $(HANDOFF) -type f); do \
-	  case " $(HANDOFF_VIEWS) " in *" $$file "*) ;; *) rm -f $$file;; esac; \
+	  case " $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) " in *" $$file "*) ;; *) rm -f $$file;; esac; \
 	done
 	@find $(HANDOFF) -mindepth 1 -type d -empty -delete
 	ls -l $(HANDOFF)
@@ -155,3 +156,17 @@ handoff-sdc-fault: $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF)/$(HANDO
 	else \
 	  tail -n 5 $(HANDOFF_LOGS)/faults/check.log; echo "handoff-sdc-fault: failed for another reason"; exit 1; \
 	fi
+
+# MANIFEST
+# Each view with its purpose, the commit whose sources its build stamps record, and the figures that rest on
+# the memories' typical views.
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_VERDICTS) scripts/write_handoff_manifest.py FORCE
+	$(PYTHON) scripts/write_handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --verdicts $(HANDOFF_LOGS) \
+	  --output $@
+
+# CHECK OF THE VIEWS
+# The hand-off views join the check of the abstract views.
+check-views: check-handoff-views
+check-handoff-views: handoff
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_views.py $(level) --handoff $(HANDOFF) \
+	  --verdicts $(HANDOFF_LOGS) &&) true
