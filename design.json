@@ -58,7 +58,7 @@
       "+test=random +seed=2",
       "+test=reset_core",
       "+test=reset_tap",
-      "+test=review",
+      "+test=review +seed=6",
       "+test=bist_traffic",
       "+test=quantum",
       "+test=late_completion"
