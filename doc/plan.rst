@@ -47,12 +47,12 @@ Lane (``wrw_lane``, 512 queues, ``qidx = q[10:2]``, bank ``qidx[0]``):
   waiting queue into a free context.
 * ``ctx_array``: ``CONTEXTS`` chase contexts in flops (queue index, pointer,
   pointer-valid, remaining count, ahead count, outstanding flag, quantum
-  count, sequence number), with a queue-index match for releases.
+  count), with a queue-index match for releases.
 * ``issue``: round-robin over the contexts that may issue. It allocates an
   entry of the outstanding-read table and drives the lane's request.
 * ``ort``: the outstanding-read table, one 64x64 register file indexed by the
-  read index, with a 64-entry free list in flops. An entry holds the context,
-  the tail flag, the queue index and the sequence number.
+  read index, with a 64-entry free list in flops. An entry holds the context
+  and the tail flag.
 * ``bist``: clears the queue table after reset and runs the march on the
   lane's five memories.
 
@@ -333,7 +333,7 @@ stitched by placement. Each partition's chains start and end at its own
 ``scan_in`` and ``scan_out`` ports, and each top chain is one partition chain
 taken to its own pin pair. We fix one chain length of about 940 flops for the
 whole design and take each level's chain count from its synthesized flops:
-ten a lane (9,912 flops), eight for the reorder (7,651) and six for the top
+ten a lane (9,400 flops), eight for the reorder (7,651) and six for the top
 (about 5,550), 54 in all. All
 chains must lie within 10% of each other and none may exceed 1,200 flops.
 
