@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added C1 to C4, and
-findings on the lane RTL and the bench added D1 and D2. Each row gives the
+findings on the lane RTL and the bench added D1 to D3. Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``
 of the top testbench), model or sign-off run that covers it.
 
@@ -165,3 +165,14 @@ of the top testbench), model or sign-off run that covers it.
        cycles after the one before. The limit becomes 8,260 cycles, as
        derived in *Work-request walker: specification* (Drain time).
      - ``review`` with ``+seed=6``.
+   * - D3
+     - An UNBIND reads its queue's word from the queue table, yet its
+       write-back comes from the context alone, so that read and the
+       stage-2 bank term of ``unbind_blocked`` only keep an assertion quiet.
+       Two top mutants that delay unbinds survive, since the rules bound no
+       unbind latency.
+     - low
+     - Open. The read enable and the bank term are a few gates that no
+       port shows. Taking them out changes the queue-table pipeline after
+       RTL freeze and is not done in this release.
+     - None yet. Listed among the testbench's known gaps.
