@@ -52,6 +52,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/bist_hier.mk
 include scripts/collar.mk
+include scripts/target_table.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
