@@ -2,18 +2,18 @@ name,figure,value
 wrw_lane,bench_bist_cycles,2742
 wrw_lane,bench_chase_loop_cycles,9
 wrw_lane,bench_wqe_per_kcycle,500
-wrw_lane,cell_area_um2,8827.3
-wrw_lane,core_area_um2,19035.6
-wrw_lane,die_area_um2,19660.8
+wrw_lane,cell_area_um2,8485.18
+wrw_lane,core_area_um2,18288.2
+wrw_lane,die_area_um2,18901.3
 wrw_lane,excepted_endpoints,0
 wrw_lane,exceptions,6
-wrw_lane,hold_slack_ns,0.006034
+wrw_lane,hold_slack_ns,0.008946
 wrw_lane,period_ns,0.952
-wrw_lane,power_mw,53.6928
-wrw_lane,setup_slack_ns,0.033473
-wrw_lane,synth_cells,54133
-wrw_lane,timed_endpoints,60873
-wrw_lane,wire_length_um,453763
+wrw_lane,power_mw,52.2844
+wrw_lane,setup_slack_ns,0.003344
+wrw_lane,synth_cells,50940
+wrw_lane,timed_endpoints,57801
+wrw_lane,wire_length_um,466010
 wrw_reorder,bench_bist_cycles,2742
 wrw_reorder,bench_chase_loop_cycles,9
 wrw_reorder,bench_wqe_per_kcycle,500
