@@ -231,7 +231,7 @@ Power grid
      - the top's rows
    * - M7
      - vertical
-     - 0.544, 5.4
+     - 0.544, 5.541 (VDD and VSS 1 um apart)
      - whole die, down to the partitions' M6 supply pins
    * - M8
      - horizontal
@@ -239,22 +239,35 @@ Power grid
      - whole die
    * - M9
      - vertical
-     - 1.9, 6
-     - whole die, under every bump column; supply pins of the top
+     - 1.9, 6.156 (rails alternating)
+     - whole die; supply pins of the top
 
-Pitches are given for each rail, VDD and VSS alternating. The M7 straps take
-20% of the M7 tracks over a partition, which leaves room for the crossing
-wires. Vias from M6 upwards use a cut pitch of 0.078 um (M6 to M7) and
-0.114 um (M7 to M8, M8 to M9), because the default via arrays break the cut
-spacing rules of those layers. The partitions join the grid through a macro
-grid that adds only the M6 to M7 vias over their own M6 straps.
+The pitches are those of a VDD and VSS set. Vias from M6 upwards use a cut
+pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M8, M8 to M9), because the
+default via arrays break the cut spacing rules of those layers. The
+partitions join the grid through a macro grid that adds only the M6 to M7
+vias over their own M6 straps. The M6 pairs of the top's rows keep 2.9 um
+from the north and south edges, where the router needs M6 to reach the pins.
 
-The bumps sit on a checkerboard of 15 um, so each rail has a bump every 30 um
-in x and y and the two rails are offset by 15 um in both. The array is
-centred on the die. The M9 straps of each rail repeat every 6 um from the
-first bump column, so two straps of the right rail run under every 12 um
-pad. M8 and M9 carry no signals, so their straps are 1.9 um wide (the rules
-allow 2 um) and 1.1 um apart. The 495 x 248 um outline holds 136 VDD and 128 VSS bumps.
+The drop analysis takes each partition's current in on the vertical line
+through the partition's centre, spread over every one of its M6 strap pins.
+The partitions' M6 straps are 0.288 um wide, about 1.3 ohm for each micron,
+so the distance along M6 from that line to the nearest M7 strap of each rail
+sets much of the drop, and both rails must meet the line alike. The M7 straps run as VDD and VSS pairs, the
+two straps 1 um apart, and the M9 straps alternate. ``pdn.tcl`` takes the
+partitions' centre lines from the floorplan and chooses the M7 and M9 pitches
+nearest 5.4 and 6 um at which a pair is centred on every line. With the lanes'
+centres at x = 116.208 and 310.176 um and the reorder's at 448.632 um these
+are 5.541 um (every line within 36 nm of a pair's centre) and 6.156 um
+(within 54 nm). Each rail's M7 strap then lies 0.5 um from every entry line.
+
+The bumps stand in columns. One column runs on each entry line, and the
+columns between and beside them are spaced evenly at no more than the 30 um
+bump pitch. Down each column the rails alternate every 15 um, and they
+alternate from one column to the next, so each rail has a bump every 30 um
+down a column and about 30 um across. The 488.6 x 244.1 um outline holds
+17 columns of 16 bumps, 136 for each rail. Every 12 um pad covers at least one
+M9 strap of its rail.
 
 ``bumps.tcl`` writes ``flow/top/bump_map.toml`` from the built grid, with
 points every 2 um along each M9 strap of the bump's rail under its pad. The
@@ -262,25 +275,11 @@ sign-off configuration reads these points as the supply sources of the drop
 analysis. The script stops if a bump has no strap of its rail under it.
 
 The top's share of the static drop is 2% of the supply, from the bumps to the
-partitions' pins and the top's own cells. With 35 mW in each lane, 60 mW in
-the reorder and the top's cells at their default activity (221 mW in all), a
-drop analysis of the placed top over this grid, fed at the bump pads, gives
-0.69% on VDD and 0.66% on VSS. The worst point lies on the M1 rails in the
-middle of the spine, not on the bump grid. These figures rest on estimated
-partition power and are checked by the sign-off run with the bump map.
-
-The sign-off run counts each partition with the power of its own run: 53.7 mW
-a lane and 161.7 mW for the reorder, 393 mW in all. The reorder's figure holds
-140.7 mW of memories, since the sign-off adds the 3 mW of the limits to the
-5.8 mW that the register file's Liberty states, so each of the 16 counts
-8.8 mW. The first grid, with M8 and M9 straps of 1.6 um every 10 um, then
-dropped 2.44% on VDD and 3.55% on VSS. The drop gathers at each partition's
-centre, where the analysis takes the partition's current in, while the top's
-cells 10 um away sit below 1 mV. Straps of 1.9 um every 6 um bring VSS to
-2.02% at the reorder's centre and VDD to 1.44%. A VDD bump column passes
-2.2 um from that centre and the nearest VSS columns 12.8 um, which is why
-the rails differ. Straps of 2.0 um gave 2.01%, so the strap width no longer
-decides it.
+partitions' pins and the top's own cells. The sign-off run counts each
+partition with the power of its own run, the memories with the estimates of
+the limits added to the clock-pin energy of the kit's memory views. That is
+pessimistic for the register files, and the grid is designed against it.
+The figures of each grid are in the run records (*Top supply drop*).
 
 Scan chains
 -----------
@@ -350,12 +349,16 @@ default of 51 ohm/um is more than twice M5's resistance. Each partition's
 partition as a clock tree path, so the tree drives the partition pins about
 200 ps earlier than the top's flops.
 
-The clock tree path of a view lies above the mean latency of the
-partition's registers. Balanced by it alone, the partitions' registers came
-28 to 35 ps before the top's at the slow corner, over the 30 ps that the
-budgets allow between the levels. The tree script therefore puts one BUFx2
-(SLVT) in front of each partition's clock pin, about 30 ps at the slow
-corner and 15 ps at the fast one, and keeps it by dont_touch.
+The clock tree path of a view need not equal the mean latency of the
+partition's registers, and the tree is balanced by the view alone. Flat timing
+showed the gap for each partition. The reorder's registers came about 30 ps
+before the top's at the slow corner, so a BUFx2 (SLVT) in front of its clock
+pin takes that back. The lane's tree, since the lane lost the context sequence
+numbers, runs about 30 ps above its view's path. With a BUFx2 its registers
+came 38 to 40 ps after the top's at the slow corner, and with no buffer 21 ps
+before them at the fast corner, which broke hold at the completion pins. A
+BUFx12 puts them 8 to 11 ps late at the slow corner and 8 ps early at the fast
+one. Each buffer is kept by dont_touch.
 
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the registers. Setup is repaired in functional mode

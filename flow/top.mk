@@ -241,3 +241,10 @@ flat-timing-fault: $(FLAT_INPUTS)
 	else \
 	  tail -5 $(BUILD)/faults/flat_timing.log; echo "flat-timing-fault: failed for another reason"; exit 1; \
 	fi
+
+# VOLTAGE MAP
+# The top's VSS drop from its last whole sign-off run, for the run records.
+runs/wrw_top_vss_drop.png: $(BUILD)/signoff/wrw_top/ir/VSS.voltage.csv $(TOP_DIR)/final.def scripts/voltage_map.py
+	python3 scripts/voltage_map.py --voltages $< --def $(TOP_DIR)/final.def --net VSS --supply 0 \
+	  $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) --output $@
+	rm -f $@.ppm

@@ -251,6 +251,31 @@ rows of two, the reorder on the east edge, channels of 11.66 um, the 25 um
 west strip and the 35 um spine. Each level's die area stands as a goal in
 its sign-off configuration.
 
+Changes after RTL freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - commit
+     - change
+     - reason
+   * - b3d6a76
+     - the lane's context sequence number, its incrementer, the issue
+       stage's multiplexer and the sequence and queue fields of the
+       outstanding-read entry are taken out; the bench checks the order of
+       reads, completions and WQEs at the ports instead
+     - review finding D1 (*Design review*): only an RTL assertion read
+       them and no port shows them, so those cells served no function
+
+The change leaves the lane with 50,940 cells at synthesis (54,133 before)
+and 9,405 registers (9,917). At its 62% utilization target the lane's die is
+now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline
+follows at 488.592 x 244.08 um (2.00:1, 119,256 um2, 123,083.2 before). Both
+stay within the outline goals of the locked limits, which bound the area
+from above. The reorder is unchanged.
+
 First synthesis and the sizing parameter
 ----------------------------------------
 
