@@ -129,11 +129,18 @@ CI_FUNCTION_wrw_reorder := lock,design,bench,coverage,mutants
 
 # Cores of each sign-off run, which runs that many simulations or timing sessions at a time. The top's
 # mutants are the longest job of CI, so they get the most. An early run times three modes at three
-# corners and then audits each mode on two cores, so 5 cores take it through in two rounds.
+# corners and then audits each mode on two cores, so 5 cores take the lane through in two rounds.
 CI_CORES_wrw_top := 10
 CI_CORES_wrw_lane := 3
 CI_CORES_wrw_reorder := 3
-CI_EARLY_CORES := 5
+CI_EARLY_CORES_wrw_top := 3
+CI_EARLY_CORES_wrw_lane := 5
+CI_EARLY_CORES_wrw_reorder := 3
+
+# The function runs are many one-core simulations, and they yield the processor to the other jobs. A layout
+# or timing session on several threads waits for its slowest thread, so it slows down far more than they do
+# when the cores are shared.
+CI_FUNCTION_NICE := 10
 
 # Makes of their own for the flow and for the own checks. A flow's stages run at THREADS, which the
 # recorded layouts depend on, but keep about two cores busy on the average, so two flows go side by side.
@@ -175,8 +182,8 @@ ci-lock:
 	$(call ci_job,lock,signoff lock,$(CI_SIGNOFF_LINES))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	$(call ci_job,$*.function,signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) -j $(CI_CORES_$*) \
-	  --out $(SIGNOFF_CI)/$*.function,$(CI_SIGNOFF_LINES))
+	$(call ci_job,$*.function,nice -n $(CI_FUNCTION_NICE) signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) \
+	  -j $(CI_CORES_$*) --out $(SIGNOFF_CI)/$*.function,$(CI_SIGNOFF_LINES))
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -192,7 +199,7 @@ ci-flow: ci-flow-wrw_top
 
 # Each early run starts as soon as its own level is built.
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: ci-flow-%
-	$(call ci_job,$*.early,signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(CI_EARLY_CORES) \
+	$(call ci_job,$*.early,signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(CI_EARLY_CORES_$*) \
 	  --out $(SIGNOFF_CI)/$*.early,$(CI_SIGNOFF_LINES))
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
@@ -202,12 +209,17 @@ ci-early: $(addprefix ci-early-,$(LEVELS))
 ci-checks: ci-flow
 	$(call ci_job,checks,$(MAKE) --no-print-directory -k -j $(CI_CHECK_JOBS) $(CI_CHECKS),$(CI_CHECK_LINES))
 
+# The jobs are the prerequisites of one goal, since make says of a goal that another job has already built
+# that it had nothing to do.
 CI_JOBS := ci-lock $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-early-$(level)) ci-checks
+
+.PHONY: ci-jobs
+ci-jobs: $(CI_JOBS)
 
 ci:
 	@rm -f $(SIGNOFF_CI)/passed $(SIGNOFF_CI)/failed
 	@start=$$(date +%s); \
-	CI_START=$$start $(MAKE) --no-print-directory -k -j $(CI_JOBS); \
+	CI_START=$$start $(MAKE) --no-print-directory -k -j ci-jobs; \
 	status=$$?; \
 	passed=$$(cat $(SIGNOFF_CI)/passed 2>/dev/null | wc -l); \
 	echo "ci: $$(($$(date +%s) - start)) s in all$$(test -s $(SIGNOFF_CI)/failed && echo ', failed:' $$(cat $(SIGNOFF_CI)/failed))"; \
