@@ -66,7 +66,8 @@ class Sources:
             return "uncommitted sources"
         head = self.tree(self.commits[0], paths)
         differing = [path for path in paths if path not in head or self.blob_md5(head[path]) != sums[path]]
-        return f"no commit of the last {HISTORY_DEPTH}; as built, {', '.join(differing[:3])} differs from HEAD"
+        verb = "differs" if len(differing) == 1 else "differ"
+        return f"no commit of the last {HISTORY_DEPTH}; as built, {', '.join(differing[:3])} {verb} from HEAD"
 
 
 def stamp_sums(folder):
