@@ -165,8 +165,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_VERDICTS) scripts/write_handoff_
 	  --output $@
 
 # CHECK OF THE VIEWS
-# The hand-off views join the check of the abstract views.
-check-views: check-handoff-views
+# The constraints are held to the slack of the whole sign-off runs, so the hand-off views are checked after
+# those runs by make signoff, not in CI.
 check-handoff-views: handoff
 	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_views.py $(level) --handoff $(HANDOFF) \
 	  --verdicts $(HANDOFF_LOGS) &&) true
