@@ -110,7 +110,7 @@ def main():
         draw += ['-stroke', 'black', '-strokewidth', '2', '-fill', fill,
                  '-draw', f'circle {px:.0f},{py:.0f} {px + 9:.0f},{py:.0f}',
                  '-stroke', 'none', '-fill', 'black', '-undercolor', 'white', '-pointsize', '20',
-                 '-annotate', f'+{label_x:.0f}+{py + 7:.0f}', label, '+undercolor']
+                 '-annotate', f'+{label_x:.0f}+{py + 7:.0f}', label, '-undercolor', 'none']
     legend = f'{args.net} static drop, full red at {args.scale_mv:g} mV; circles: partition current entry'
     draw += ['-background', 'white', '-gravity', 'north', '-splice', '0x36', '-gravity', 'northwest',
              '-stroke', 'none', '-fill', 'black', '-pointsize', '20', '-annotate', '+10+8', legend]
