@@ -52,7 +52,7 @@ define bist_hier_case
 
 endef
 
-CI_CHECKS += bist-hierarchy bist-hierarchy-fault
+CI_CHECKS += bist-hierarchy bist-hierarchy-fault check-bist-map check-bist-map-fault
 
 .PHONY: bist-hierarchy bist-hierarchy-fault
 bist-hierarchy: $(BIST_HIER_DIR)/files.f

@@ -13,6 +13,8 @@ COLLAR_TOTAL := 36
 check_collars = $(PYTHON) scripts/check_collars.py --liberty $(LIBS_slow) --memory-liberty $(COLLAR_MEMORY_LIBS) \
   $(foreach triple,$(1),--level $(subst :, ,$(triple)))
 
+CI_CHECKS += check-collars check-collars-fault
+
 .PHONY: check-collars check-collars-fault
 check-collars: $(foreach level,$(COLLAR_LEVELS),$(BUILD)/$(level)/final.v) scripts/check_collars.py
 	@mkdir -p $(COLLAR_DIR)
