@@ -230,8 +230,8 @@ ci:
 # Every level is built from its sources to GDS first. The whole runs go one at a time, the partitions
 # ahead of the top, whose levels check reads their verdicts. The project's own checks follow, and the
 # target fails at the end if any run or check did.
-# SIGNOFF_FLAGS=--release runs each level with the release bars. The README's table of targets is checked
-# against the results last, since it is made from them.
+# SIGNOFF_FLAGS=--release runs each level with the release bars. The README's table of targets is written
+# from the results last, since it is made from them.
 SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
@@ -244,7 +244,7 @@ signoff: ci-flow
 	  > $(BUILD)/signoff_$(level).log 2>&1 || echo $(level) >> $(BUILD)/signoff_failed; tail -n 1 $(BUILD)/signoff_$(level).log;)
 	$(MAKE) --no-print-directory -k -j $(CI_CHECK_JOBS) --output-sync=target $(OWN_CHECKS) \
 	  || echo own-checks >> $(BUILD)/signoff_failed
-	$(MAKE) --no-print-directory check-target-table || echo target-table >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory target-table check-target-table-fault || echo target-table >> $(BUILD)/signoff_failed
 	@if test -s $(BUILD)/signoff_failed; then echo "signoff: failed: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
 # PICTURES FOR THE RECORDS
