@@ -32,6 +32,7 @@ UTILIZATION_POINTS = 2.0            # the floorplan check's tolerance
 CHANNEL_UM = 12.0
 SLVT_PCT = 25.0
 IR_SUM_PCT = 3.0
+CELL_ESTIMATES = {"wrw_lane": 55000, "wrw_reorder": 35000, "wrw_top": 20000}
 CHAIN_FLOPS = 1200
 CHAIN_BALANCE_PCT = 10.0
 COVERAGE_PCT = 90.0
@@ -575,7 +576,8 @@ def row_bist_netlists(build):
         else:
             cycles.append(run[1])
     if cycles:
-        measured = f"{count(min(cycles))} to {count(max(cycles))} core cycles, BIST_STATUS {status_word(BIST_GOOD_STATUS)}"
+        measured = (f"{count(min(cycles))} to {count(max(cycles))} core cycles, "
+                    f"BIST_STATUS {status_word(BIST_GOOD_STATUS)}")
     else:
         measured = "no run passed"
     starts = list(BIST_STARTS.values())
@@ -610,7 +612,8 @@ def row_collars(build):
     read_passed = sum(passed for _, passed in reads)
     input_pins = sum(found[0] for found in inputs)
     input_passed = sum(sum(found[1:]) for found in inputs)
-    measured = f"{total} memories: read data straight into flops, each input through one 2:1 multiplexer, from a flop or tied"
+    measured = (f"{total} memories: read data straight into flops, each input through one 2:1 multiplexer, "
+                f"from a flop or tied")
     met = verdict == "PASS" and read_passed == read_pins and input_passed == input_pins
     if not met:
         measured += (f"; read data {count(read_passed)} of {count(read_pins)} pins, inputs {count(input_passed)} "
@@ -638,7 +641,7 @@ def row_chains(build):
 
 def row_cells(build):
     cells = {level: build.figure(level, "synth_cells") for level in LEVELS}
-    estimates = ", ".join(f"{SHORT[level]} {count(build.limits(level)['cells'] / 2)}" for level in LEVELS)
+    estimates = per_level(CELL_ESTIMATES, count)
     return ("cells of each level", f"estimates: {estimates}", f"{per_level(cells, count)} synthesized",
             "sign-off of each level: size")
 
