@@ -32,16 +32,16 @@ wrw_reorder,wire_length_um,299074
 wrw_top,bench_bist_cycles,2742
 wrw_top,bench_chase_loop_cycles,9
 wrw_top,bench_wqe_per_kcycle,500
-wrw_top,cell_area_um2,4373.27
-wrw_top,core_area_um2,123083
-wrw_top,die_area_um2,123083
+wrw_top,cell_area_um2,4391.7
+wrw_top,core_area_um2,119256
+wrw_top,die_area_um2,119256
 wrw_top,excepted_endpoints,342
 wrw_top,exceptions,14
-wrw_top,hold_slack_ns,0.008444
+wrw_top,hold_slack_ns,0.009994
 wrw_top,max_delays_ns,0.952
 wrw_top,period_ns,0.952
-wrw_top,power_mw,393.125
-wrw_top,setup_slack_ns,0.021461
-wrw_top,synth_cells,18261
+wrw_top,power_mw,387.353
+wrw_top,setup_slack_ns,0.023929
+wrw_top,synth_cells,18426
 wrw_top,timed_endpoints,38022
-wrw_top,wire_length_um,386540
+wrw_top,wire_length_um,373322
