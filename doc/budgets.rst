@@ -79,9 +79,9 @@ Flat timing.
 .. Written by scripts/budget_table.py (make budget-table). Edit the script, not the tables.
 
 These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``0adcd5435ab6`` with changes not yet committed. Each cell gives the
-slow and fast corners in that order, in ps. Flat timing failed in func slow,
-bist slow and shift slow.
+commit ``46b3a3fe81ac`` with changes not yet committed. Each cell gives the
+slow and fast corners in that order, in ps. Flat timing passed in every mode
+and corner.
 
 .. list-table::
    :header-rows: 1
@@ -95,28 +95,28 @@ bist slow and shift slow.
      - top side, hold
    * - partition ports, ``rst_n`` included
      - func, bist
-     - -7.1 / 126.4
-     - 28.6 / 13.6
-     - -36.1 / 197.6
-     - -3.3 / -0.9
+     - 9.9 / 120.2
+     - 50.6 / 14.7
+     - -0.8 / 205.8
+     - 2.4 / -1.5
    * - partition ports, ``rst_n`` included
      - shift
-     - 1207.3 / 1340.8
-     - 28.6 / 13.6
-     - 1987.9 / 2221.6
-     - -3.3 / -0.9
+     - 1224.3 / 1334.6
+     - 50.6 / 14.7
+     - 2023.2 / 2229.8
+     - 2.4 / -1.5
    * - reorder ``wqe_*``
      - func, bist
-     - 18.3 / 214.4
-     - 67.3 / 39.1
-     - -75.3 / -17.2
-     - -6.6 / -6.8
+     - 64.2 / 237.5
+     - 71.5 / 28.9
+     - -96.0 / -19.2
+     - -10.1 / -6.5
    * - reorder ``wqe_*``
      - shift
-     - 3496.3 / 3692.4
-     - 67.3 / 39.1
-     - -75.3 / -17.2
-     - -6.6 / -6.8
+     - 3542.2 / 3715.5
+     - 71.5 / 28.9
+     - -96.0 / -19.2
+     - -10.1 / -6.5
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +126,20 @@ bist slow and shift slow.
      - slow (ps)
      - fast (ps)
    * - ``u_lane0``
-     - +70.7
-     - +19.4
+     - +10.2
+     - -8.7
    * - ``u_lane1``
-     - +69.6
-     - +18.5
+     - +7.9
+     - -7.6
    * - ``u_lane2``
-     - +70.6
-     - +19.3
+     - +10.8
+     - -7.9
    * - ``u_lane3``
-     - +69.8
-     - +18.7
+     - +7.8
+     - -7.6
    * - ``u_reorder``
-     - -13.2
-     - -12.1
+     - -10.6
+     - -7.3
 
 .. End of the tables written by scripts/budget_table.py.
 
