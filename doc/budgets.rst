@@ -79,9 +79,8 @@ Flat timing.
 .. Written by scripts/budget_table.py (make budget-table). Edit the script, not the tables.
 
 These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``46b3a3fe81ac`` with changes not yet committed. Each cell gives the
-slow and fast corners in that order, in ps. Flat timing passed in every mode
-and corner.
+commit ``128de9d50f35``. Each cell gives the slow and fast corners in that
+order, in ps. Flat timing passed in every mode and corner.
 
 .. list-table::
    :header-rows: 1
