@@ -162,9 +162,11 @@ def check_layers(level, block, tech):
 # SCAN CHAINS
 def next_hop(net, seen):
     """The next scan flop, or the scan output, behind a net: breadth first through buffers,
-    inverters and lockup latches, since a flop's output also feeds its functional loads."""
+    inverters and lockup latches, since a flop's output also feeds its functional loads.
+    Repair can put a string of buffers between the last flop and its port, so the search
+    goes 16 cells deep."""
     frontier = [net]
-    for _ in range(8):
+    for _ in range(16):
         following = []
         for current in frontier:
             for term in current.getITerms():
