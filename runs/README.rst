@@ -133,7 +133,7 @@ records of the routed partitions are notes of their own in this folder.
      - -
      - 3,731
      - 79.9%
-     - ``wrw_top_route.rst``
+     - *Routing of the top*
    * - wrw_top
      - global route
      - 921d473
@@ -144,7 +144,7 @@ records of the routed partitions are notes of their own in this folder.
      - -
      - 4,378
      - 80.6%
-     - ``wrw_top_route.rst``
+     - *Routing of the top*
    * - wrw_top
      - route
      - 921d473
@@ -155,7 +155,7 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 4,378
      - 80.6%
-     - ``wrw_top_route.rst``
+     - *Routing of the top*
    * - wrw_top
      - route
      - 5bc3ad7
@@ -166,7 +166,7 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 4,390
      - 80.6%
-     - ``wrw_top_signoff.rst``
+     - *Sign-off of the routed top*
    * - wrw_top
      - sign-off
      - 5bc3ad7
@@ -177,7 +177,7 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 4,390
      - 80.6%
-     - ``wrw_top_signoff.rst``
+     - *Sign-off of the routed top*
    * - wrw_lane
      - sign-off
      - 0ee981f
@@ -188,7 +188,7 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 8,827
      - 62.7%
-     - ``signoff_levels.rst``
+     - *Sign-off of every level on one layout*
    * - wrw_reorder
      - sign-off
      - 5a3550c
@@ -199,7 +199,7 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 4,902
      - 62.1%
-     - ``signoff_levels.rst``
+     - *Sign-off of every level on one layout*
    * - wrw_top
      - sign-off
      - d70f7d8
@@ -210,7 +210,40 @@ records of the routed partitions are notes of their own in this folder.
      - 0
      - 4,373
      - -
-     - ``signoff_levels.rst``
+     - *Sign-off of every level on one layout*
+   * - wrw_lane
+     - sign-off
+     - 3c7bbb8
+     - +3.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,485
+     - 63.3%
+     - *Lane rebuild without the sequence numbers*
+   * - wrw_top
+     - flat timing
+     - 3c7bbb8
+     - -15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *Lane rebuild without the sequence numbers*
+   * - wrw_top
+     - sign-off
+     - 349397d
+     - +23.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,392
+     - -
+     - *Top supply drop*
 
 RTL freeze
 ----------
