@@ -389,3 +389,45 @@ was needed at this stage. Utilization after placement is 61.3% for the lane
 cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+c239633, in a folder beside the locked limits, with ``build/`` empty. It
+built every level from its sources to GDS, ran the whole sign-off of each
+level with the release bars, one after the other, then the project's own
+checks, and wrote the README's table of targets. It ended with exit 0 after
+4,078 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - about 970 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 586 s
+   * - wrw_top
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 1,661 s
+   * - own checks
+     - every check passed and every fault case failed as it must:
+       floorplan and scan, SLVT share, views, reset, scan flush of each
+       level, equivalence, flat timing, collars, BIST on the routed
+       hierarchy, fail-flag table, hand-off constraints (27 of 27 within
+       2 ps of the sign-off's slack) and views
+     - about 17 minutes
+
+The lock check compared every locked file and passed. Each run's time is
+that of its log, from the end of the run before it. A CI run (``.ci/run``)
+on a clean clone of the same commit with an empty HOME passed beside it in
+971 s.
