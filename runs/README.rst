@@ -425,7 +425,7 @@ checks, and wrote the README's table of targets. It ended with exit 0 after
        level, equivalence, flat timing, collars, BIST on the routed
        hierarchy, fail-flag table, hand-off constraints (27 of 27 within
        2 ps of the sign-off's slack) and views
-     - about 17 minutes
+     - 610 s
 
 The lock check compared every locked file and passed. Each run's time is
 that of its log, from the end of the run before it. A CI run (``.ci/run``)
