@@ -430,4 +430,7 @@ checks, and wrote the README's table of targets. It ended with exit 0 after
 The lock check compared every locked file and passed. Each run's time is
 that of its log, from the end of the run before it. A CI run (``.ci/run``)
 on a clean clone of the same commit with an empty HOME passed beside it in
-971 s.
+971 s. The README with the written table was then committed, and ``make
+check-target-table`` on that commit against the same build found all 32 rows
+as the build gives them. The commit tagged ``v1.0`` differs from c239633 only
+in the README and the run records.
