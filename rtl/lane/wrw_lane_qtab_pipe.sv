@@ -83,13 +83,14 @@ module wrw_lane_qtab_pipe
 
   // INTERLOCK
   // A queue in stage 0 or 1 has not written back yet, and stage 2 owns its bank's port next cycle.
+  // An UNBIND reads no table word (its write-back comes from the context alone), so only the
+  // first rule holds it.
   logic unbind_blocked;
   logic bind_blocked;
   logic db_blocked;
 
   assign unbind_blocked = (stage_valid[0] && stage_qidx[0] == unbind_qidx)
-                       || (stage_valid[1] && stage_qidx[1] == unbind_qidx)
-                       || (stage_valid[2] && stage_qidx[2][0] == unbind_qidx[0]);
+                       || (stage_valid[1] && stage_qidx[1] == unbind_qidx);
   assign bind_blocked = (stage_valid[0] && stage_qidx[0] == bind_qidx)
                      || (stage_valid[1] && stage_qidx[1] == bind_qidx)
                      || (stage_valid[2] && stage_qidx[2][0] == bind_qidx[0]);
@@ -102,11 +103,13 @@ module wrw_lane_qtab_pipe
   logic [1:0]            launch_op;
   logic [QIDX_BITS-1:0]  launch_qidx;
   logic [5:0]            launch_context;
+  logic                  read_launch;
 
   assign unbind_take = !hold && unbind_valid && !unbind_blocked;
   assign bind_take = !hold && bind_valid && !bind_blocked && !unbind_take;
   assign db_take = !hold && db_valid && !db_blocked && !unbind_take && !bind_take;
   assign launch = unbind_take || bind_take || db_take;
+  assign read_launch = bind_take || db_take;
 
   always_comb begin
     launch_op = OP_DOORBELL;
@@ -203,13 +206,15 @@ module wrw_lane_qtab_pipe
   end
 
   // WRITE-BACK AND READ PORTS
+  // A launched UNBIND still loads its bank's address register; with the enable low the
+  // memory ignores it.
   always_ff @(posedge clk)
     if (!rst_n) begin
       bank_ce <= '0;
       bank_we <= '0;
     end else begin
       for (int index = 0; index < 2; index++) begin
-        bank_ce[index] <= (write && bank == index[0]) || (launch && launch_qidx[0] == index[0]);
+        bank_ce[index] <= (write && bank == index[0]) || (read_launch && launch_qidx[0] == index[0]);
         bank_we[index] <= write && bank == index[0];
       end
     end
@@ -293,6 +298,6 @@ module wrw_lane_qtab_pipe
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
     !pending_forward || pending_remaining <= pending_remaining + pending_count);
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
-    !(write && launch && bank == launch_qidx[0]));
+    !(write && read_launch && bank == launch_qidx[0]));
 
 endmodule
