@@ -9,7 +9,7 @@ TARGET_TABLE_FLAT ?= $(if $(FLAT_DIR),$(FLAT_DIR),$(BUILD)/wrw_top/flat)
 target_table = $(PYTHON) scripts/target_table.py --build $(BUILD) --flat $(TARGET_TABLE_FLAT) \
   --bist-hier $(BIST_HIER_DIR) --collar $(COLLAR_DIR) --limits signoff --readme $(1)
 
-.PHONY: target-table check-target-table check-target-table-fault
+.PHONY: target-table check-target-table check-target-table-fault check-target-table-missing
 target-table:
 	$(call target_table,$(TARGET_TABLE_README)) --write
 
@@ -37,4 +37,31 @@ check-target-table-fault:
 	  echo "check-target-table-fault: failed as it must: $$(grep -m1 "^target_table: row '" $(TARGET_TABLE_DIR)/edited.log)"; \
 	else \
 	  cat $(TARGET_TABLE_DIR)/edited.log; echo "check-target-table-fault: failed for another reason"; exit 1; \
+	fi
+
+# A copy of the sign-off runs in which the reorder's DRC report lacks the count of windows that its deck checked.
+# The generator must stop on it rather than print the row without that figure.
+TARGET_TABLE_FAULT_LEVEL := wrw_reorder
+TARGET_TABLE_FAULT_SIGNOFF := $(TARGET_TABLE_DIR)/signoff
+
+check-target-table-fault: check-target-table-missing
+
+check-target-table-missing:
+	@rm -rf $(TARGET_TABLE_FAULT_SIGNOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(TARGET_TABLE_FAULT_SIGNOFF)/$$level; \
+	  ln -s $(abspath $(BUILD))/signoff/$$level/* $(TARGET_TABLE_FAULT_SIGNOFF)/$$level/; \
+	done
+	@rm $(TARGET_TABLE_FAULT_SIGNOFF)/$(TARGET_TABLE_FAULT_LEVEL)/report.json
+	@$(PYTHON) tests/faults/drop_report_note.py $(BUILD)/signoff/$(TARGET_TABLE_FAULT_LEVEL)/report.json drc windows \
+	  $(TARGET_TABLE_FAULT_SIGNOFF)/$(TARGET_TABLE_FAULT_LEVEL)/report.json
+	@if $(call target_table,$(TARGET_TABLE_README)) --signoff $(TARGET_TABLE_FAULT_SIGNOFF) \
+	    > $(TARGET_TABLE_DIR)/missing.log 2>&1; then \
+	  echo "check-target-table-missing: a table without the DRC windows of $(TARGET_TABLE_FAULT_LEVEL)"; exit 1; \
+	elif grep -q "^target_table: missing .*/$(TARGET_TABLE_FAULT_LEVEL)/report.json: note of drc .*windows" \
+	    $(TARGET_TABLE_DIR)/missing.log; then \
+	  echo "check-target-table-missing: failed as it must:" \
+	    "$$(grep -m1 '^target_table: missing' $(TARGET_TABLE_DIR)/missing.log)"; \
+	else \
+	  cat $(TARGET_TABLE_DIR)/missing.log; echo "check-target-table-missing: failed for another reason"; exit 1; \
 	fi
