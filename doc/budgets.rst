@@ -2,85 +2,126 @@ Partition budgets
 =================
 
 Every partition port is driven by a flop and received by a flop inside the
-partition, and the top registers what it passes between partitions. A
-crossing between levels therefore has one whole clock cycle from a launching
-flop on one level to a capturing flop on the other. We split that cycle at
-the partition port: 30% belongs to the partition side and 70% to the outside,
-which is the top's wiring and register plus, where two partitions meet
-directly, the other partition's own 30%. One set of lane constraints serves
-all four lane placements, because the split does not depend on where a lane
-sits.
+partition. Most ports are registered by the top too, so a crossing between
+levels has one whole clock cycle from a launching flop on one level to a
+capturing flop on the other. We split that cycle at the partition port. The
+outside is the top's wiring and register plus, where two partitions meet
+directly, the other partition's own share. The inside is what the period
+leaves after the outside and the 30 ps setup uncertainty. One set of lane
+constraints serves all four lane placements, because the split does not
+depend on where a lane sits.
+
+Two groups of ports reach the chip's pins without a top register: the scan
+ports (``scan_in``, ``scan_out``) at the south pins, and the reorder's WQE
+port at the east pins. Their outside is the top's own budget at the pin plus
+what the top spends between that pin and the partition.
 
 Port delays count from the mean clock arrival at the registers of the level
 being timed (``at_mean_arrival`` in the SDC). Clock insertion inside a
 partition therefore cancels, and what is left between the levels is the
 difference of their mean arrivals, which the top's clock tree must keep small.
+Note that the SDC names one register near the mean as the reference, and the
+timer takes that register's derated arrival. An input launches at its late
+arrival and an output is captured at its early one, and hold takes the
+reverse. The offset matters only where a port delay stands for a chip pin.
 
 Budgets
 -------
 
+Each port group has an outside delay (the maximum input and output delay), an
+inside, and a minimum delay. An input's minimum delay is the earliest that its
+data may change after the mean clock arrival. An output's is the reverse, so
+a minimum output delay of -10 ps means that the partition holds the output
+10 ps past the mean. Where inputs and outputs differ, the table gives both in
+that order.
+
+.. Budget table written by scripts/budget_table.py (make budget-table). Edit the script, not the note.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 26 12 12 18 14 18
 
    * - ports
      - mode
      - period (ps)
-     - outside, input and output delay (ps)
+     - outside (ps)
      - inside (ps)
+     - minimum delay (ps)
    * - partition ports, ``rst_n`` included
      - func, bist
      - 952
      - 666.4 (70%)
-     - 285.6
+     - 255.6
+     - 0
    * - partition ports, ``rst_n`` included
      - shift
      - 5000
      - 3500 (70%)
-     - 1500
+     - 1470
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - func, bist
+     - 952
+     - 666.4 (70%) / 685.4 (72%)
+     - 255.6 / 236.6
+     - -5 / 0
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5000
+     - 3500 (70%) / 3600 (72%)
+     - 1470 / 1370
+     - -5 / 0
    * - reorder ``wqe_*``
      - func, bist
      - 952
-     - 480
-     - 472
+     - 510
+     - 412
+     - -15 / -10
    * - reorder ``wqe_*``
      - shift
      - 5000
-     - 1050
-     - 3950
+     - 1080
+     - 3890
+     - -15 / -10
 
-Minimum input and output delays are 0 at every port. Drivers (``BUFx4``) and
-loads (5 fF) are those of the top's pins.
+.. End of the budget table written by scripts/budget_table.py.
 
-The reorder's WQE port is the one place where a partition port is not
-registered by the top. It runs straight to the east pins, so it takes the
-top's own budget (430 ps in functional and BIST modes, 20% of the period in
-shift) and 50 ps more for the top's port buffer and the short wire across the
-east strip.
+Drivers (``BUFx4``) and loads (5 fF) are those of the top's pins. The scan
+controls ``scan_en`` and ``test_mode`` are constant in every sign-off mode and
+count with the partition ports.
+
+The WQE outside is the top's own budget at the east pins (430 ps in
+functional and BIST modes, 20% of the period in shift) and 80 ps for the
+top's port buffer, the wire across the east strip and the offset of the
+reference register. The scan outputs keep 72% of the period outside, where
+the other ports keep 70%, because the wire from lane 1 to the south pins is
+the longest on the top.
 
 Measured slack
 --------------
 
 The first table below gives, for each row of the budget table, the worst
 margin that flat timing finds on each side of the boundary. The boundary is
-the partition's own port cell, as in flat timing. The partition side holds the
-inside budget and the top side the outside one. A setup margin is what is
-left of that side's budget. A hold margin counts from the mean clock arrival,
-since the minimum delays are 0, and the hold uncertainty falls on the
-capturing side. Each side is taken at its own worst port and transition, so
-the two sides of a row need not add up to the slack of one path. The boundary
-reports name the port behind every figure.
+the partition's own port cell, as in flat timing. The boundary report gives
+every port's times at that cell, and ``scripts/budget_table.py`` applies the
+budgets above to them. A setup margin is what is left of that side's budget.
+A hold margin counts from the minimum delay, and the hold uncertainty falls on
+the capturing side. Each side is taken at its own worst port and transition,
+so the two sides of a row need not add up to the slack of one path. The
+generator prints the port behind every figure.
 
 The second table gives the mean clock arrival at each partition's registers
 less the top's own, in the mode where the two are furthest apart. The top's
 clock tree must keep this difference within the bound on ``s`` given under
 Flat timing.
 
-.. Written by scripts/budget_table.py (make budget-table). Edit the script, not the tables.
+.. Measured tables written by scripts/budget_table.py (make budget-table). Edit the script, not the note.
 
 These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``128de9d50f35``. Each cell gives the slow and fast corners in that
-order, in ps. Flat timing passed in every mode and corner.
+commit ``23b8eabff140`` with changes not yet committed. Each cell gives the
+slow and fast corners in that order, in ps. Flat timing passed in every mode
+and corner. 2 figures miss their budget, the worst at u_reorder/wqe_data[78]
+(outside setup, func slow, -66.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -94,28 +135,40 @@ order, in ps. Flat timing passed in every mode and corner.
      - top side, hold
    * - partition ports, ``rst_n`` included
      - func, bist
-     - 9.9 / 120.2
-     - 50.6 / 14.7
-     - -0.8 / 205.8
-     - 2.4 / -1.5
+     - 14.1 / 120.2
+     - 50.6 / 22.7
+     - 51.4 / 340.8
+     - 49.1 / 7.6
    * - partition ports, ``rst_n`` included
      - shift
-     - 1224.3 / 1334.6
-     - 50.6 / 14.7
-     - 2023.2 / 2229.8
-     - 2.4 / -1.5
+     - 1228.5 / 1334.6
+     - 50.6 / 22.7
+     - 1791.8 / 2130.0
+     - 49.1 / 7.6
+   * - ``scan_in``, ``scan_out``
+     - func, bist
+     - 9.9 / 129.3
+     - 58.9 / 9.7
+     - 18.2 / 224.8
+     - 7.4 / 3.5
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 1165.4 / 1262.7
+     - 58.9 / 9.7
+     - 2105.9 / 2272.5
+     - 7.4 / 3.5
    * - reorder ``wqe_*``
      - func, bist
-     - 64.2 / 237.5
-     - 71.5 / 28.9
-     - -96.0 / -19.2
-     - -10.1 / -6.5
+     - 34.2 / 207.5
+     - 56.5 / 13.9
+     - -66.0 / 10.8
+     - 4.9 / 6.8
    * - reorder ``wqe_*``
      - shift
-     - 3542.2 / 3715.5
-     - 71.5 / 28.9
-     - -96.0 / -19.2
-     - -10.1 / -6.5
+     - 3512.2 / 3685.5
+     - 56.5 / 13.9
+     - -66.0 / 10.8
+     - 4.9 / 6.8
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +193,7 @@ order, in ps. Flat timing passed in every mode and corner.
      - -10.6
      - -7.3
 
-.. End of the tables written by scripts/budget_table.py.
+.. End of the measured tables written by scripts/budget_table.py.
 
 Derivation
 ----------
@@ -186,28 +239,131 @@ The first two are near 900 um of repeated wire, nearly twice the die's width,
 so the top can place its registers where the floorplan wants them. No
 crossing runs from one partition straight to another today. Should one be
 added, its 411 ps still cover about 580 um. The 30 ps that the two partition
-checks count twice is the margin for ``s``.
+checks count twice is the margin for ``s``. Flat timing of the first layout
+leaves the registered ports at least 51.4 ps on the top's side at SS.
 
-In scan shift the same split gives 1500 ps inside and 3500 ps outside, which
-every path meets with room to spare. The scan ports (``scan_in``,
-``scan_out``, ``scan_en``, ``test_mode``) are wired from the top's south pins
-into the partitions without a top register. Outside the top they have 20% of
-the period (190.4 ps, and 1000 ps in shift), so the top keeps 476 ps
-(2500 ps in shift) for the wire to the farthest lane. Sign-off holds
-``scan_en`` and ``test_mode`` constant in every mode, but the flow times them
-at 952 ps with the 70% budget, so each partition must distribute ``scan_en``
-within about 230 ps.
+In scan shift the same split gives 1470 ps inside and 3500 ps outside, which
+every path meets with room to spare.
+
+Ports wired to chip pins
+------------------------
+
+The first derivation gave the WQE port 50 ps beyond the top's own 430 ps, for
+a port buffer and a short wire, and the scan outputs the 70% of the other
+ports, which leaves the top 476 ps of wire to the farthest lane. Flat timing
+of the first layout found the top's side of the WQE outputs 96.0 ps past its
+budget at SS, so a reorder that used its whole inside would have failed. The
+worst port is ``wqe_data[78]``, falling:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item at SS
+     - ps
+   * - top's allowance in the budget
+     - 50.0
+   * - port buffer ``output6055`` (``BUFx2``)
+     - -28.0
+   * - hold buffers ``hold15138``, ``hold15372``, ``hold15373`` (``BUFx2``),
+       the last driving the 5 fF load
+     - -99.2
+   * - wire
+     - -0.3
+   * - early arrival of the reference register before the mean
+     - -29.0
+   * - common clock path
+     - +10.5
+   * - margin
+     - -96.0
+
+Two causes add up here.
+
+* The reference register. In flat timing the SDC's reference is a lane
+  register whose derated arrivals lie 29.0 ps either side of the mean at SS
+  (17.3 ps at FF). A path to a chip output gets 10.5 ps of it back as common
+  clock path, so every chip pin costs the top about 19 ps at SS and 11 ps at
+  FF beyond its cells and wire. The first budgets left this out. It also
+  explains ``wqe_ready``, which reaches the reorder's pin 24.3 ps after the
+  reference's late arrival, and the scan output of lane 1, which runs 462 ps
+  through ten buffers to its south pin.
+* Hold padding. Hold repair on the top's global routes added 70 buffers (54
+  ``BUFx2`` and 16 ``BUFx4``) to 38 of the 270 WQE outputs, between the
+  reorder's pin and the port buffer. Those ports met hold by 34 to 39 ps at FF
+  before that pass, but the router's hold repair keeps slack in hand beyond
+  the 8 ps margin on ends that already meet it. The top times the reorder by
+  its view, whose clock to output at SS (372 ps on ``wqe_data[78]``) lies
+  70 ps inside what the budget allows, so the top saw 160 ps of setup slack on
+  these paths and the buffers looked free.
+
+No split of the WQE port covers the padded ports. Their top side needs 96 ps
+more at SS, and the reorder has only 64.6 ps left on its slowest output
+(``wqe_data[244]``). The padding must therefore come out of the top's
+layout, with the placement kept, and a new layout of the top must keep no
+hold slack in hand on these ports. Until then the measured table shows the
+WQE row short at those ports.
+
+The new budgets take the reference register into account.
+
+* WQE port: the ports that carry only their port buffer need at most 64.1 ps
+  beyond the top's 430 ps at SS (``BUFx2`` into 5 fF, wire and reference). We
+  allow 80 ps, so the outside is 510 ps and the inside 412 ps. The reorder
+  leaves at least 34.2 ps of that inside in flat timing, and 13.2 ps in its
+  own timing of the routed layout (``wqe_data[244]``).
+* Scan outputs: 72% of the period, so the top keeps 495 ps for the wire. Lane
+  1's output then has 18.2 ps left at SS, and the partitions keep at least
+  32.0 ps in flat timing and 13.6 ps in their own (reorder ``scan_out[3]``).
+
+Sign-off holds ``scan_en`` and ``test_mode`` constant in every mode, but the
+flow times them at 952 ps with the 70% budget, so each partition must
+distribute ``scan_en`` within about 230 ps.
 
 Hold
 ----
 
-With minimum delays of 0, each level assumes that data may change right at
-the mean clock arrival on the far side. The real crossing is later by a
-clock to output and a wire, about 50 ps at SS and less at the fast corner.
-That is the whole hold margin across the boundary, and the skew ``s`` comes
-out of it. Partitions should keep a few picoseconds of hold slack on their
-port paths, because the extracted neighbourhood in flat timing differs from
-the partition's own run.
+Data from the far side of a crossing arrives after a clock to output and a
+wire, about 50 ps at SS and less at FF, and the skew ``s`` comes out of that.
+The registered partition ports keep a minimum delay of 0 and at least 7.6 ps
+on each side at FF. Partitions should keep a few picoseconds of hold slack on
+their port paths, because the extracted neighbourhood in flat timing differs
+from the partition's own run.
+
+Ports wired to chip pins have no such delay. A chip input with a minimum
+delay of 0 may change at the reference register's early arrival, 17.3 ps
+before the mean at FF, and a chip output must hold until the reference's late
+arrival plus the hold uncertainty. The top's port buffer and wire give back
+only part of that. We set the minimum delays from the earliest change that
+flat timing measures at the partition's pin, with a few picoseconds of
+margin. For an input that is the earliest change after the mean, and for an
+output the time past the mean for which the top needs the data held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - ports
+     - measured (ps)
+     - minimum delay (ps)
+     - top side (ps)
+     - partition side (ps)
+   * - ``wqe_ready``
+     - -10.1 at SS
+     - -15
+     - 4.9
+     - 13.9
+   * - ``wqe_*`` outputs
+     - 3.2 at FF
+     - -10
+     - 6.8
+     - 51.9
+   * - ``scan_in``
+     - -1.5 at FF
+     - -5
+     - 3.5
+     - 9.7
+
+In their own timing the partitions then keep at least 6.5 ps of hold slack on
+these ports (reorder ``scan_in[6]`` at FF).
 
 Flat timing
 -----------

@@ -46,8 +46,9 @@ check-collars-fault: $(BUILD)/$(COLLAR_FAULT_LEVEL)/final.v scripts/check_collar
 	$(call collar_fault,mux,$(COLLAR_FAULT_ADDRESS),more than one 2:1 multiplexer)
 
 # MEASURED SLACK BESIDE THE PARTITION BUDGETS
-# Every session of flat timing is repeated with the boundary report, which keeps the worst margin on each side of
-# every partition port group. The measured tables of the budgets note are written from both sets of reports.
+# Every session of flat timing is repeated with the boundary report, which gives the times at every partition port's
+# own cell. The generator holds the budgets, and writes the budget table and the measured tables of the budgets note
+# from both sets of reports.
 BUDGET_DIR ?= $(BUILD)/budgets
 BUDGET_NOTE := doc/budgets.rst
 BOUNDARY_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUDGET_DIR)/$(mode)_$(corner).rpt))
