@@ -118,10 +118,10 @@ Flat timing.
 .. Measured tables written by scripts/budget_table.py (make budget-table). Edit the script, not the note.
 
 These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``23b8eabff140`` with changes not yet committed. Each cell gives the
-slow and fast corners in that order, in ps. Flat timing passed in every mode
-and corner. 2 figures miss their budget, the worst at u_reorder/wqe_data[78]
-(outside setup, func slow, -66.0 ps).
+commit ``0cead21d337e``. Each cell gives the slow and fast corners in that
+order, in ps. Flat timing passed in every mode and corner. 2 figures miss their
+budget, the worst at u_reorder/wqe_data[78] (outside setup, func slow, -66.0
+ps).
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ and corner. 2 figures miss their budget, the worst at u_reorder/wqe_data[78]
      - shift
      - 1228.5 / 1334.6
      - 50.6 / 22.7
-     - 1791.8 / 2130.0
+     - 2885.0 / 3174.4
      - 49.1 / 7.6
    * - ``scan_in``, ``scan_out``
      - func, bist
