@@ -23,10 +23,11 @@ eqcheck_yaml_list = $(subst $(eqcheck_empty) $(eqcheck_empty),$(eqcheck_comma) ,
 
 # LAST DATABASE
 # The routed database once it exists, else the stage with the highest number.
-# A level whose flow has not run falls back to its placement, which make builds.
-EQCHECK_FIRST_DB_wrw_lane := $(BUILD)/wrw_lane/8_place.odb
-EQCHECK_FIRST_DB_wrw_reorder := $(BUILD)/wrw_reorder/8_place.odb
-EQCHECK_FIRST_DB_wrw_top := $(BUILD)/wrw_top/5_place.odb
+# A level that make has not built yet falls back to its final database, which make builds from the base
+# release.
+EQCHECK_FIRST_DB_wrw_lane := $(BUILD)/wrw_lane/final.odb
+EQCHECK_FIRST_DB_wrw_reorder := $(BUILD)/wrw_reorder/final.odb
+EQCHECK_FIRST_DB_wrw_top := $(BUILD)/wrw_top/final.odb
 eqcheck_last_db = $(lastword $(foreach stage,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19, \
   $(wildcard $(BUILD)/$(1)/$(stage)_*.odb)) $(wildcard $(BUILD)/$(1)/final.odb))
 $(foreach level,$(EQCHECK_LEVELS),$(eval EQCHECK_DB_$(level) ?= $(or $(call eqcheck_last_db,$(level)),$(EQCHECK_FIRST_DB_$(level)))))
