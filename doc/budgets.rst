@@ -289,11 +289,11 @@ Two causes add up here.
   through ten buffers to its south pin.
 * Hold padding. Hold repair on the top's global routes added 70 buffers (54
   ``BUFx2`` and 16 ``BUFx4``) to 38 of the 270 WQE outputs, between the
-  reorder's pin and the port buffer. Those ports met hold by 34 to 39 ps at FF
-  before that pass, but the router's hold repair keeps slack in hand beyond
-  the 8 ps margin on ends that already meet it. The top times the reorder by
-  its view, whose clock to output at SS (372 ps on ``wqe_data[78]``) lies
-  70 ps inside what the budget allows, so the top saw 160 ps of setup slack on
+  reorder's pin and the port buffer. Those ports met hold by at least 34 ps
+  at FF before that pass, but the router's hold repair keeps slack in hand
+  beyond the 8 ps margin on ends that already meet it. The top times the
+  reorder by its view, which drives ``wqe_data[78]`` 191 ps after the mean at
+  SS where the budget allows 442 ps, so the top saw 160 ps of setup slack on
   these paths and the buffers looked free.
 
 No split of the WQE port covers the padded ports. Their top side needs 96 ps
@@ -308,11 +308,12 @@ The new budgets take the reference register into account.
 * WQE port: the ports that carry only their port buffer need at most 64.1 ps
   beyond the top's 430 ps at SS (``BUFx2`` into 5 fF, wire and reference). We
   allow 80 ps, so the outside is 510 ps and the inside 412 ps. The reorder
-  leaves at least 34.2 ps of that inside in flat timing, and 13.2 ps in its
-  own timing of the routed layout (``wqe_data[244]``).
+  leaves at least 34.2 ps of that inside in flat timing. Its sign-off timing
+  with these budgets in its SDC leaves 34.5 ps (``wqe_data[244]``).
 * Scan outputs: 72% of the period, so the top keeps 495 ps for the wire. Lane
   1's output then has 18.2 ps left at SS, and the partitions keep at least
-  32.0 ps in flat timing and 13.6 ps in their own (reorder ``scan_out[3]``).
+  32.0 ps in flat timing and 38.3 ps in their sign-off timing (reorder
+  ``scan_out[3]``).
 
 Sign-off holds ``scan_en`` and ``test_mode`` constant in every mode, but the
 flow times them at 952 ps with the 70% budget, so each partition must
@@ -362,8 +363,8 @@ output the time past the mean for which the top needs the data held.
      - 3.5
      - 9.7
 
-In their own timing the partitions then keep at least 6.5 ps of hold slack on
-these ports (reorder ``scan_in[6]`` at FF).
+In their sign-off timing the partitions then keep at least 6.3 ps of hold
+slack on these ports (reorder ``scan_in[6]`` at FF).
 
 Flat timing
 -----------
