@@ -39,9 +39,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# LAYOUTS OF THIS RELEASE
+# No level is laid out anew. The lane is the base release's layout changed by an ECO stage, and the
+# reorder and the top are the base release's own (flow/base.mk).
+LAID_OUT_LEVELS :=
+ECO_LEVELS := wrw_lane
+TAKEN_LEVELS := wrw_reorder wrw_top
+
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
+include flow/base.mk
 include tools/equivalence.mk
 
 .PHONY: model

@@ -2,6 +2,11 @@
 PARTITIONS := wrw_lane wrw_reorder
 PARTITION_DIRS := $(addprefix $(BUILD)/,$(PARTITIONS))
 in_partitions = $(addsuffix /$(1),$(PARTITION_DIRS))
+
+# Partitions laid out here from their sources. The others start from the base release's layouts (flow/base.mk).
+LAID_OUT_PARTITIONS := $(filter $(PARTITIONS),$(LAID_OUT_LEVELS))
+in_laid_out = $(addsuffix /$(1),$(addprefix $(BUILD)/,$(LAID_OUT_PARTITIONS)))
+in_own_final = $(addsuffix /$(1),$(addprefix $(BUILD)/,$(filter $(PARTITIONS),$(LAID_OUT_LEVELS) $(ECO_LEVELS))))
 level_of = $(notdir $(1))
 
 COMMON_RTL := rtl/common/wrw_pkg.sv $(filter-out rtl/common/wrw_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -63,30 +68,30 @@ $(call in_partitions,synth.v): %/synth.v: %/1_synth.stamp
 # Each stage reads the database of the one before and writes its own.
 PARTITION_LAYOUT_COMMON := flow/common/setup.tcl
 
-$(call in_partitions,2_floorplan.stamp): %/2_floorplan.stamp: %/synth.v flow/partition/floorplan.tcl \
+$(call in_laid_out,2_floorplan.stamp): %/2_floorplan.stamp: %/synth.v flow/partition/floorplan.tcl \
     flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,3_macros.stamp): %/3_macros.stamp: %/2_floorplan.odb flow/partition/macros.tcl \
+$(call in_laid_out,3_macros.stamp): %/3_macros.stamp: %/2_floorplan.odb flow/partition/macros.tcl \
     flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_macros.tcl $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,4_pins.stamp): %/4_pins.stamp: %/3_macros.odb flow/partition/pins.tcl \
+$(call in_laid_out,4_pins.stamp): %/4_pins.stamp: %/3_macros.odb flow/partition/pins.tcl \
     flow/partition/$$(notdir $$*).tcl flow/partition/$$(notdir $$*)_pins.tcl $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,5_pdn.stamp): %/5_pdn.stamp: %/4_pins.odb flow/partition/pdn.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+$(call in_laid_out,5_pdn.stamp): %/5_pdn.stamp: %/4_pins.odb flow/partition/pdn.tcl $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,6_scan.stamp): %/6_scan.stamp: %/5_pdn.odb flow/partition/scan.tcl scripts/scan_swap.tcl \
+$(call in_laid_out,6_scan.stamp): %/6_scan.stamp: %/5_pdn.odb flow/partition/scan.tcl scripts/scan_swap.tcl \
     $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,7_stitch.stamp): %/7_stitch.stamp: %/6_scan.odb flow/partition/global_place.tcl \
+$(call in_laid_out,7_stitch.stamp): %/7_stitch.stamp: %/6_scan.odb flow/partition/global_place.tcl \
     flow/partition/$$(notdir $$*).tcl scripts/scan_stitch.tcl $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
 
-$(call in_partitions,8_place.stamp): %/8_place.stamp: %/7_stitch.odb flow/partition/place.tcl \
+$(call in_laid_out,8_place.stamp): %/8_place.stamp: %/7_stitch.odb flow/partition/place.tcl \
     flow/partition/$$(notdir $$*).tcl scripts/scan_check.tcl $$(call partition_sdc,$$(notdir $$*)) \
     $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow) $(call lay_out,))
@@ -100,27 +105,27 @@ PARTITION_SCRIPT_7_stitch := global_place
 PARTITION_SCRIPT_8_place := place
 PARTITION_LAYOUT_STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_stitch 8_place
 
-$(foreach stage,$(PARTITION_LAYOUT_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
+$(foreach stage,$(PARTITION_LAYOUT_STAGES),$(call in_laid_out,$(stage).odb)): %.odb: %.stamp
 	$(call run_partition_layout,flow/partition/$(PARTITION_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow)
 
-$(call in_partitions,placed.def): %/placed.def: %/8_place.odb
+$(call in_laid_out,placed.def): %/placed.def: %/8_place.odb
 	@test -f $@ && touch $@
 
 # ROUTING STAGES
 # Setup is repaired at the slow corner and hold at both.
-$(call in_partitions,9_cts.stamp): %/9_cts.stamp: %/8_place.odb flow/partition/cts.tcl \
+$(call in_laid_out,9_cts.stamp): %/9_cts.stamp: %/8_place.odb flow/partition/cts.tcl \
     flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
 
-$(call in_partitions,10_groute.stamp): %/10_groute.stamp: %/9_cts.odb flow/partition/groute.tcl \
+$(call in_laid_out,10_groute.stamp): %/10_groute.stamp: %/9_cts.odb flow/partition/groute.tcl \
     flow/partition/$$(notdir $$*).tcl $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
 
-$(call in_partitions,11_route.stamp): %/11_route.stamp: %/10_groute.odb flow/partition/route.tcl \
+$(call in_laid_out,11_route.stamp): %/11_route.stamp: %/10_groute.odb flow/partition/route.tcl \
     $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
 
-$(call in_partitions,final.stamp): %/final.stamp: %/11_route.odb flow/partition/finish.tcl scripts/scan_check.tcl \
+$(call in_laid_out,final.stamp): %/final.stamp: %/11_route.odb flow/partition/finish.tcl scripts/scan_check.tcl \
     $$(call partition_sdc,$$(notdir $$*)) $(PARTITION_LAYOUT_COMMON) FORCE
 	$(call content_stamp,$(call partition_env,$(call level_of,$*),slow,fast) $(call lay_out,))
 
@@ -130,11 +135,24 @@ PARTITION_SCRIPT_11_route := route
 PARTITION_SCRIPT_final := finish
 PARTITION_ROUTE_STAGES := 9_cts 10_groute 11_route final
 
-$(foreach stage,$(PARTITION_ROUTE_STAGES),$(call in_partitions,$(stage).odb)): %.odb: %.stamp
+$(foreach stage,$(PARTITION_ROUTE_STAGES),$(call in_laid_out,$(stage).odb)): %.odb: %.stamp
 	$(call run_partition_layout,flow/partition/$(PARTITION_SCRIPT_$(notdir $*)).tcl,$(notdir $*),slow,fast)
 
-$(call in_partitions,final.def) $(call in_partitions,final.v): %: $$(@D)/final.odb
+$(call in_own_final,final.def) $(call in_own_final,final.v): %: $$(@D)/final.odb
 	@test -f $@ && touch $@
+
+# ECO
+# A partition of ECO_LEVELS is the base release's routed layout with the change of flow/partition/eco.tcl.
+ECO_PARTITIONS := $(filter $(PARTITIONS),$(ECO_LEVELS))
+$(addsuffix /final.stamp,$(addprefix $(BUILD)/,$(ECO_PARTITIONS))): $(BUILD)/%/final.stamp: $$(BASE_BUILD)/$$*/final.odb \
+    flow/partition/eco.tcl $$(call partition_sdc,$$*) scripts/scan_check.tcl $(PARTITION_LAYOUT_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,$*,slow,fast) $(call lay_out,))
+
+$(addsuffix /final.odb,$(addprefix $(BUILD)/,$(ECO_PARTITIONS))): $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	@mkdir -p $(@D)/logs
+	@echo "layout: flow/partition/eco.tcl for $*"
+	@ECO_START=$(BASE_BUILD)/$*/final.odb $(call partition_env,$*,slow,fast) $(call lay_out,flow/partition/eco.tcl) \
+	  > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
 
 # GDS
 # The memories ship LEF views only, so their cells keep the LEF's pins.

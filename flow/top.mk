@@ -60,6 +60,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/1_synth.stamp
 	@python3 scripts/cell_summary.py $@ --output $(TOP_DIR)/synth_summary.txt --liberty $(LIBS_slow) $(TOP_MACRO_LIBS)
 
 # LAYOUT STAGES
+# Only where the top is laid out here. Otherwise it starts from the base release's layout (flow/base.mk).
+ifneq ($(filter $(TOP),$(LAID_OUT_LEVELS)),)
 # Each stage reads the database of the one before and writes its own.
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) flow/top/floorplan.tcl scripts/scan_swap.tcl \
     $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_COMMON) FORCE
@@ -109,6 +111,8 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/5_place.odb
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	@test -f $@ && touch $@
 
+endif
+
 # GDS
 # The partitions' own GDS come in whole. The memories inside them ship LEF views only and keep their pins.
 TOP_CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -122,12 +126,14 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_MACRO_GDS) scripts/merge_gds.py
 	  || { tail -n 30 $(TOP_DIR)/logs/gds.log; exit 1; }
 
 # BUMP MAP
+ifneq ($(filter $(TOP),$(LAID_OUT_LEVELS)),)
 # The map is committed beside the scripts, since sign-off reads it as the grid's sources.
 flow/top/bump_map.toml: $(TOP_DIR)/3_pdn.odb flow/top/bumps.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "bump map: $(TOP)"
 	@$(top_env) BUMP_MAP=$@ $(call lay_out,flow/top/bumps.tcl) > $(TOP_DIR)/logs/bumps.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/bumps.log; exit 1; }
+endif
 
 # PICTURE
 # At 0.2 um a pixel the top's cells still show between the partitions.
