@@ -172,7 +172,12 @@ of the top testbench), model or sign-off run that covers it.
        Two top mutants that delay unbinds survive, since the rules bound no
        unbind latency.
      - low
-     - Open. The read enable and the bank term are a few gates that no
-       port shows. Taking them out changes the queue-table pipeline after
-       RTL freeze and is not done in this release.
-     - None yet. Listed among the testbench's known gaps.
+     - Release 1.1 takes both out. A bank's read enable comes from BIND and
+       DOORBELL launches, and an UNBIND waits only while an op on its queue
+       is in stage 0 or 1. A doorbell in stage 2 when the UNBIND enters
+       forwards to the context two cycles later, one cycle before the
+       UNBIND's compute stage reads it. The change is made on the released
+       lane layout by the ECO stage.
+     - Equivalence of the ECO layout with the resynthesized RTL, the bench
+       with the unbind latency check, and the frozen-layout check of the
+       lane's sign-off.

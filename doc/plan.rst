@@ -90,7 +90,10 @@ before the lane RTL was written.
   order. An operation waits while another on the same queue is in flight. A
   doorbell for a bound queue is forwarded to its context at the pipeline's
   compute stage, and an unbind reads the context's values at that same stage,
-  so no doorbell falls between the two.
+  so no doorbell falls between the two. An UNBIND reads no table word, so it
+  waits only while an op on its queue is before the compute stage. A doorbell
+  in the compute stage when the UNBIND enters reaches the context two cycles
+  later, one cycle before the UNBIND's own compute stage.
 * A context unbinds only with nothing outstanding and an ahead count of zero,
   so no header or release can reach it after it has been given to another
   queue. It unbinds when nothing is left to issue, or when its quantum is used

@@ -255,8 +255,12 @@ others fix what the rules left open.
    and one count is lost (fault 8, bench case ``review_doorbell_burst``).
 #. An UNBIND freezes its context from the cycle it enters the pipeline. The
    context issues nothing and does not reload its quantum until the compute
-   stage writes it back and frees it. No doorbell can reach it meanwhile,
-   because of rule 4.
+   stage writes it back and frees it. Because of rule 4 the only doorbell
+   that can still reach it is one already in the compute stage when the
+   UNBIND enters, and its forward lands before the UNBIND's compute stage.
+   The models fold the write into the compute stage, so they keep the
+   UNBIND waiting for that doorbell as well, as the RTL did before
+   release 1.1.
 #. The unbind test, the issue test and the quantum reload use the waiting map
    and the context as they were before the edge. An UNBIND that entered for
    a used-up quantum completes even when the waiting map empties before its
