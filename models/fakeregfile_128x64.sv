@@ -14,14 +14,18 @@ module fakeregfile_128x64 (
   logic [63:0] mem [0:128-1];
   string       path;
   logic        faulty;
+  logic        aliased;
 
   initial path = $sformatf("%m");
   initial faulty = 1'b0;
+  initial aliased = 1'b0;
 
   // FAULT INJECTION FROM THE BENCH
-  always @(posedge rclk)
+  always @(posedge rclk) begin
     if (wrw_tb_faults::fail_spec.len() != 0)
       faulty <= wrw_tb_faults::names(path);
+    aliased <= wrw_tb_faults::alias_spec.len() != 0 && wrw_tb_faults::selects(wrw_tb_faults::alias_spec, path);
+  end
 
   // READ PORT
   // A read of the word being written in the same cycle returns the old word.
@@ -31,7 +35,10 @@ module fakeregfile_128x64 (
 
   // WRITE PORT
   always @(posedge wclk)
-    if (wen_in)
+    if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (aliased && waddr_in == 7'(wrw_tb_faults::alias_from))
+        mem[7'(wrw_tb_faults::alias_to)] <= (mem[7'(wrw_tb_faults::alias_to)] & ~wmask_in) | (wdata_in & wmask_in);
+    end
 
 endmodule

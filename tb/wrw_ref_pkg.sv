@@ -10,6 +10,13 @@ package wrw_ref_pkg;
   localparam int AHEAD_LIMIT = 4;          // WQEs of a queue issued and not yet released
   localparam int CHASE_LIMIT = 12;         // beat 0 to the next rreq_valid of the queue
 
+  // UNBIND LATENCY
+  // From the transfer of beat 1 of the last WQE of a turn to the context's return to FREE, and from
+  // there to the transfer of the first read of the queue bound next (interface, Unbind latency).
+  localparam int UNBIND_CYCLES = 11;
+  localparam int REBIND_READ_CYCLES = 12;
+  localparam int UNBIND_SLACK = 3;         // a doorbell of the lane in the pipeline, or a read of another lane
+
   // PACKETS
   localparam logic [1:0] KIND_DOORBELL = 2'b00;
   localparam logic [1:0] KIND_WRITE = 2'b01;

@@ -134,6 +134,23 @@ module wrw_tb;
   longint turn_start[int][int];
   longint turn_most = 0;
 
+  // Unbind check, from a release that must end its queue's turn to the next read of the lane
+  typedef struct {
+    int     lane;
+    longint start;
+  } unbind_t;
+
+  unbind_t unbind_pending[$];
+  longint lane_read_at[LANES];
+  longint lane_release_at[LANES];
+  longint lane_doorbell_at[LANES];
+  longint queue_touched[QUEUES];           // last doorbell, read or release of each queue
+  longint rreq_low_at = 0;
+  longint last_release = -1;
+  int last_release_qid = 0;
+  int unbind_checked = 0;
+  longint unbind_longest = 0;
+
   // Previous sample, for the hold rules of the design's outputs
   bit           held_rreq = 1'b0;
   logic [95:0]  held_rreq_data;
@@ -212,10 +229,17 @@ module wrw_tb;
     held_rreq = 1'b0;
     held_wqe = 1'b0;
     turn_start.delete();
+    unbind_pending.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read_at[lane] = -1000;
+      lane_release_at[lane] = -1000;
+      lane_doorbell_at[lane] = -1000;
+    end
     for (int qid = 0; qid < QUEUES; qid++) begin
       queue_reads[qid] = 0;
       queue_released[qid] = 0;
       queue_used[qid] = 1'b0;
+      queue_touched[qid] = -1000;
     end
   endfunction
 
@@ -296,6 +320,10 @@ module wrw_tb;
       last_rreq_rise = $realtime;
     if (wqe_valid)
       last_wqe_valid = $realtime;
+    if (!rreq_ready) begin
+      rreq_low_at = cycle;
+      unbind_pending.delete();
+    end
 
     case (phase)
       PHASE_RESET: sample_reset(take_db, take_cpl, take_rreq);
@@ -379,6 +407,10 @@ module wrw_tb;
     if (take_db) begin
       doorbells.sent();
       turn_doorbell(db_data);
+      if (db_data[127:126] == KIND_DOORBELL) begin
+        queue_touched[db_data[74:64]] = cycle;
+        lane_doorbell_at[db_data[65:64]] = cycle;
+      end
       model.accept_packet(db_data);
       if (first_doorbell < 0)
         first_doorbell = cycle;
@@ -403,14 +435,95 @@ module wrw_tb;
       dma.accept(entry.tag[7:0], entry.data, cycle);
       turn_read(entry.qid);
       ahead_check(entry.qid);
+      queue_touched[entry.qid] = cycle;
+      lane_read_at[entry.qid % LANES] = cycle;
     end
     if (take_wqe) begin
       model.accept_beat(wqe_data, wqe_qid, wqe_last, wqe_cfg);
       if (!wqe_cfg && wqe_last) begin
         delivered_total++;
         queue_released[wqe_qid]++;
+        queue_touched[wqe_qid] = cycle;
+        last_release = cycle;
+        last_release_qid = wqe_qid;
+        unbind_release(wqe_qid);
       end
     end
+    unbind_watch();
+  endfunction
+
+  // UNBIND CHECK
+  // A release that leaves its queue with no read undelivered and no posted WQE unrequested ends the
+  // turn, and the context is free UNBIND_CYCLES later. The ports show this only while the lane has a
+  // queue waiting for a context, and the lane must then read again within REBIND_READ_CYCLES more.
+  // A queue surely waits when it has posted WQEs and no read undelivered, and none of its doorbells,
+  // reads or releases came in the last 30 cycles. The check is left out when something else could
+  // hold the read back, such as another release in the lane, rreq_ready low, a BIST drain, nearly
+  // all tags in use or most read indices of the lane waiting for beat 0. A doorbell of the lane or a
+  // read of another lane adds UNBIND_SLACK.
+  function automatic void unbind_release(int qid);
+    int lane;
+    int headers;
+    longint previous;
+    bit waiting;
+    unbind_t entry;
+    lane = qid % LANES;
+    previous = lane_release_at[lane];
+    lane_release_at[lane] = cycle;
+    if (bist_pending || previous >= cycle - 12 || rreq_low_at >= cycle - 30)
+      return;
+    if (queue_reads[qid] != queue_released[qid] || model.posted[qid] != 0 || model.reads.size() > TAGS - 8)
+      return;
+    headers = 0;
+    foreach (model.reads[index])
+      if (model.reads[index].qid % LANES == lane && !model.reads[index].beats[0])
+        headers++;
+    if (headers > 48)
+      return;
+    waiting = 1'b0;
+    for (int other = lane; other < QUEUES; other += LANES)
+      if (model.posted[other] != 0 && queue_reads[other] == queue_released[other] && queue_touched[other] <= cycle - 30)
+        waiting = 1'b1;
+    if (!waiting)
+      return;
+    entry.lane = lane;
+    entry.start = cycle;
+    unbind_pending.push_back(entry);
+  endfunction
+
+  function automatic void unbind_watch();
+    unbind_t kept[$];
+    longint limit;
+    longint taken;
+    foreach (unbind_pending[index]) begin
+      unbind_t entry;
+      entry = unbind_pending[index];
+      taken = cycle - entry.start;
+      if (bist_pending || (lane_release_at[entry.lane] > entry.start))
+        continue;
+      if (lane_read_at[entry.lane] > entry.start) begin
+        taken = lane_read_at[entry.lane] - entry.start;
+        unbind_checked++;
+        if (taken > unbind_longest)
+          unbind_longest = taken;
+        continue;
+      end
+      limit = UNBIND_CYCLES + REBIND_READ_CYCLES;
+      if (lane_doorbell_at[entry.lane] >= entry.start - 10)
+        limit += UNBIND_SLACK;
+      for (int other = 0; other < LANES; other++)
+        if (other != entry.lane && lane_read_at[other] >= entry.start) begin
+          limit += UNBIND_SLACK;
+          break;
+        end
+      if (taken >= limit) begin
+        fail($sformatf("lane %0d has not read again within %0d cycles of a release that ended a turn with a queue waiting",
+                       entry.lane, limit));
+        continue;
+      end
+      kept.push_back(entry);
+    end
+    unbind_pending = kept;
   endfunction
 
   // TURN CHECK
@@ -785,6 +898,7 @@ module wrw_tb;
     if (planted) begin
       failing[lane_flag(2, 4) - 4] = 1'b1;
       failing[lane_flag(1, 3) - 4] = 1'b1;
+      failing[reorder_flag(3, 0) - 4] = 1'b1;
     end
     expected = bist_result(failing);
     smooth_ports(80);
@@ -812,6 +926,13 @@ module wrw_tb;
     drain(1000);
 
     // MARCH
+    // The planted run adds an address decoder fault to one slot memory, which is written only by
+    // the march from here on: a write to word 5 also lands on word 77.
+    if (planted) begin
+      wrw_tb_faults::alias_spec = "u_reorder g_column[3] g_group[0]";
+      wrw_tb_faults::alias_from = 5;
+      wrw_tb_faults::alias_to = 77;
+    end
     request_bist();
     if (planted) begin
       fork
@@ -842,6 +963,7 @@ module wrw_tb;
     check_bist_status(expected);
 
     // BACK TO SERVICE
+    wrw_tb_faults::alias_spec = "";
     core_reset(12);
     wait_open(2000);
     check_bist_status('0);
@@ -1297,7 +1419,7 @@ module wrw_tb;
   task automatic run_quantum();
     int lane_queues[$];
     longint start;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     start_run();
     smooth_ports(120);
     cfg_write(REG_QUANTUM, 8);
@@ -1344,6 +1466,8 @@ module wrw_tb;
     fill_lane(0, 300, 1'b1);
     fill_lane(0, 300, 1'b0);
     quantum_turns(0, 33);
+    for (int lane = 0; lane < LANES; lane++)
+      unbind_turns(lane);
     cfg_write(REG_QUANTUM, 1);
 
     // QUANTUM 1, then 0, with about 40 queues in each lane
@@ -1488,6 +1612,99 @@ module wrw_tb;
     drain(8000);
   endtask
 
+  // Every context of the lane holds a queue whose one WQE has been read and is held back by
+  // wqe_ready, and one queue waits. Each WQE let out then ends a turn, so that the waiting queue is
+  // bound and read and the unbind check sees every release. QUANTUM 1 ends every turn after one read.
+  task automatic unbind_turns(input int lane);
+    int held[$];
+    int waiting[$];
+    int later[$];
+    longint first;
+    longint start;
+    int checked;
+    int expected;
+    cfg_write(REG_QUANTUM, 1);
+    smooth_ports(30);
+    wqe_pattern.force_value = 0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      held.push_back(lane + LANES * (64 * ((index + lane + 7) % 8) + index));
+      waiting.push_back(lane + LANES * (64 * ((index + lane + 3) % 8) + index));
+      later.push_back(lane + LANES * (64 * ((index + lane + 5) % 8) + index));
+    end
+    foreach (held[index])
+      post(held[index], 1);
+    start = cycle;
+    while (!(doorbells.idle() && model.unrequested() == 0 && dma.idle()) && cycle - start < 3000)
+      @(sampled);
+    first = queue_reads[waiting[0]];
+    post(waiting[0], 1);
+    wait_cycles(60);
+    if (queue_reads[waiting[0]] != first)
+      fail($sformatf("queue %0d read while %0d queues held every context of lane %0d", waiting[0], CONTEXTS, lane));
+
+    // The waiting queues take the offsets 0 to 63 in turn, each in the group after the last one's,
+    // so that each is found by a group search of the binder. In four rounds a doorbell a cycle for
+    // eight queues served earlier, of alternate banks, keeps the queue-table pipeline busy, which must
+    // not hold back an UNBIND. A queue always waits, so that no context reloads its quantum.
+    checked = unbind_checked;
+    for (int round = 0; round < CONTEXTS; round++) begin
+      post(round + 1 < CONTEXTS ? waiting[round + 1] : later[0], 1);
+      if (round >= 16 && round % 12 == 4) begin
+        for (int number = 0; number < 48; number++)
+          post(waiting[8 + number % 8], 1);
+        while (doorbells.queued.size() > 40)
+          @(sampled);
+      end else begin
+        wait_cycles(16);
+      end
+      release_turn(lane, 1'b0);
+    end
+    if (unbind_checked - checked < CONTEXTS)
+      fail($sformatf("%0d of %0d turns of lane %0d checked for the read after the unbind", unbind_checked - checked,
+                     CONTEXTS, lane));
+
+    // The queues served above let out their WQEs in turn, each followed by a doorbell of its own
+    // queue on the next edge. The doorbell reaches the pipeline as the UNBIND is first offered and
+    // holds it for two cycles, which every context must survive.
+    checked = unbind_checked;
+    expected = 0;
+    for (int round = 0; round < CONTEXTS; round++) begin
+      int qid;
+      if (round + 1 < CONTEXTS)
+        post(later[round + 1], 1);
+      wait_cycles(16);
+      qid = model.reads[0].qid;
+      if (model.posted[qid] == 0 && queue_reads[qid] == queue_released[qid] + 1)
+        expected++;
+      release_turn(lane, 1'b1);
+    end
+    $display("lane %0d: %0d turns ended one at a time, %0d of the %0d with a doorbell behind checked", lane,
+             2 * CONTEXTS, unbind_checked - checked, expected);
+    if (unbind_checked - checked < expected)
+      fail($sformatf("%0d of %0d turns of lane %0d checked for the read after the unbind, with a doorbell behind",
+                     unbind_checked - checked, expected, lane));
+    wqe_pattern.force_value = -1;
+    cfg_write(REG_QUANTUM, 16);
+    drain(8000);
+  endtask
+
+  // Lets out the oldest WQE and waits for the next read of the lane.
+  task automatic release_turn(input int lane, input bit doorbell_behind);
+    longint released;
+    wqe_pattern.force_value = 1;
+    released = last_release;
+    while (last_release == released)
+      @(sampled);
+    wqe_pattern.force_value = 0;
+    if (doorbell_behind)
+      post(last_release_qid, 1);
+    released = last_release;
+    while (lane_read_at[lane] <= released && cycle - released < 100)
+      @(sampled);
+    while (!doorbells.idle())
+      @(sampled);
+  endtask
+
   function automatic int waiting_left(int queues[$]);
     int left;
     left = 0;
@@ -1540,6 +1757,8 @@ module wrw_tb;
     endcase
     if (model.errors == 0 && cycle > 0) begin
       $display("run %s ended at cycle %0d, %0d WQEs delivered", test, cycle, delivered_total);
+      $display("%0d unbinds checked at rreq, the longest %0d cycles from the release to the lane's next read",
+               unbind_checked, unbind_longest);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", model.errors);
