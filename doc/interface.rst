@@ -241,6 +241,65 @@ is free within them.
 * Without contention, ``rreq_valid`` for a queue's next WQE rises at most 12
   cycles after the transfer of beat 0 of the WQE before it.
 
+Unbind latency
+~~~~~~~~~~~~~~
+
+Each lane has 64 chase contexts, and a context serves one queue of the lane
+for a turn. The turn ends when the context has no read outstanding and none
+ahead of the WQE port, and either its queue has no posted WQE left to request
+or it has used its ``QUANTUM`` while another queue of the lane waits. The
+context is then unbound and becomes free for a new BIND. We count from the
+rising edge of ``clk`` at which beat 1 of the turn's last WQE is transferred
+on the WQE port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 1
+     - the reorder reports the release, one cycle after the transfer
+   * - 2, 3
+     - the top's spine stage, then the lane's input register
+   * - 4
+     - the context's count of WQEs ahead reaches zero
+   * - 5
+     - the context's unbind test moves it to UNBINDING with its request set
+   * - 6
+     - the context array registers the lowest requesting context as the
+       UNBIND on offer
+   * - 7
+     - the queue-table pipeline launches the UNBIND into stage 0
+   * - 8, 9
+     - stages 1 and 2, where the context's pointer and count are taken for
+       the write-back
+   * - 10
+     - the write to the queue's bank and the vacate are registered
+   * - 11
+     - the bank writes the queue's word and the context returns to FREE
+
+So a context is free for a new BIND 11 cycles after the release of its last
+WQE. The bound holds under these conditions:
+
+* No BIST request has been taken since the last core reset, because the drain
+  holds every launch of the pipeline.
+* No other context of the lane offers an UNBIND at the same time. Each one
+  with a lower number that is pending goes first and adds 2 cycles.
+* No operation of the same queue is in stage 0 or 1 when the UNBIND is
+  offered. A doorbell of that queue transferred just after the release reaches
+  the pipeline then and adds up to 2 cycles.
+
+Nothing else delays the UNBIND. It launches ahead of a BIND or a DOORBELL and
+reads no table word, so the bank port and the operations of other queues do
+not hold it.
+
+A queue that waits for a context of a full lane is bound next. When no other
+BIND of the lane is in flight, its first read raises ``rreq_valid`` 11 cycles
+after the context is free, and with ``rreq_ready`` high the read is
+transferred at edge 23. A doorbell of the lane in the pipeline or a read
+offered by another lane can add up to 3 cycles.
+
 Configuration registers
 -----------------------
 
