@@ -34,7 +34,15 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set partition_budget [expr {0.7 * $clk_period}]
-set_input_delay {*}$outside -max $partition_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $partition_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set partition_inputs [delete_from_list [all_inputs -no_clocks] $scan_inputs]
+set partition_outputs [delete_from_list [all_outputs] $scan_outputs]
+set_input_delay {*}$outside -max $partition_budget $partition_inputs
+set_input_delay {*}$outside -min 0 $partition_inputs
+set_output_delay {*}$outside -max $partition_budget $partition_outputs
+set_output_delay {*}$outside -min 0 $partition_outputs
+set_input_delay {*}$outside -max $partition_budget $scan_inputs
+set_input_delay {*}$outside -min -5 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.72 * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -35,7 +35,25 @@ name = "shift"
 sdc = ["constraints/mode_shift.sdc", "constraints/wrw_lane.sdc"]
 
 # PARTITION BUDGETS
-# Every crossing runs flop to flop through the top, which keeps 70% of the period outside each port.
+# The scan ports run straight to the top's south pins. Outputs keep 72% of the period outside for the wire from
+# the farthest lane, and an input from a chip pin may change 5 ps before the mean arrival.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [-0.005, 0.666]
+output_ns = [0.0, 0.685]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.005, 3.500]
+output_ns = [0.0, 3.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Every other crossing runs flop to flop through the top, which keeps 70% of the period outside each port.
 [[timing.port]]
 name = "*"
 input_pct = [0, 70]

@@ -35,21 +35,41 @@ name = "shift"
 sdc = ["constraints/mode_shift.sdc", "constraints/wrw_reorder.sdc"]
 
 # PARTITION BUDGETS
-# The WQE port runs straight to the top's east pins. It takes the top's budget and 50 ps for the top's port
-# buffer and channel wire. The first entry that matches a port binds.
+# The WQE port runs straight to the top's east pins. It takes the top's budget and 80 ps for the top's port
+# buffer, channel wire and the offset of the top's reference register. A chip input may change before the mean
+# arrival, and a chip output must hold past it, so the minimum delays are below 0. The first entry that matches a
+# port binds.
 [[timing.port]]
 name = ["wqe_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [-0.015, 0.510]
+output_ns = [-0.010, 0.510]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = ["wqe_*"]
 modes = ["shift"]
-input_ns = [0.0, 1.050]
-output_ns = [0.0, 1.050]
+input_ns = [-0.015, 1.080]
+output_ns = [-0.010, 1.080]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# The scan ports run straight to the top's south pins. Outputs keep 72% of the period outside for the wire from
+# the farthest lane.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [-0.005, 0.666]
+output_ns = [0.0, 0.685]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.005, 3.500]
+output_ns = [0.0, 3.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
