@@ -40,11 +40,11 @@ endef
 FORCE:
 
 # LAYOUTS OF THIS RELEASE
-# No level is laid out anew. The lane is the base release's layout changed by an ECO stage, and the
-# reorder and the top are the base release's own (flow/base.mk).
+# No level is laid out anew. The lane and the top are the base release's layouts changed by ECO stages,
+# and the reorder is the base release's own (flow/base.mk).
 LAID_OUT_LEVELS :=
-ECO_LEVELS := wrw_lane
-TAKEN_LEVELS := wrw_reorder wrw_top
+ECO_LEVELS := wrw_lane wrw_top
+TAKEN_LEVELS := wrw_reorder
 
 include tools/tools.mk
 include flow/partition.mk
@@ -198,10 +198,11 @@ ci-function: $(addprefix ci-function-,$(LEVELS))
 # Each level's flow is one make, so that no two makes write the stamps of one level. The top names the
 # partitions' views by full path and never starts their layout, so it waits for both partitions.
 $(addprefix ci-flow-,$(PARTITIONS)): ci-flow-%:
-	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$*)
+	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v)
 
 ci-flow-wrw_top: $(addprefix ci-flow-,$(PARTITIONS))
-	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top)
+	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top \
+	  $(BUILD)/wrw_top/synth.v)
 
 ci-flow: ci-flow-wrw_top
 

@@ -6,6 +6,16 @@ synth = "build/wrw_lane/synth.v"
 def = "build/wrw_lane/final.def"
 gds = "build/wrw_lane/final.gds"
 
+# RELEASE 1.1
+# The lane is the routed lane of release 1.0, rebuilt by make from that release's commit, with review
+# finding D3 applied by the ECO stage. Its cells keep their places, and its wires change on the partition's
+# own layers (M1 to M6), so only the layers above them stay as they were.
+[frozen]
+start = "build/release-1.0/build/wrw_lane/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "review finding D3: new cells in free rows for the UNBIND take and the bank enables, with the nets they touch rerouted"
+
 # MEMORIES
 # Our own models carry the pin names of the LEF views. The kit's register-file models have other ports.
 [[macro]]
