@@ -32,12 +32,15 @@ base-$(TOP): $(addprefix base-,$(PARTITIONS))
 $(foreach level,$(PARTITIONS) $(TOP),$(BASE_BUILD)/$(level)/final.odb): $(BASE_BUILD)/%/final.odb: base-%
 	@test -f $@
 
+# The top's ECO starts from the routed database, before fill.
+$(BASE_BUILD)/$(TOP)/8_route.odb: base-$(TOP)
+	@test -f $@
+
 # TAKEN FILES
 # Copied only when their content differs, so that a level's own rules see no change otherwise.
 BASE_TAKEN_wrw_lane := placed.def scan_chains.txt place_report.txt
 BASE_TAKEN_wrw_reorder := final.odb final.def final.v placed.def scan_chains.txt place_report.txt
-BASE_TAKEN_wrw_top := final.odb final.def final.v final.spef placed.def scan_chains.txt place_summary.txt \
-  final_summary.txt
+BASE_TAKEN_wrw_top := placed.def scan_chains.txt place_summary.txt
 
 define base_take
 $(BUILD)/$(1)/$(2): base-$(1)

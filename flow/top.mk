@@ -113,6 +113,23 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 
 endif
 
+# ECO
+# Where the top is of ECO_LEVELS, its last stage is flow/top/eco.tcl on the base release's routed database.
+ifneq ($(filter $(TOP),$(ECO_LEVELS)),)
+$(TOP_DIR)/final.stamp: $$(BASE_BUILD)/$(TOP)/8_route.odb flow/top/eco.tcl scripts/scan_check.tcl \
+    $(TOP_MACRO_LIBS) $(TOP_MACRO_HOLD_LIBS) $(TOP_CLOCKED_COMMON) FORCE
+	$(call content_stamp,$(top_env) $(top_hold_env))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "layout: flow/top/eco.tcl for $(TOP)"
+	@ECO_START=$(BASE_BUILD)/$(TOP)/8_route.odb $(top_env) $(top_hold_env) $(call lay_out,flow/top/eco.tcl) \
+	  > $(TOP_DIR)/logs/eco.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/eco.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@ && touch $@
+endif
+
 # GDS
 # The partitions' own GDS come in whole. The memories inside them ship LEF views only and keep their pins.
 TOP_CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
