@@ -36,9 +36,10 @@ proc add_cell {name master connections} {
   }
 }
 
+# A net is named after the cell that drives it, since a netlist may not give both one name.
 proc add_net {name} {
-  make_net $name
-  return $name
+  make_net ${name}_out
+  return ${name}_out
 }
 
 # UNBIND TAKE
@@ -77,13 +78,13 @@ foreach stage {0 1} {
     A [register_pin_net "u_qtab_pipe.stage_valid\[$stage\]" QN] \
     Y [add_net eco_stage_valid$stage]]
   add_cell eco_unbind_low$stage AND5x1_ASAP7_75t_R [list \
-    A eco_unbind_match${stage}_0 B eco_unbind_match${stage}_1 C eco_unbind_match${stage}_2 \
-    D eco_unbind_match${stage}_3 E eco_unbind_match${stage}_4 Y [add_net eco_unbind_low$stage]]
+    A eco_unbind_match${stage}_0_out B eco_unbind_match${stage}_1_out C eco_unbind_match${stage}_2_out \
+    D eco_unbind_match${stage}_3_out E eco_unbind_match${stage}_4_out Y [add_net eco_unbind_low$stage]]
   add_cell eco_unbind_high$stage AND5x1_ASAP7_75t_R [list \
-    A eco_unbind_match${stage}_5 B eco_unbind_match${stage}_6 C eco_unbind_match${stage}_7 \
-    D eco_unbind_match${stage}_8 E eco_stage_valid$stage Y [add_net eco_unbind_high$stage]]
+    A eco_unbind_match${stage}_5_out B eco_unbind_match${stage}_6_out C eco_unbind_match${stage}_7_out \
+    D eco_unbind_match${stage}_8_out E eco_stage_valid${stage}_out Y [add_net eco_unbind_high$stage]]
   add_cell eco_unbind_free$stage NAND2x1_ASAP7_75t_R [list \
-    A eco_unbind_low$stage B eco_unbind_high$stage Y [add_net eco_unbind_free$stage]]
+    A eco_unbind_low${stage}_out B eco_unbind_high${stage}_out Y [add_net eco_unbind_free$stage]]
 }
 add_cell eco_unbind_valid INVx1_ASAP7_75t_R [list \
   A [register_pin_net u_ctx.unbind_valid QN] Y [add_net eco_unbind_valid]]
@@ -95,7 +96,7 @@ if {$inverted} {
   set take_n [add_net eco_unbind_take_n]
 }
 add_cell eco_unbind_take AND4x1_ASAP7_75t_R [list \
-  A eco_unbind_free0 B eco_unbind_free1 C eco_unbind_valid D [register_pin_net u_bist.hold QN] Y $take]
+  A eco_unbind_free0_out B eco_unbind_free1_out C eco_unbind_valid_out D [register_pin_net u_bist.hold QN] Y $take]
 add_cell eco_unbind_take_n INVx2_ASAP7_75t_R [list A $take Y $take_n]
 
 # BANK ENABLES
@@ -105,7 +106,7 @@ set launch [register_pin_net "u_qtab_pipe.stage_valid\[0\]" D]
 set launch_bank [register_pin_net "u_qtab_pipe.stage_qidx\[0\]\[0\]" D]
 add_cell eco_launch_bank_n INVx1_ASAP7_75t_R [list A $launch_bank Y [add_net eco_launch_bank_n]]
 foreach bank {0 1} {
-  set select [expr {$bank ? $launch_bank : "eco_launch_bank_n"}]
+  set select [expr {$bank ? $launch_bank : "eco_launch_bank_n_out"}]
   set enable [get_pins -of_objects [register "u_qtab_pipe.bank_ce\[$bank\]"] -filter "lib_pin_name == D"]
   set old_enable [get_nets -of_objects $enable]
   disconnect_pin [get_full_name $old_enable] $enable
@@ -113,7 +114,7 @@ foreach bank {0 1} {
   add_cell eco_bank_enable$bank AO31x2_ASAP7_75t_R [list \
     A1 $launch A2 $take_n A3 $select \
     B [register_pin_net "u_qtab_pipe.bank_we\[$bank\]" D] Y [add_net eco_bank_enable$bank]]
-  connect_pin eco_bank_enable$bank $enable
+  connect_pin eco_bank_enable${bank}_out $enable
 }
 
 # DEAD LOGIC
@@ -149,7 +150,7 @@ while {[llength $candidates]} {
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     disconnect_pin [$net getName] $pin
     if {[$iterm isInputSignal]} {
-      connect_pin eco_tie_low $pin
+      connect_pin eco_tie_low_out $pin
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
           lappend candidates [$driver getInst]
@@ -206,6 +207,13 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set report [open $results/final_report.txt w]
 write_slack_report $report
 write_path_reports final
-puts $report "eco_cells_added [llength [get_cells eco_*]]"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $released [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    incr added
+  }
+}
+puts $report "eco_cells_written [llength [get_cells eco_*]]"
+puts $report "eco_cells_added $added"
 puts $report "eco_gates_cleared $cleared"
 close $report
