@@ -302,7 +302,15 @@ Changes after RTL freeze
      - review finding D1 (*Design review*): only an RTL assertion read
        them and no port shows them, so those cells served no function
 
-The change leaves the lane with 50,940 cells at synthesis (54,133 before)
+   * - 974c0f4
+     - an UNBIND no longer reads its queue's table word: a bank's read
+       enable comes from BIND and DOORBELL launches, and ``unbind_blocked``
+       loses its stage-2 bank term; made on the released lane layout by
+       the ECO stage (*Lane ECO for review finding D3*)
+     - review finding D3 (*Design review*): the read and the bank term served
+       no function
+
+The change of commit b3d6a76 leaves the lane with 50,940 cells at synthesis (54,133 before)
 and 9,405 registers (9,917). At its 62% utilization target the lane's die is
 now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline
 follows at 488.592 x 244.08 um (2.00:1, 119,256 um2, 123,083.2 before). Both
