@@ -118,10 +118,9 @@ Flat timing.
 .. Measured tables written by scripts/budget_table.py (make budget-table). Edit the script, not the note.
 
 These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``0cead21d337e``. Each cell gives the slow and fast corners in that
-order, in ps. Flat timing passed in every mode and corner. 2 figures miss their
-budget, the worst at u_reorder/wqe_data[78] (outside setup, func slow, -66.0
-ps).
+commit ``00300ca9e2eb``. Each cell gives the slow and fast corners in that
+order, in ps. Flat timing passed in every mode and corner. Every side of every
+row meets its budget.
 
 .. list-table::
    :header-rows: 1
@@ -135,40 +134,40 @@ ps).
      - top side, hold
    * - partition ports, ``rst_n`` included
      - func, bist
-     - 14.1 / 120.2
+     - 16.7 / 123.2
      - 50.6 / 22.7
-     - 51.4 / 340.8
+     - 51.3 / 340.8
      - 49.1 / 7.6
    * - partition ports, ``rst_n`` included
      - shift
-     - 1228.5 / 1334.6
+     - 1231.1 / 1337.6
      - 50.6 / 22.7
-     - 2885.0 / 3174.4
+     - 2884.9 / 3174.4
      - 49.1 / 7.6
    * - ``scan_in``, ``scan_out``
      - func, bist
-     - 9.9 / 129.3
-     - 58.9 / 9.7
-     - 18.2 / 224.8
-     - 7.4 / 3.5
+     - 9.9 / 129.4
+     - 59.0 / 9.8
+     - 21.2 / 222.8
+     - 7.3 / 4.1
    * - ``scan_in``, ``scan_out``
      - shift
-     - 1165.4 / 1262.7
-     - 58.9 / 9.7
-     - 2105.9 / 2272.5
-     - 7.4 / 3.5
+     - 1165.5 / 1262.8
+     - 59.0 / 9.8
+     - 2105.7 / 2273.1
+     - 7.3 / 4.1
    * - reorder ``wqe_*``
      - func, bist
-     - 34.2 / 207.5
-     - 56.5 / 13.9
-     - -66.0 / 10.8
-     - 4.9 / 6.8
+     - 34.1 / 207.5
+     - 56.6 / 13.9
+     - 11.7 / 50.5
+     - 4.7 / 9.1
    * - reorder ``wqe_*``
      - shift
-     - 3512.2 / 3685.5
-     - 56.5 / 13.9
-     - -66.0 / 10.8
-     - 4.9 / 6.8
+     - 3512.1 / 3685.5
+     - 56.6 / 13.9
+     - 11.7 / 50.5
+     - 4.7 / 9.1
 
 .. list-table::
    :header-rows: 1
@@ -179,15 +178,15 @@ ps).
      - fast (ps)
    * - ``u_lane0``
      - +10.2
-     - -8.7
+     - -8.6
    * - ``u_lane1``
-     - +7.9
-     - -7.6
+     - +8.0
+     - -7.5
    * - ``u_lane2``
-     - +10.8
+     - +10.9
      - -7.9
    * - ``u_lane3``
-     - +7.8
+     - +7.9
      - -7.6
    * - ``u_reorder``
      - -10.6
@@ -298,10 +297,32 @@ Two causes add up here.
 
 No split of the WQE port covers the padded ports. Their top side needs 96 ps
 more at SS, and the reorder has only 64.6 ps left on its slowest output
-(``wqe_data[244]``). The padding must therefore come out of the top's
-layout, with the placement kept, and a new layout of the top must keep no
-hold slack in hand on these ports. Until then the measured table shows the
-WQE row short at those ports.
+(``wqe_data[244]``). The padding therefore comes out of the top's layout.
+The top's ECO stage starts from the released routed top, follows every WQE
+output back to the reorder's pin, keeps the port buffer that the pin drives
+and removes every other buffer on the way. No other cell moves, and only the
+nets of the cleared ports are routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - result of the top's ECO stage
+     - value
+   * - buffers removed (``BUFx2`` / ``BUFx4``)
+     - 70 (54 / 16)
+   * - WQE outputs cleared, nets routed again
+     - 38
+   * - router violations
+     - 0
+   * - setup slack of the WQE outputs, func at SS, in the top's own timing
+     - 55.4 ps
+   * - hold slack of the WQE outputs at SS and FF, in the top's own timing
+     - 143.0 ps and 60.5 ps
+   * - top side of the WQE row at SS in flat timing
+     - 11.7 ps (``wqe_data[29]``)
+
+A new layout of the top must keep no hold slack in hand on these ports.
 
 The new budgets take the reference register into account.
 
