@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added C1 to C4, and
-findings on the lane RTL and the bench added D1 to D3. Each row gives the
+findings on the lane RTL and the bench added D1 to D4. Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``
 of the top testbench), model or sign-off run that covers it.
 
@@ -181,3 +181,14 @@ of the top testbench), model or sign-off run that covers it.
      - Equivalence of the ECO layout with the resynthesized RTL, the bench
        with the unbind latency check, and the frozen-layout check of the
        lane's sign-off.
+   * - D4
+     - Only bits 6:0 of the outstanding-read table's write word are ever read
+       in function (context and tail flag). The lane's netlist holds 57
+       constant-zero scan flops for bits 63:7 of the registered word, with
+       an inverter, an enable gate and hold buffers each, 340 cells that
+       serve no function. Lane mutant 12 survives in them.
+     - low
+     - Open. The collar's write multiplexers behind them stay for BIST.
+       Taking the flops out cuts 57 links of the lane's scan chains, which
+       the release 1.1 ECO does not do, so the cells stay in this release.
+     - Lane mutants (12 survives with the reason).
