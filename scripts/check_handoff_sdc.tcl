@@ -1,6 +1,6 @@
 # SETTINGS OF THE CALLER
 foreach name {CHECK_LEVEL CHECK_MODE CHECK_CORNER CHECK_LIBS CHECK_NETLIST CHECK_SPEF CHECK_SDC CHECK_REPORT CHECK_FRESH
-              CHECK_MEMORIES CHECK_BLIND} {
+              CHECK_MEMORIES} {
   if {![info exists ::env($name)]} {
     puts "HANDOFF SDC FAIL: $name is not set"
     exit 1
@@ -164,11 +164,10 @@ if {$unannotated > 0} {
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# A register whose clock pin sees no rising edge launches and captures nothing. Such registers are allowed only
-# where CHECK_BLIND names them (instance patterns), and so are the endpoints that only they reach. The arrivals
-# are found first.
-set blind {}
+# A register whose clock pin sees no rising edge launches and captures nothing, although check_setup finds it
+# clocked. The arrivals are found first.
 sta::worst_slack_cmd max
+set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[llength [get_property $pin clocks]] == 0} {
     continue
@@ -177,27 +176,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set rising [$paths has_next]
   $paths finish
   if {!$rising} {
-    set instance [get_full_name [$pin instance]]
-    dict set blind $instance 1
-    if {![llength [lmap pattern $::env(CHECK_BLIND) {if {![string match $pattern $instance]} continue; set pattern}]]} {
-      fail "$instance sees no rising edge of its clock"
+    if {$unclocked < 5} {
+      puts "no rising edge: [get_full_name $pin]"
     }
+    incr unclocked
   }
 }
-proc behind_blind {name} {
-  if {[dict exists $::blind [file dirname $name]]} {
-    return 1
-  }
-  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
-  if {[llength $starts] == 0} {
-    return 0
-  }
-  foreach start $starts {
-    if {[$start is_top_level_port] || ![dict exists $::blind [get_full_name [$start instance]]]} {
-      return 0
-    }
-  }
-  return 1
+if {$unclocked > 0} {
+  fail "$unclocked registers see no rising edge of their clock"
 }
 
 with_output_to_variable setup_report {
@@ -216,14 +202,13 @@ foreach line [split $endpoint_report "\n"] {
   if {$name eq "" || [string match "Warning:*" $name]} {
     continue
   }
-  if {[behind_blind $name]} {
-    incr untimed
-  } else {
-    lappend problems "unconstrained endpoint $name"
+  if {$untimed < 5} {
+    puts "untimed endpoint: $name"
   }
+  incr untimed
 }
-if {[dict size $blind] > 0} {
-  puts "$label: [dict size $blind] registers see no rising clock edge, and $untimed endpoints that only they reach are untimed"
+if {$untimed > 0} {
+  lappend problems "$untimed unconstrained endpoints"
 }
 if {[llength $problems] > 0} {
   fail "check_setup: [join [lrange $problems 0 5] { / }][expr {[llength $problems] > 6 ? " and [expr {[llength $problems] - 6}] more" : ""}]"

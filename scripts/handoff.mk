@@ -104,19 +104,12 @@ handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$
 handoff_fresh = build/$(1)/final.def=$(BUILD)/$(1)/final.def $(if $(filter wrw_top,$(1)),$(foreach level,$(HANDOFF_PARTITIONS), \
   build/$(level)/$(level)_$(2).lib=$(BUILD)/$(level)/$(level)_$(2).lib))
 
-# In scan shift the timer gives the flops behind the lane's BIST clock gate no rising clock edge. With test_mode
-# at 1 the gate cell's conditional falling arc always applies, and the timer then drops the cell's arc without a
-# condition, the only one with a rising delay. The sign-off's own constraints leave the same scan paths untimed.
-# The check allows these registers and the endpoints that only they reach, and counts them.
-HANDOFF_BLIND_wrw_lane_shift := u_bist.*
-
 # $(call handoff_check_env,LEVEL,MODE,CORNER,SDC): the settings of one check
 handoff_check_env = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) \
   CHECK_LIBS="$(LIBS_$(3)) $(foreach macro,$(HANDOFF_MEMORIES_$(1)),$(LIB_DIR)/$(macro).lib) \
     $(call handoff_partition_libs,$(1),$(3),$(HANDOFF))" \
   CHECK_NETLIST=$(HANDOFF)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1).spef CHECK_REPORT=$(HANDOFF_SIGNOFF)/$(1)/report.json \
-  CHECK_FRESH="$(call handoff_fresh,$(1),$(3))" CHECK_MEMORIES="$(HANDOFF_MEMORIES_$(1))" \
-  CHECK_BLIND="$(HANDOFF_BLIND_$(1)_$(2))"
+  CHECK_FRESH="$(call handoff_fresh,$(1),$(3))" CHECK_MEMORIES="$(HANDOFF_MEMORIES_$(1))"
 
 # The verdict of each check is kept in its own file, and the target fails at the end if any check did.
 define handoff_check
@@ -140,14 +133,22 @@ check-handoff-sdc: $(HANDOFF_VERDICTS)
 	@failed=$$(grep -L '^HANDOFF SDC PASS' $(HANDOFF_VERDICTS) | wc -l); \
 	if [ $$failed -gt 0 ]; then echo "check-handoff-sdc: $$failed of $(words $(HANDOFF_VERDICTS)) checks failed"; exit 1; fi
 
+# FAULT CASES
 # The reorder's functional file with the maximum input delay of its completion data raised by 20 ps; the check
 # must fail on it and name the slack.
 HANDOFF_FAULT_LEVEL := wrw_reorder
 HANDOFF_FAULT_SDC := $(HANDOFF_LOGS)/faults/$(HANDOFF_FAULT_LEVEL)_func.sdc
-handoff-sdc-fault: $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).v $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).spef
+
+# The lane's shift file with test_mode held at its port, as the constraints once held it. The clock gate's
+# test enable is then at 1, and the check must fail on the flops behind the gate, which see no rising edge.
+HANDOFF_SHIFT_FAULT_SDC := $(HANDOFF_LOGS)/faults/wrw_lane_shift.sdc
+
+.PHONY: handoff-sdc-shift-fault
+handoff-sdc-fault: handoff-sdc-shift-fault $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).v \
+    $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).spef
 	@mkdir -p $(dir $(HANDOFF_FAULT_SDC))
-	@$(PYTHON) tests/faults/raise_port_delay.py $< $(HANDOFF_FAULT_SDC) --command set_input_delay --port 'cpl_data[*]' \
-	  --by 20
+	@$(PYTHON) tests/faults/raise_port_delay.py $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF_FAULT_SDC) \
+	  --command set_input_delay --port 'cpl_data[*]' --by 20
 	@if $(call handoff_check_env,$(HANDOFF_FAULT_LEVEL),func,slow,$(HANDOFF_FAULT_SDC)) \
 	    $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_LOGS)/faults/check.log 2>&1; then \
 	  echo "handoff-sdc-fault: the check passed a file with a raised port delay"; exit 1; \
@@ -155,6 +156,21 @@ handoff-sdc-fault: $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF)/$(HANDO
 	  echo "handoff-sdc-fault: failed as it must: $$(grep -m1 '^FAIL worst setup' $(HANDOFF_LOGS)/faults/check.log)"; \
 	else \
 	  tail -n 5 $(HANDOFF_LOGS)/faults/check.log; echo "handoff-sdc-fault: failed for another reason"; exit 1; \
+	fi
+
+handoff-sdc-shift-fault: $(HANDOFF)/wrw_lane_shift.sdc $(HANDOFF)/wrw_lane.v $(HANDOFF)/wrw_lane.spef
+	@mkdir -p $(dir $(HANDOFF_SHIFT_FAULT_SDC))
+	@if grep -q 'get_ports test_mode\]$$' $<; then \
+	  echo "handoff-sdc-shift-fault: $< holds test_mode at its port already"; exit 1; \
+	fi
+	@{ cat $<; echo 'set_case_analysis 1 [get_ports test_mode]'; } > $(HANDOFF_SHIFT_FAULT_SDC)
+	@if $(call handoff_check_env,wrw_lane,shift,slow,$(HANDOFF_SHIFT_FAULT_SDC)) \
+	    $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_LOGS)/faults/shift_check.log 2>&1; then \
+	  echo "handoff-sdc-shift-fault: the check passed a file that leaves flops without a rising clock edge"; exit 1; \
+	elif grep -q "registers see no rising edge of their clock" $(HANDOFF_LOGS)/faults/shift_check.log; then \
+	  echo "handoff-sdc-shift-fault: failed as it must: $$(grep -m1 '^FAIL .*no rising edge' $(HANDOFF_LOGS)/faults/shift_check.log)"; \
+	else \
+	  tail -n 5 $(HANDOFF_LOGS)/faults/shift_check.log; echo "handoff-sdc-shift-fault: failed for another reason"; exit 1; \
 	fi
 
 # MANIFEST
