@@ -108,17 +108,18 @@ on any of these:
   differs from the one in sign-off's report. The figures then belong to
   another layout, and sign-off must run again.
 
-One case is allowed by name. In scan shift the timer finds no rising clock
-edge at the flops behind the lane's BIST clock gate (``u_bist.u_clock_gate``).
-With ``test_mode`` at 1 the gate cell's conditional falling arc always
-applies, and the timer then drops the cell's arc without a condition, the
-only one with a rising delay. The scan paths into and out of these flops are
-therefore untimed in shift, with sign-off's own constraints too, although
-sign-off's check of constrained endpoints passes them. The check counts
-them and fails on any other register without a rising clock edge.
+The check allows no exception. It fails on any register without a rising
+clock edge and on any untimed endpoint. The shift files hold ``test_mode`` at
+1 on every load except the test enable (SE) of a clock gate cell, which stays
+free. With SE held at 1 the timer would drop the gate cell's only arc with a
+rising delay, and the flops behind the lane's BIST clock gate
+(``u_bist.u_clock_gate``) would go untimed. An integrator who holds
+``test_mode`` at its port meets the same loss.
 
 ``make handoff-sdc-fault`` raises the reorder's completion input delay by
-20 ps, and the check must fail on the setup slack.
+20 ps, and the check must fail on the setup slack. It also adds the old
+``set_case_analysis`` on the ``test_mode`` port to the lane's shift file, and
+the check must fail on the flops that lose their clock edge.
 
 Estimates
 ~~~~~~~~~
