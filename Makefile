@@ -195,14 +195,16 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
-# Each level's flow is one make, so that no two makes write the stamps of one level. The top names the
+# Each level's flow is one make, so that no two makes write the stamps of one level. It also takes the base
+# release's placement and scan chain reports, which the early runs and the scan checks read. The top names the
 # partitions' views by full path and never starts their layout, so it waits for both partitions.
 $(addprefix ci-flow-,$(PARTITIONS)): ci-flow-%:
-	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v)
+	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v \
+	  $(addprefix $(BUILD)/$*/,$(BASE_TAKEN_$*)))
 
 ci-flow-wrw_top: $(addprefix ci-flow-,$(PARTITIONS))
 	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top \
-	  $(BUILD)/wrw_top/synth.v)
+	  $(BUILD)/wrw_top/synth.v $(addprefix $(BUILD)/wrw_top/,$(BASE_TAKEN_wrw_top)))
 
 ci-flow: ci-flow-wrw_top
 
