@@ -6,13 +6,13 @@ wrw_lane,cell_area_um2,8485.18
 wrw_lane,core_area_um2,18288.2
 wrw_lane,die_area_um2,18901.3
 wrw_lane,excepted_endpoints,0
-wrw_lane,exceptions,6
+wrw_lane,exceptions,5
 wrw_lane,hold_slack_ns,0.008946
 wrw_lane,period_ns,0.952
 wrw_lane,power_mw,52.2844
 wrw_lane,setup_slack_ns,0.003344
 wrw_lane,synth_cells,50940
-wrw_lane,timed_endpoints,57801
+wrw_lane,timed_endpoints,57802
 wrw_lane,wire_length_um,466010
 wrw_reorder,bench_bist_cycles,2742
 wrw_reorder,bench_chase_loop_cycles,9
@@ -21,7 +21,7 @@ wrw_reorder,cell_area_um2,4901.77
 wrw_reorder,core_area_um2,15377.8
 wrw_reorder,die_area_um2,16012.3
 wrw_reorder,excepted_endpoints,0
-wrw_reorder,exceptions,6
+wrw_reorder,exceptions,5
 wrw_reorder,hold_slack_ns,0.00883
 wrw_reorder,period_ns,0.952
 wrw_reorder,power_mw,161.653
