@@ -398,6 +398,56 @@ cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
 
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+d7a9503, in a folder beside the locked limits, with ``build/`` empty. It
+rebuilt release 1.0's layouts from commit c239633, ran the lane's and the
+top's ECO stages on them, ran the whole sign-off of each level with the
+release bars, one after the other, then the project's own checks, and wrote
+the README's table of targets. It ended with exit 0 after 5,214 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 30 passed (frozen among them); not applicable:
+       antenna, rebuilt, levels, faults
+     - 1,436 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 659 s
+   * - wrw_top
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 1,980 s
+   * - own checks
+     - every check passed and every fault case failed as it must, the new
+       ones included: the hand-off check on a shift file that holds
+       ``test_mode`` at its port, and the table's generator on a report
+       without its DRC window note
+     - about 900 s
+
+Figures of the run: setup at SS lane +2.6 ps, reorder +34.5 ps, top
++23.9 ps, flat +11.8 ps; hold lane +8.9 ps, reorder +6.3 ps, top +10.0 ps,
+flat +8.2 ps; lane 50,831 cells at synthesis; top power 387.36 mW. Each
+run's time is that of its log, from the end of the run before it. A CI run
+(``.ci/run``) on a clean clone of commit 243e0fa with an empty HOME passed in
+774 s. The README with the written table was then committed, and ``make
+check-target-table`` on it against the same build found all 33 rows as the
+build gives them.
+
+A first release run on commit 243e0fa gave SIGNOFF FAIL at the lane and the
+reorder on the record check alone (exceptions 5, recorded as 6). It was
+stopped there, and the record was renewed with the sign-off's record option
+from the exceptions and constrained checks on that run's build.
+
 Release 1.0
 -----------
 
