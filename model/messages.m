@@ -18,6 +18,7 @@ const
   NO_RELOAD : 5;                -- quantum never reloaded
   DOORBELL_ALWAYS_LOADS : 6;    -- doorbell address taken with work left
   UNBIND_NOT_WAITING : 7;       -- write-back leaves the waiting bit clear
+  UNBIND_BEFORE_COMPUTE : 10;   -- unbind enters with an op on its queue not yet computed
 
 -- TYPES
 
@@ -29,7 +30,7 @@ type
   AheadCount : 0 .. AHEAD_LIMIT;
   QuantumCount : 0 .. QUANTUM;
   RobCount : 0 .. ROB_SLOTS;
-  OpCount : 0 .. QUEUES;
+  OpCount : 0 .. 2 * QUEUES;
 
   Address : record
     stale : boolean;            -- an unlinked next pointer, whatever it holds
@@ -77,6 +78,8 @@ type
     context : Context;
     count : Count;
     address : Address;
+    forwarding : boolean;       -- computed, forward not yet at the context
+    behind_forward : boolean;   -- entered while a forward of its queue was on its way
   end;
 
   RobEntry : record
@@ -100,7 +103,7 @@ var
   contexts : array [Context] of ContextEntry;
   reads : array [Context] of ReadEntry;     -- read index is the context
 
-  ops : array [0 .. QUEUES - 1] of Op;      -- queue-table pipeline, oldest first
+  ops : array [0 .. 2 * QUEUES - 1] of Op;  -- queue-table pipeline, oldest first
   op_count : OpCount;
 
   dma : array [Context] of DmaEntry;
@@ -128,9 +131,32 @@ begin
   return exists c : Context do bound_to(q, c) end;
 end;
 
-function queue_in_flight(q : Queue) : boolean;
+function before_compute(q : Queue) : boolean;
 begin
-  return exists i : 0 .. QUEUES - 1 do i < op_count & ops[i].queue = q end;
+  return exists i : 0 .. 2 * QUEUES - 1 do
+    i < op_count & ops[i].queue = q & !ops[i].forwarding
+  end;
+end;
+
+function forward_on_its_way(q : Queue) : boolean;
+begin
+  return exists i : 0 .. 2 * QUEUES - 1 do
+    i < op_count & ops[i].queue = q & ops[i].forwarding
+  end;
+end;
+
+-- Computed ops leave the list or stay as forwards, so the forwards are at
+-- the front and the op to compute next is the first of the rest.
+function next_to_compute() : OpCount;
+var n : OpCount;
+begin
+  n := 0;
+  for i : 0 .. 2 * QUEUES - 1 do
+    if i < op_count & ops[i].forwarding then
+      n := i + 1;
+    end;
+  end;
+  return n;
 end;
 
 function any_waiting() : boolean;
@@ -197,7 +223,7 @@ begin
   if doorbell_pending & doorbell.queue = q then
     n := n + doorbell.count;
   end;
-  for i : 0 .. QUEUES - 1 do
+  for i : 0 .. 2 * QUEUES - 1 do
     if i < op_count & ops[i].kind = DOORBELL & ops[i].queue = q then
       n := n + ops[i].count;
     end;
@@ -223,13 +249,15 @@ end;
 procedure push_op(o : Op);
 begin
   ops[op_count] := o;
+  ops[op_count].forwarding := false;
+  ops[op_count].behind_forward := forward_on_its_way(o.queue);
   op_count := op_count + 1;
 end;
 
-procedure pop_op();
+procedure remove_op(n : OpCount);
 begin
-  for i : 0 .. QUEUES - 2 do
-    if i + 1 < op_count then
+  for i : 0 .. 2 * QUEUES - 2 do
+    if n <= i & i + 1 < op_count then
       ops[i] := ops[i + 1];
     end;
   end;
@@ -301,7 +329,7 @@ end;
 -- PIPELINE ENTRY
 
 rule "doorbell enters the pipeline"
-  doorbell_pending & !queue_in_flight(doorbell.queue)
+  doorbell_pending & !before_compute(doorbell.queue)
 ==>
 begin
   push_op(doorbell);
@@ -311,7 +339,7 @@ end;
 
 ruleset q : Queue; c : Context do
   rule "bind enters the pipeline"
-    waiting[q] & contexts[c].state = FREE & !queue_in_flight(q)
+    waiting[q] & contexts[c].state = FREE & !before_compute(q)
   ==>
   var o : Op;
   begin
@@ -334,13 +362,16 @@ end;
 
 ruleset c : Context do
   rule "unbind enters the pipeline"
-    unbind_allowed(c) & !queue_in_flight(contexts[c].queue)
+    unbind_allowed(c)
+    & (!before_compute(contexts[c].queue) | FAULT = UNBIND_BEFORE_COMPUTE)
   ==>
   var o : Op;
   begin
     cover "quantum unbind while every context is bound"
       QUEUES <= CONTEXTS
       | (contexts[c].remaining > 0 & forall k : Context do contexts[k].state != FREE end);
+    cover "unbind enters past a doorbell of its queue being forwarded"
+      forward_on_its_way(contexts[c].queue);
     contexts[c].state := UNBINDING;
     undefine o;
     o.kind := UNBIND;
@@ -352,14 +383,20 @@ end;
 
 -- PIPELINE COMPUTE
 
+-- A forward reaches its context before any op that entered after its
+-- doorbell was computed gets to compute. This model takes that as given from
+-- the RTL's timing (two cycles from a compute stage to the update, three from
+-- a launch to the compute stage), which the cycle model checks.
 rule "pipeline computes its oldest op"
-  op_count > 0
+  next_to_compute() < op_count
+  & !(ops[next_to_compute()].behind_forward & forward_on_its_way(ops[next_to_compute()].queue))
 ==>
 var o : Op;
+    n : OpCount;
     forwarded : boolean;
 begin
-  o := ops[0];
-  pop_op();
+  n := next_to_compute();
+  o := ops[n];
 
   switch o.kind
   case DOORBELL:
@@ -367,18 +404,13 @@ begin
     for c : Context do
       if bound_to(o.queue, c) then
         forwarded := true;
-        alias k : contexts[c] do
-          if k.remaining = 0 | FAULT = DOORBELL_ALWAYS_LOADS then
-            cover "doorbell meets a tail read in flight" reads[c].valid & reads[c].tail;
-            k.pointer := o.address;
-            k.pointer_valid := true;
-          end;
-          k.remaining := k.remaining + o.count;
-        end;
+        ops[n].context := c;
+        ops[n].forwarding := true;
       end;
     end;
 
     if !forwarded then
+      remove_op(n);
       alias e : queue_table[o.queue] do
         if e.remaining = 0 | FAULT = DOORBELL_ALWAYS_LOADS then
           e.pointer := o.address;
@@ -390,6 +422,7 @@ begin
     end;
 
   case BIND:
+    remove_op(n);
     if contexts[o.context].state != BINDING then
       error "bind for a context that is not being bound";
     end;
@@ -408,6 +441,7 @@ begin
     park_queue(o.queue);
 
   case UNBIND:
+    remove_op(n);
     if contexts[o.context].state != UNBINDING then
       error "unbind for a context that is not being unbound";
     end;
@@ -420,6 +454,25 @@ begin
     end;
     free_context(o.context);
   end;
+end;
+
+rule "doorbell forward reaches its context"
+  op_count > 0 & ops[0].forwarding
+==>
+begin
+  alias o : ops[0]; k : contexts[ops[0].context] do
+    if !bound_to(o.queue, o.context) then
+      error "doorbell forward reached a context no longer bound to its queue";
+    end;
+    cover "doorbell forward lands on an unbinding context" k.state = UNBINDING;
+    if k.remaining = 0 | FAULT = DOORBELL_ALWAYS_LOADS then
+      cover "doorbell meets a tail read in flight" reads[o.context].valid & reads[o.context].tail;
+      k.pointer := o.address;
+      k.pointer_valid := true;
+    end;
+    k.remaining := k.remaining + o.count;
+  end;
+  remove_op(0);
 end;
 
 -- CONTEXTS
