@@ -15,8 +15,8 @@ SET ?=
 LONG_LISTS = QUEUES=2 WQES=3
 
 MODELS = messages lane_pipeline
-messages_FAULTS = 1 2 3 4 5 6 7
-lane_pipeline_FAULTS = 1 2 3 4 5 6 7 8 9
+messages_FAULTS = 1 2 3 4 5 6 7 10
+lane_pipeline_FAULTS = 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: all check faults fault clean FORCE $(addprefix run-,$(MODELS))
 .SECONDARY:
@@ -78,7 +78,7 @@ faults: | $(BUILD)/faults
 
 fault: $(BUILD)/$(MODEL).m | $(BUILD)/faults
 	@stem=$(BUILD)/faults/$(MODEL)_$(NUMBER); \
-	name=$$(sed -n '/^  FAULT : 0;/,/^$$/s/^  \([A-Z_]*\) : $(NUMBER);.*/\1/p' $(MODEL).m); \
+	name=$$(sed -n '/^  FAULT : 0;/,/^$$/s/^  \([A-Z0-9_]*\) : $(NUMBER);.*/\1/p' $(MODEL).m); \
 	sed 's/^  FAULT : 0;/  FAULT : $(NUMBER);/' $(BUILD)/$(MODEL).m > $$stem.m; \
 	if [ -z "$$name" ] || ! grep -q "^  FAULT : $(NUMBER);" $$stem.m; then \
 	  echo "$(MODEL) fault $(NUMBER): cannot be planted"; exit 1; \

@@ -20,6 +20,8 @@ const
   UNBIND_NOT_WAITING : 7;       -- write-back leaves the waiting bit clear
   NO_QUEUE_STALL : 8;           -- ops enter with an op on their queue in flight
   FORWARD_BEFORE_ISSUE : 9;     -- forward tests remaining before a same-cycle issue
+  UNBIND_IGNORES_STAGE_1 : 10;  -- unbind enters with an op on its queue in stage 1
+  NO_FORWARD_HOLD : 11;         -- context issues while its forward is pending
 
 -- TYPES
 
@@ -31,6 +33,7 @@ type
   AheadCount : 0 .. AHEAD_LIMIT;
   QuantumCount : 0 .. QUANTUM;
   RobCount : 0 .. ROB_SLOTS;
+  Stage : 0 .. 2;
 
   Address : record
     stale : boolean;            -- an unlinked next pointer, whatever it holds
@@ -70,7 +73,19 @@ type
     context : Context;
     count : Count;
     address : Address;
-    data : QueueEntry;          -- queue-table word captured after the read stage
+    data : QueueEntry;          -- queue-table word read at the end of stage 0
+  end;
+
+  -- forwarded doorbell, from stage 2 to the context
+  Forward : record
+    valid : boolean;
+    context : Context;
+    queue : Queue;
+    count : Count;
+    address : Address;
+    empty_at_compute : boolean; -- remaining was 0 in stage 2 (fault 9 only)
+    pointer_load : boolean;     -- forward register only
+    remaining : Count;          -- forward register only
   end;
 
   Entry : enum { ENTER_NONE, ENTER_DOORBELL, ENTER_BIND, ENTER_UNBIND };
@@ -126,8 +141,9 @@ var
   waiting : array [Queue] of boolean;
   contexts : array [Context] of ContextEntry;
   reads : array [Context] of ReadEntry;     -- read index is the context
-  read_stage : Op;
-  compute_stage : Op;
+  stages : array [Stage] of Op;             -- queue-table pipeline, stage 2 computes
+  pending_forward : Forward;                -- reads the context's remaining
+  forward : Forward;                        -- updates the context
   req : Request;                            -- held until the DMA engine takes it
 
   -- environment
@@ -152,35 +168,62 @@ begin
   return exists c : Context do bound_to(q, c) end;
 end;
 
-function queue_in_flight(q : Queue) : boolean;
-begin
-  return FAULT != NO_QUEUE_STALL
-       & ((read_stage.valid & read_stage.queue = q)
-          | (compute_stage.valid & compute_stage.queue = q));
-end;
-
 function any_waiting() : boolean;
 begin
   return exists q : Queue do waiting[q] end;
 end;
 
-function unbind_allowed(c : Context) : boolean;
+function in_stage(q : Queue; s : Stage) : boolean;
+begin
+  return stages[s].valid & stages[s].queue = q;
+end;
+
+-- A DOORBELL or BIND reads the table, so it waits until the write-back of an
+-- op on its queue. The RTL blocks stage 2 by bank, which the model narrows to
+-- the queue.
+function read_blocked(q : Queue) : boolean;
+begin
+  return FAULT != NO_QUEUE_STALL
+       & (in_stage(q, 0) | in_stage(q, 1) | in_stage(q, 2));
+end;
+
+-- An UNBIND reads no table word, so it may pass a doorbell of its queue in
+-- stage 2. That doorbell's forward writes the context one cycle before the
+-- UNBIND's own stage 2 reads it.
+function unbind_blocked(q : Queue) : boolean;
+begin
+  return FAULT != NO_QUEUE_STALL
+       & (in_stage(q, 0) | (in_stage(q, 1) & FAULT != UNBIND_IGNORES_STAGE_1));
+end;
+
+function forward_held(c : Context) : boolean;
+begin
+  return FAULT != NO_FORWARD_HOLD
+       & ((pending_forward.valid & pending_forward.context = c)
+          | (forward.valid & forward.context = c));
+end;
+
+function unbind_due(c : Context) : boolean;
 begin
   return contexts[c].state = BOUND
        & (!reads[c].valid | FAULT = UNBIND_OUTSTANDING)
        & (contexts[c].ahead = 0 | FAULT = UNBIND_AHEAD)
-       & (contexts[c].remaining = 0 | (contexts[c].quantum = 0 & any_waiting()))
-       & !queue_in_flight(contexts[c].queue);
+       & (contexts[c].remaining = 0 | (contexts[c].quantum = 0 & any_waiting()));
+end;
+
+function unbind_allowed(c : Context) : boolean;
+begin
+  return unbind_due(c) & !unbind_blocked(contexts[c].queue);
 end;
 
 function bind_allowed(q : Queue; c : Context) : boolean;
 begin
-  return waiting[q] & contexts[c].state = FREE & !queue_in_flight(q);
+  return waiting[q] & contexts[c].state = FREE & !read_blocked(q);
 end;
 
 function doorbell_allowed() : boolean;
 begin
-  return dbl.valid & !queue_in_flight(dbl.queue);
+  return dbl.valid & !read_blocked(dbl.queue);
 end;
 
 function entry_allowed(e : Entry; q : Queue; c : Context) : boolean;
@@ -207,6 +250,7 @@ begin
        & !reads[c].valid
        & contexts[c].ahead < AHEAD_LIMIT
        & contexts[c].quantum > 0
+       & !forward_held(c)
        & !req.valid;
 end;
 
@@ -222,8 +266,9 @@ end;
 function lane_quiescent() : boolean;
 begin
   return !dbl.valid
-       & !read_stage.valid
-       & !compute_stage.valid
+       & (forall s : Stage do !stages[s].valid end)
+       & !pending_forward.valid
+       & !forward.valid
        & !hdr.valid
        & !rel.valid
        & !req.valid
@@ -250,11 +295,16 @@ begin
   if dbl.valid & dbl.queue = q then
     n := n + dbl.count;
   end;
-  if read_stage.valid & read_stage.kind = DOORBELL & read_stage.queue = q then
-    n := n + read_stage.count;
+  for s : Stage do
+    if in_stage(q, s) & stages[s].kind = DOORBELL then
+      n := n + stages[s].count;
+    end;
   end;
-  if compute_stage.valid & compute_stage.kind = DOORBELL & compute_stage.queue = q then
-    n := n + compute_stage.count;
+  if pending_forward.valid & pending_forward.queue = q then
+    n := n + pending_forward.count;
+  end;
+  if forward.valid & forward.queue = q then
+    n := n + forward.count;
   end;
   return n;
 end;
@@ -281,6 +331,12 @@ procedure clear_op(var o : Op);
 begin
   undefine o;
   o.valid := false;
+end;
+
+procedure clear_forward(var f : Forward);
+begin
+  undefine f;
+  f.valid := false;
 end;
 
 procedure free_context(var k : ContextEntry);
@@ -317,8 +373,11 @@ begin
   end;
 
   clear_op(dbl);
-  clear_op(read_stage);
-  clear_op(compute_stage);
+  for s : Stage do
+    clear_op(stages[s]);
+  end;
+  clear_forward(pending_forward);
+  clear_forward(forward);
   undefine hdr;
   hdr.valid := false;
   undefine rel;
@@ -443,21 +502,27 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
   var contexts_before : array [Context] of ContextEntry;
       reads_before : array [Context] of ReadEntry;
       queue_table_before : array [Queue] of QueueEntry;
+      stages_before : array [Stage] of Op;
       any_waiting_before : boolean;
       reload_due_before : array [Context] of boolean;
       op : Op;
       forwarded : boolean;
-      load : boolean;
       released : boolean;
   begin
     contexts_before := contexts;
     reads_before := reads;
     queue_table_before := queue_table;
+    stages_before := stages;
     any_waiting_before := any_waiting();
     for c : Context do
       reload_due_before[c] := reload_due(c);
     end;
-    op := compute_stage;
+    op := stages[2];
+
+    cover "unbind waits for its queue in stage 1"
+      exists c : Context do
+        unbind_due(c) & in_stage(contexts[c].queue, 1) & !in_stage(contexts[c].queue, 0)
+      end;
 
     -- header and release inputs
     if hdr.valid then
@@ -479,6 +544,10 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
       if !released then
         error "release for a queue with no read ahead";
       end;
+    end;
+
+    if forward.valid & !bound_to(forward.queue, forward.context) then
+      error "doorbell forward reached a context no longer bound to its queue";
     end;
 
     -- contexts
@@ -538,26 +607,22 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
           k.ahead := k.ahead - 1;
         end;
 
-        if op.valid & op.kind = DOORBELL & bound_to(op.queue, c) then
-          if FAULT = FORWARD_BEFORE_ISSUE then
-            load := before.remaining = 0;
-          else
-            load := k.remaining = 0;
-          end;
-          if load | FAULT = DOORBELL_ALWAYS_LOADS then
+        -- An issue in the same cycle as the forward's update wins over it, as
+        -- in the RTL. The hold keeps the two apart.
+        if forward.valid & forward.context = c & !(issue & issue_context = c) then
+          cover "doorbell forward lands on an unbinding context" before.state = UNBINDING;
+          if forward.pointer_load | FAULT = DOORBELL_ALWAYS_LOADS then
             cover "doorbell meets a tail read in flight"
               reads_before[c].valid & reads_before[c].tail;
-            cover "doorbell forward in the same cycle as a tail issue"
-              issue & issue_context = c & before.remaining = 1;
             cover "doorbell forward in the same cycle as a tail header"
               hdr.valid & hdr.context = c & reads_before[c].tail;
             if hdr.valid & hdr.context = c & !reads_before[c].tail then
               error "doorbell address and next pointer loaded in one cycle";
             end;
-            k.pointer := op.address;
+            k.pointer := forward.address;
             k.pointer_valid := true;
           end;
-          k.remaining := k.remaining + op.count;
+          k.remaining := forward.remaining;
         end;
 
         if reload_due_before[c] then
@@ -567,7 +632,22 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
       end;
     end;
 
-    -- compute stage
+    -- forward registers
+    clear_forward(forward);
+    if pending_forward.valid then
+      alias p : pending_forward; before : contexts_before[pending_forward.context] do
+        forward := p;
+        if FAULT = FORWARD_BEFORE_ISSUE then
+          forward.pointer_load := p.empty_at_compute;
+        else
+          forward.pointer_load := before.remaining = 0;
+        end;
+        forward.remaining := before.remaining + p.count;
+      end;
+    end;
+    clear_forward(pending_forward);
+
+    -- stage 2 computes
     if op.valid then
       switch op.kind
       case DOORBELL:
@@ -575,6 +655,14 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
         for c : Context do
           if bound_to(op.queue, c) then
             forwarded := true;
+            cover "doorbell forward in the same cycle as a tail issue"
+              issue & issue_context = c & contexts_before[c].remaining = 1;
+            pending_forward.valid := true;
+            pending_forward.context := c;
+            pending_forward.queue := op.queue;
+            pending_forward.count := op.count;
+            pending_forward.address := op.address;
+            pending_forward.empty_at_compute := contexts_before[c].remaining = 0;
           end;
         end;
         if !forwarded then
@@ -622,17 +710,18 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
       end;
     end;
 
-    -- read stage moves on
-    compute_stage := read_stage;
-    if compute_stage.valid then
-      compute_stage.data := queue_table_before[compute_stage.queue];
+    -- stages move on, and stage 0's table read completes
+    stages[2] := stages_before[1];
+    stages[1] := stages_before[0];
+    if stages[1].valid & stages[1].kind != UNBIND then
+      stages[1].data := queue_table_before[stages[1].queue];
     end;
 
     -- pipeline entry
-    clear_op(read_stage);
+    clear_op(stages[0]);
     switch entry
     case ENTER_DOORBELL:
-      read_stage := dbl;
+      stages[0] := dbl;
       clear_op(dbl);
 
     case ENTER_BIND:
@@ -645,21 +734,27 @@ ruleset entry : Entry; bind_queue : Queue; entry_context : Context;
           end;
       contexts[entry_context].state := BINDING;
       contexts[entry_context].queue := bind_queue;
-      read_stage.valid := true;
-      read_stage.kind := BIND;
-      read_stage.queue := bind_queue;
-      read_stage.context := entry_context;
+      stages[0].valid := true;
+      stages[0].kind := BIND;
+      stages[0].queue := bind_queue;
+      stages[0].context := entry_context;
 
     case ENTER_UNBIND:
-      cover "quantum unbind while every context is bound"
-        QUEUES <= CONTEXTS
-        | (contexts_before[entry_context].remaining > 0
-           & forall k : Context do contexts_before[k].state != FREE end);
-      contexts[entry_context].state := UNBINDING;
-      read_stage.valid := true;
-      read_stage.kind := UNBIND;
-      read_stage.queue := contexts_before[entry_context].queue;
-      read_stage.context := entry_context;
+      alias q : contexts_before[entry_context].queue do
+        cover "quantum unbind while every context is bound"
+          QUEUES <= CONTEXTS
+          | (contexts_before[entry_context].remaining > 0
+             & forall k : Context do contexts_before[k].state != FREE end);
+        cover "unbind enters past a doorbell of its queue in stage 2"
+          op.valid & op.kind = DOORBELL & op.queue = q;
+        cover "unbind enters past a doorbell of another queue in stage 2"
+          op.valid & op.kind = DOORBELL & op.queue != q;
+        contexts[entry_context].state := UNBINDING;
+        stages[0].valid := true;
+        stages[0].kind := UNBIND;
+        stages[0].queue := q;
+        stages[0].context := entry_context;
+      end;
 
     else
       cover "doorbell waits behind an op on its queue" dbl.valid;
@@ -676,8 +771,9 @@ end;
 
 rule "all WQEs delivered and the lane idle"
   !dbl.valid
-  & !read_stage.valid
-  & !compute_stage.valid
+  & (forall s : Stage do !stages[s].valid end)
+  & !pending_forward.valid
+  & !forward.valid
   & (forall q : Queue do posted[q] = WQES & delivered[q] = WQES & !waiting[q] end)
   & (forall c : Context do contexts[c].state = FREE end)
 ==>
