@@ -67,8 +67,11 @@ PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: check-floorplan check-floorplan-fault
-check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def) \
+# The lane's ECO stage stitches its chains anew, so they are read from its final layout.
+CHAIN_DEF_wrw_lane := $(BUILD)/wrw_lane/final.def
+check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def $(CHAIN_DEF_$(level)))
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	  $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def$(addprefix :,$(CHAIN_DEF_$(level)))) \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^(wrw_|FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log
 
@@ -200,7 +203,7 @@ ci-function: $(addprefix ci-function-,$(LEVELS))
 # partitions' views by full path and never starts their layout, so it waits for both partitions.
 $(addprefix ci-flow-,$(PARTITIONS)): ci-flow-%:
 	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v \
-	  $(addprefix $(BUILD)/$*/,$(BASE_TAKEN_$*)))
+	  $(addprefix $(BUILD)/$*/,$(BASE_TAKEN_$*) $(ECO_RESULTS_$*)))
 
 ci-flow-wrw_top: $(addprefix ci-flow-,$(PARTITIONS))
 	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top \

@@ -188,7 +188,13 @@ of the top testbench), model or sign-off run that covers it.
        an inverter, an enable gate and hold buffers each, 340 cells that
        serve no function. Lane mutant 12 survives in them.
      - low
-     - Open. The collar's write multiplexers behind them stay for BIST.
-       Taking the flops out cuts 57 links of the lane's scan chains, which
-       the release 1.1 ECO does not do, so the cells stay in this release.
-     - Lane mutants (12 survives with the reason).
+     - Release 1.2 takes them out. Only bits 6:0 are registered, and the
+       collar's functional write data above them is a constant 0, so each
+       macro input keeps its one 2:1 multiplexer and BIST still writes and
+       reads all 64 bits. The change is made on release 1.1's lane layout by
+       its own ECO stage, which removes the 57 flops and the 284 cells that
+       served only them, ties the collar gates' inputs and stitches the scan
+       chains around the gap.
+     - Equivalence of the ECO layout with the resynthesized RTL, the frozen
+       layout check against release 1.1's lane, the scan flush through the
+       new chains at every level, and the BIST run on the final netlists.

@@ -52,7 +52,9 @@ Lane (``wrw_lane``, 512 queues, ``qidx = q[10:2]``, bank ``qidx[0]``):
   entry of the outstanding-read table and drives the lane's request.
 * ``ort``: the outstanding-read table, one 64x64 register file indexed by the
   read index, with a 64-entry free list in flops. An entry holds the context
-  and the tail flag.
+  and the tail flag in bits 6:0. Only those bits are registered for the
+  write, and the collar's functional write data above them is a constant 0.
+  BIST still writes and reads all 64 bits of every word.
 * ``bist``: clears the queue table after reset and runs the march on the
   lane's five memories.
 

@@ -38,7 +38,7 @@ $(BASE_BUILD)/$(TOP)/8_route.odb: base-$(TOP)
 
 # TAKEN FILES
 # Copied only when their content differs, so that a level's own rules see no change otherwise.
-BASE_TAKEN_wrw_lane := placed.def scan_chains.txt place_report.txt
+BASE_TAKEN_wrw_lane := placed.def place_report.txt
 BASE_TAKEN_wrw_reorder := final.odb final.def final.v placed.def scan_chains.txt place_report.txt
 BASE_TAKEN_wrw_top := placed.def scan_chains.txt place_summary.txt
 

@@ -142,17 +142,43 @@ $(call in_own_final,final.def) $(call in_own_final,final.v): %: $$(@D)/final.odb
 	@test -f $@ && touch $@
 
 # ECO
-# A partition of ECO_LEVELS is the base release's routed layout with the change of flow/partition/eco.tcl.
+# The lane is the base release's routed lane changed by two ECO stages in turn. The first applies release
+# 1.1's change and gives release 1.1's lane, which the second, this release's change, starts from.
 ECO_PARTITIONS := $(filter $(PARTITIONS),$(ECO_LEVELS))
-$(addsuffix /final.stamp,$(addprefix $(BUILD)/,$(ECO_PARTITIONS))): $(BUILD)/%/final.stamp: $$(BASE_BUILD)/$$*/final.odb \
-    flow/partition/eco.tcl $$(call partition_sdc,$$*) scripts/scan_check.tcl $(PARTITION_LAYOUT_COMMON) FORCE
-	$(call content_stamp,$(call partition_env,$*,slow,fast) $(call lay_out,))
+# Results of the stages that CI's flow job builds beside the GDS and views.
+ECO_RESULTS_wrw_lane := eco_unbind.def scan_chains.txt eco_write_word_frozen.toml
+ECO_COMMON := tools/eco.tcl scripts/scan_check.tcl $(PARTITION_LAYOUT_COMMON)
 
-$(addsuffix /final.odb,$(addprefix $(BUILD)/,$(ECO_PARTITIONS))): $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+$(BUILD)/wrw_lane/eco_unbind.stamp: $$(BASE_BUILD)/wrw_lane/final.odb flow/partition/eco_unbind.tcl \
+    $(call partition_sdc,wrw_lane) $(ECO_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,wrw_lane,slow,fast) $(call lay_out,))
+
+$(BUILD)/wrw_lane/final.stamp: $(BUILD)/wrw_lane/eco_unbind.odb flow/partition/eco_write_word.tcl \
+    $(call partition_sdc,wrw_lane) $(ECO_COMMON) FORCE
+	$(call content_stamp,$(call partition_env,wrw_lane,slow,fast) $(call lay_out,))
+
+# $(call run_eco,SCRIPT,START): one ECO stage on the level of the target's folder
+define run_eco
 	@mkdir -p $(@D)/logs
-	@echo "layout: flow/partition/eco.tcl for $*"
-	@ECO_START=$(BASE_BUILD)/$*/final.odb $(call partition_env,$*,slow,fast) $(call lay_out,flow/partition/eco.tcl) \
-	  > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	@echo "layout: $(1) for $(call level_of,$(@D))"
+	@ECO_START=$(2) $(call partition_env,$(call level_of,$(@D)),slow,fast) $(call lay_out,$(1)) \
+	  > $(@D)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -n 30 $(@D)/logs/$(basename $(notdir $(1))).log; exit 1; }
+endef
+
+$(BUILD)/wrw_lane/eco_unbind.odb: $(BUILD)/wrw_lane/eco_unbind.stamp
+	$(call run_eco,flow/partition/eco_unbind.tcl,$(BASE_BUILD)/wrw_lane/final.odb)
+
+$(BUILD)/wrw_lane/eco_unbind.def $(BUILD)/wrw_lane/eco_unbind.v: $(BUILD)/wrw_lane/eco_unbind.odb
+	@test -f $@ && touch $@
+
+$(BUILD)/wrw_lane/final.odb: $(BUILD)/wrw_lane/final.stamp
+	$(call run_eco,flow/partition/eco_write_word.tcl,$(BUILD)/wrw_lane/eco_unbind.odb)
+
+$(BUILD)/wrw_lane/scan_chains.txt $(BUILD)/wrw_lane/eco_write_word_frozen.toml: $(BUILD)/wrw_lane/final.odb
+	@test -f $@ && touch $@
+
+# The scan shift check runs through the chains of the final lane.
+CHECKS_DEF_wrw_lane := $(BUILD)/wrw_lane/final.def
 
 # GDS
 # The memories ship LEF views only, so their cells keep the LEF's pins.

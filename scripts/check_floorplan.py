@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DEF [LEVEL DEF ...]
+# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DEF[:CHAIN_DEF] [LEVEL DEF[:CHAIN_DEF] ...]
 import glob
 import os
 import re
@@ -237,9 +237,11 @@ def chains_of(level, block):
 
 def main(arguments):
     if len(arguments) < 2 or len(arguments) % 2:
-        raise SystemExit("usage: check_floorplan.py LEVEL DEF [LEVEL DEF ...]")
+        raise SystemExit("usage: check_floorplan.py LEVEL DEF[:CHAIN_DEF] [LEVEL DEF[:CHAIN_DEF] ...]")
     everything = []
-    for level, path in zip(arguments[::2], arguments[1::2]):
+    for level, paths in zip(arguments[::2], arguments[1::2]):
+        # A level changed by ECO after placement has its chains read from its final layout.
+        path, _, chain_path = paths.partition(":")
         db, block = load(path)
         units = block.getDbUnitsPerMicron()
         if level != "wrw_top":
@@ -247,7 +249,11 @@ def main(arguments):
         check_macros(level, block, units)
         check_pins(level, block)
         check_layers(level, block, db.getTech())
-        lengths = chains_of(level, block)
+        if chain_path:
+            _, chain_block = load(chain_path)
+            lengths = chains_of(level, chain_block)
+        else:
+            lengths = chains_of(level, block)
         everything += [length for length in lengths.values() if length]
     if everything:
         longest, shortest = max(everything), min(everything)

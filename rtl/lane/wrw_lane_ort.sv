@@ -52,7 +52,7 @@ module wrw_lane_ort
   // WRITE REGISTERS
   logic                 write_valid_q;
   logic [RIDX_BITS-1:0] write_ridx_q;
-  logic [63:0]          write_word;
+  logic [6:0]           write_word;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -64,7 +64,7 @@ module wrw_lane_ort
   always_ff @(posedge clk)
     if (write_valid) begin
       write_ridx_q <= write_ridx;
-      write_word <= {57'd0, write_tail, write_context};
+      write_word <= {write_tail, write_context};
     end
 
   // TABLE
@@ -75,7 +75,7 @@ module wrw_lane_ort
     .func_raddr (hdr_ridx_q),
     .func_wen   (write_valid_q),
     .func_waddr (write_ridx_q),
-    .func_wdata (write_word),
+    .func_wdata ({57'd0, write_word}),
     .bist_ren   (bist_ren),
     .bist_raddr (bist_addr),
     .bist_wen   (bist_wen),

@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source tools/eco.tcl
 read_db $::env(ECO_START)
 read_clocked_timing_setup
 
@@ -13,14 +14,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-follow_edits
+eco_begin
 
 # REGISTERS OF THE CHANGE
 # Registers keep their RTL names. The scan flops have an inverted output only.
 proc register {name} {
   set cells [get_cells "${name}\$*"]
   if {[llength $cells] != 1} {
-    error "eco.tcl: [llength $cells] registers match $name"
+    error "eco_unbind.tcl: [llength $cells] registers match $name"
   }
   return $cells
 }
@@ -168,7 +169,7 @@ puts "eco: $cleared gates without loads cleared"
 # TIMING OF THE EDIT
 # The new cells are placed and routed globally, then sized and buffered where the edit has cost
 # setup. No released cell may change, so the repair works on the new cells and on the nets alone.
-puts "eco: placed [follow_edits]"
+puts "eco: placed [eco_place]"
 estimate_parasitics -global_routing
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_*]
@@ -177,7 +178,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # PLACE AND ROUTE THE EDIT
-set result [follow_edits -detailed]
+set result [eco_route]
 puts "eco: routed $result"
 foreach {name status} $released {
   [$block findInst $name] setPlacementStatus $status
@@ -187,7 +188,7 @@ global_connect
 check_placement -verbose
 set violations [dict get $result violations]
 if {$violations > 0} {
-  error "eco.tcl: the router left $violations violations"
+  error "eco_unbind.tcl: the router left $violations violations"
 }
 
 # SCAN CHAINS
@@ -198,15 +199,17 @@ set scan_out_port scan_out
 set sync_first_stages {*.stage1*}
 source scripts/scan_check.tcl
 
-write_stage final
-write_def $results/final.def
-write_verilog $results/final.v
+# This stage gives release 1.1's lane, which the next ECO stage starts from.
+set stage eco_unbind
+write_stage $stage
+write_def $results/$stage.def
+write_verilog $results/$stage.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set report [open $results/final_report.txt w]
+set report [open $results/${stage}_report.txt w]
 write_slack_report $report
-write_path_reports final
+write_path_reports $stage
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $released [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
