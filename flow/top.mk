@@ -225,9 +225,9 @@ FLAT_MEMORY_LIBS := $(foreach level,$(PARTITIONS),$(foreach macro,$(MACROS_$(lev
 FLAT_PARASITICS := wrw_top $(TOP_DIR)/final.spef $(foreach lane,$(FLAT_LANES),$(lane) $(FLAT_DIR)/wrw_lane.spef) \
   u_reorder $(FLAT_DIR)/wrw_reorder.spef
 
-# $(call flat_run,MODE,CORNER,PARASITICS,REPORT): one session of flat timing
+# $(call flat_run,MODE,CORNER,PARASITICS,REPORT[,TOP_SDC]): one session of flat timing
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-  FLAT_PARASITICS="$(3)" FLAT_SDCS="constraints/mode_$(1).sdc $(TOP_SDC)" FLAT_REPORT=$(4) THREADS=$(THREADS) \
+  FLAT_PARASITICS="$(3)" FLAT_SDCS="constraints/mode_$(1).sdc $(or $(5),$(TOP_SDC))" FLAT_REPORT=$(4) THREADS=$(THREADS) \
   $(call lay_out,scripts/flat_timing.tcl)
 
 $(foreach level,$(PARTITIONS),$(FLAT_DIR)/$(level).spef): $(FLAT_DIR)/%.spef: $(PARTITION_VIEWS)/%/final.odb \
@@ -242,7 +242,7 @@ FLAT_INPUTS := $(FLAT_NETLISTS) $(TOP_DIR)/final.spef $(foreach level,$(PARTITIO
   scripts/flat_timing.tcl $(TOP_SDC) $(TOP_CONSTRAINTS)
 
 # Every mode and corner runs, and the target fails if any of them does.
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-endpoint-fault
 flat-timing: $(FLAT_INPUTS)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
@@ -252,18 +252,49 @@ flat-timing: $(FLAT_INPUTS)
 	    || { tail -n 5 $(FLAT_DIR)/$(mode)_$(corner).log; echo "FLAT TIMING FAIL $(mode) $(corner): no verdict"; failed=1; };)) \
 	exit $$failed
 
+FLAT_FAULT_DIR := $(BUILD)/faults
+
 # The reorder's parasitics given for lane 0 must stop the run.
 FLAT_FAULT_PARASITICS := $(subst u_lane0 $(FLAT_DIR)/wrw_lane.spef,u_lane0 $(FLAT_DIR)/wrw_reorder.spef,$(FLAT_PARASITICS))
 flat-timing-fault: $(FLAT_INPUTS)
-	@mkdir -p $(BUILD)/faults
-	@if $(call flat_run,func,slow,$(FLAT_FAULT_PARASITICS),$(BUILD)/faults/flat_timing.rpt) \
-	    > $(BUILD)/faults/flat_timing.log 2>&1; then \
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@if $(call flat_run,func,slow,$(FLAT_FAULT_PARASITICS),$(FLAT_FAULT_DIR)/flat_timing.rpt) \
+	    > $(FLAT_FAULT_DIR)/flat_timing.log 2>&1; then \
 	  echo "flat-timing-fault: the run passed with the reorder's parasitics on u_lane0"; exit 1; \
-	elif grep -q 'describes wrw_reorder, not wrw_lane of u_lane0' $(BUILD)/faults/flat_timing.log; then \
-	  echo "flat-timing-fault: failed as it must: $$(grep -m1 -o 'flat_timing.tcl: .*' $(BUILD)/faults/flat_timing.log)"; \
+	elif grep -q 'describes wrw_reorder, not wrw_lane of u_lane0' $(FLAT_FAULT_DIR)/flat_timing.log; then \
+	  echo "flat-timing-fault: failed as it must: $$(grep -m1 -o 'flat_timing.tcl: .*' $(FLAT_FAULT_DIR)/flat_timing.log)"; \
 	else \
-	  tail -5 $(BUILD)/faults/flat_timing.log; echo "flat-timing-fault: failed for another reason"; exit 1; \
+	  tail -5 $(FLAT_FAULT_DIR)/flat_timing.log; echo "flat-timing-fault: failed for another reason"; exit 1; \
 	fi
+
+# Two faults that the endpoint checks must each fail on, in functional mode at the slow corner: db_valid taken out
+# of the doorbell inputs, which leaves the doorbell pin register without a constrained path, and tck held at 0, which
+# leaves the TAP's registers without a clock edge.
+CI_CHECKS += flat-timing-endpoint-fault
+FLAT_ENDPOINT_FAULT_PORT := db_valid
+FLAT_ENDPOINT_FAULT_SDC := $(FLAT_FAULT_DIR)/flat_endpoint.sdc
+FLAT_CLOCK_FAULT_SDC := $(FLAT_FAULT_DIR)/flat_clock.sdc
+FLAT_ENDPOINT_FAULT_MESSAGE := unconstrained endpoints, the first u_db_in\.pin_valid
+FLAT_CLOCK_FAULT_MESSAGE := registers without a clock edge, the first u_tap\.
+
+# $(call flat_fault,NAME,TOP_SDC,MESSAGE)
+define flat_fault
+	@if $(call flat_run,func,slow,$(FLAT_PARASITICS),$(FLAT_FAULT_DIR)/flat_$(1).rpt,$(2)) \
+	    > $(FLAT_FAULT_DIR)/flat_$(1).log 2>&1; then \
+	  echo "flat-timing-endpoint-fault: the run passed the $(1) fault"; exit 1; \
+	elif grep -q '^FLAT TIMING FAIL func slow: .*$(3)' $(FLAT_FAULT_DIR)/flat_$(1).rpt; then \
+	  echo "flat-timing-endpoint-fault: failed as it must: $$(grep -m1 '^FLAT TIMING FAIL' $(FLAT_FAULT_DIR)/flat_$(1).rpt)"; \
+	else \
+	  tail -5 $(FLAT_FAULT_DIR)/flat_$(1).log; echo "flat-timing-endpoint-fault: the $(1) fault failed for another reason"; exit 1; \
+	fi
+endef
+
+flat-timing-endpoint-fault: $(FLAT_INPUTS) tests/faults/drop_port.py
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@python3 tests/faults/drop_port.py $(TOP_SDC) $(FLAT_ENDPOINT_FAULT_SDC) --port $(FLAT_ENDPOINT_FAULT_PORT)
+	$(call flat_fault,endpoint,$(FLAT_ENDPOINT_FAULT_SDC),$(FLAT_ENDPOINT_FAULT_MESSAGE))
+	@{ cat $(TOP_SDC); echo 'set_case_analysis 0 [get_ports tck]'; } > $(FLAT_CLOCK_FAULT_SDC)
+	$(call flat_fault,clock,$(FLAT_CLOCK_FAULT_SDC),$(FLAT_CLOCK_FAULT_MESSAGE))
 
 # VOLTAGE MAP
 # The top's VSS drop from its last whole sign-off run, for the run records.

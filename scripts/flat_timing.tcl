@@ -115,6 +115,85 @@ if {$unannotated > 0} {
   fail "$unannotated loaded nets have no parasitics"
 }
 
+# ENDPOINTS AND CLOCKS
+# check_setup gives a count line and then one name a line. A line of any other form, or a count that differs
+# from the names under it, stops the run, since a finding that is not read would pass as none.
+proc setup_findings {option pattern} {
+  with_output_to_variable text {check_setup -verbose $option}
+  set names {}
+  set expected 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp "^Warning: There (?:is|are) (\\d+) $pattern\\.\$" $line -> count]} {
+      incr expected $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      lappend names $name
+    } else {
+      error "flat_timing.tcl: check_setup $option printed a line that is not read: $line"
+    }
+  }
+  if {[llength $names] != $expected} {
+    error "flat_timing.tcl: check_setup $option counts $expected and names [llength $names]"
+  }
+  return $names
+}
+
+proc note_names {label names} {
+  foreach name [lrange $names 0 19] {
+    note "  $label $name"
+  }
+  if {[llength $names] > 20} {
+    note "  and [expr {[llength $names] - 20}] more"
+  }
+}
+
+# The layout tool's timer also lists an input port that drives nothing, once the port's input delay names a
+# reference pin and a set_max_delay without -to is read (rst_n, trst_n). No path ends at such a port, and the
+# sign-off's timer does not count it. A listed input port is set aside only if its net has no pin at all.
+set unconstrained {}
+set unloaded {}
+foreach name [setup_findings -unconstrained_endpoints {unconstrained endpoints?}] {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1 && [get_full_name $port] eq $name && [get_property $port direction] eq "input"} {
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      lappend unloaded $name
+      continue
+    }
+  }
+  lappend unconstrained $name
+}
+note_names "input port without a load" $unloaded
+note "input ports without a load, set aside: [llength $unloaded]"
+note_names "unconstrained endpoint" $unconstrained
+note "unconstrained endpoints: [llength $unconstrained]"
+if {[llength $unconstrained] > 0} {
+  fail "unconstrained endpoints, the first [lindex $unconstrained 0]"
+}
+
+# A register whose clock pin has a clock but never a rising edge launches and captures nothing, and
+# check_setup counts it clocked. Both kinds are counted here.
+set unclocked [setup_findings -no_clock {unclocked register/latch pins?}]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set rising [$paths has_next]
+  $paths finish
+  if {!$rising} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set unclocked [lsort -unique $unclocked]
+note_names "register without a clock edge" $unclocked
+note "registers without a clock edge: [llength $unclocked]"
+if {[llength $unclocked] > 0} {
+  fail "registers without a clock edge, the first [lindex $unclocked 0]"
+}
+
 # SLACK OF THE WHOLE DESIGN
 # The timer gives seconds.
 set setup_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -236,10 +315,12 @@ foreach instance $partitions {
 
 # VERDICT
 note ""
+set counts "[llength $unconstrained] unconstrained endpoints, [llength $unclocked] registers without a clock edge,\
+  [llength $unloaded] input ports without a load set aside"
 if {[llength $failures] > 0} {
-  note "FLAT TIMING FAIL $mode $corner: [join $failures {; }]"
+  note "FLAT TIMING FAIL $mode $corner: [join $failures {; }] ($counts)"
   close $report
   exit 1
 }
-note [format "FLAT TIMING PASS %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup_worst $hold_worst]
+note [format "FLAT TIMING PASS %s %s: setup %.1f ps, hold %.1f ps, %s" $mode $corner $setup_worst $hold_worst $counts]
 close $report
