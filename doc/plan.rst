@@ -74,7 +74,8 @@ Ordering rules
 --------------
 
 These rules were checked on the two protocol models (*Protocol models*)
-before the lane RTL was written.
+before the lane RTL was written, and the UNBIND rule of release 1.1 was
+checked on them again.
 
 * A queue is bound to at most one context, and a context has at most one read
   outstanding.
