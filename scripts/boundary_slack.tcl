@@ -1,5 +1,6 @@
 # SETTINGS OF THE CALLER
-foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_PARASITICS FLAT_SDCS BOUNDARY_REPORT BOUNDARY_COMMIT THREADS} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_NETLISTS FLAT_PARASITICS FLAT_SDCS BOUNDARY_REPORT BOUNDARY_COMMIT
+              BOUNDARY_TREE THREADS} {
   if {![info exists ::env($name)]} {
     error "boundary_slack.tcl: $name is not set"
   }
@@ -47,6 +48,7 @@ proc relative {value} {
 set report [open $::env(BOUNDARY_REPORT) w]
 puts $report "boundary times of wrw_top, mode $mode, corner $corner"
 puts $report "commit: $::env(BOUNDARY_COMMIT)"
+puts $report "tree: $::env(BOUNDARY_TREE)"
 puts $report "netlists: $::env(FLAT_NETLISTS)"
 puts $report "parasitics: $::env(FLAT_PARASITICS)"
 puts $report [format "reference %.1f ps, period %.1f ps" $reference $period]

@@ -47,27 +47,65 @@ check-collars-fault: $(BUILD)/$(COLLAR_FAULT_LEVEL)/final.v scripts/check_collar
 
 # MEASURED SLACK BESIDE THE PARTITION BUDGETS
 # Every session of flat timing is repeated with the boundary report, which gives the times at every partition port's
-# own cell. The generator holds the budgets, and writes the budget table and the measured tables of the budgets note
-# from both sets of reports.
+# own cell. The generator holds the budgets. It writes the budget table into the budgets note and the measured tables
+# into a file of their own, which the note includes, and fails without writing them unless flat timing passed and
+# every side of every row meets its budget.
 BUDGET_DIR ?= $(BUILD)/budgets
 BUDGET_NOTE := doc/budgets.rst
+BUDGET_MEASURED := doc/budgets_measured.rst
 BOUNDARY_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUDGET_DIR)/$(mode)_$(corner).rpt))
 
 # $(call boundary_run,MODE,CORNER,REPORT): one session of the boundary report, on the inputs of flat timing
 boundary_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_SDCS="constraints/mode_$(1).sdc $(TOP_SDC)" BOUNDARY_REPORT=$(3) \
-  BOUNDARY_COMMIT=$$(git describe --always --dirty --abbrev=12) THREADS=$(THREADS) $(call lay_out,scripts/boundary_slack.tcl)
+  BOUNDARY_COMMIT=$$(git rev-parse HEAD) BOUNDARY_TREE=$$(test -z "$$(git status --porcelain)" && echo clean || echo changed) \
+  THREADS=$(THREADS) $(call lay_out,scripts/boundary_slack.tcl)
 
-$(BOUNDARY_REPORTS): $(BUDGET_DIR)/%.rpt: $(FLAT_INPUTS) scripts/boundary_slack.tcl
+# The reports name the commit and whether the tree held changes, so they are made again when either differs.
+$(BUDGET_DIR)/commit.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD && git status --porcelain | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BOUNDARY_REPORTS): $(BUDGET_DIR)/%.rpt: $(FLAT_INPUTS) scripts/boundary_slack.tcl $(BUDGET_DIR)/commit.stamp
 	@mkdir -p $(@D)
 	@echo "boundary slack: $*"
 	@$(call boundary_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) > $(BUDGET_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(BUDGET_DIR)/$*.log; rm -f $@; exit 1; }
 
-.PHONY: boundary-slack budget-table
+# $(call budget_table,FLAT_DIR,BOUNDARY_DIR,MODES,CORNERS)
+budget_table = $(PYTHON) scripts/budget_table.py --flat $(1) --boundary $(2) --modes $(3) --corners $(4)
+
+.PHONY: boundary-slack budget-table budget-table-fault
 boundary-slack: $(BOUNDARY_REPORTS)
 
-# The generator refuses flat timing reports older than their inputs, so flat-timing must have run on them.
-budget-table: $(BOUNDARY_REPORTS) scripts/budget_table.py
-	$(PYTHON) scripts/budget_table.py --flat $(FLAT_DIR) --boundary $(BUDGET_DIR) --modes $(FLAT_MODES) \
-	  --corners $(FLAT_CORNERS) --update $(BUDGET_NOTE)
+# Flat timing runs first, since the generator refuses its reports when they are older than their inputs.
+budget-table: flat-timing $(BOUNDARY_REPORTS) scripts/budget_table.py
+	@$(call budget_table,$(FLAT_DIR),$(BUDGET_DIR),$(FLAT_MODES),$(FLAT_CORNERS)) --update $(BUDGET_NOTE) \
+	  --measured $(BUDGET_MEASURED) > $(BUDGET_DIR)/budget_table.log 2>&1; status=$$?; \
+	  grep '^budget_table: ' $(BUDGET_DIR)/budget_table.log; exit $$status
+
+# The reorder's wqe_valid launched 100 ps later in a copy of the functional report at the slow corner. The generator
+# must fail on that port's inside setup and write no tables.
+CI_CHECKS += budget-table-fault
+BUDGET_FAULT_DIR := $(BUDGET_DIR)/fault
+BUDGET_FAULT_PORT := wqe_valid
+
+budget-table-fault: flat-timing $(BUDGET_DIR)/func_slow.rpt scripts/budget_table.py
+	@rm -rf $(BUDGET_FAULT_DIR)
+	@mkdir -p $(BUDGET_FAULT_DIR)/flat $(BUDGET_FAULT_DIR)/boundary
+	@cp $(FLAT_DIR)/func_slow.rpt $(BUDGET_FAULT_DIR)/flat/
+	@awk '$$1 == "pin" && $$2 == "u_reorder" && $$3 == "$(BUDGET_FAULT_PORT)" && $$6 != "-" { $$6 = sprintf("%.1f", $$6 + 100) } \
+	  { print }' $(BUDGET_DIR)/func_slow.rpt > $(BUDGET_FAULT_DIR)/boundary/func_slow.rpt
+	@if cmp -s $(BUDGET_DIR)/func_slow.rpt $(BUDGET_FAULT_DIR)/boundary/func_slow.rpt; then \
+	  echo "budget-table-fault: the copy holds no later launch"; exit 1; fi
+	@if $(call budget_table,$(BUDGET_FAULT_DIR)/flat,$(BUDGET_FAULT_DIR)/boundary,func,slow) \
+	    --measured $(BUDGET_FAULT_DIR)/measured.rst > $(BUDGET_FAULT_DIR)/budget_table.log 2>&1; then \
+	  echo "budget-table-fault: the generator passed a late launch at u_reorder/$(BUDGET_FAULT_PORT)"; exit 1; \
+	elif test -e $(BUDGET_FAULT_DIR)/measured.rst; then \
+	  echo "budget-table-fault: the generator failed but wrote the tables"; exit 1; \
+	elif grep -qF 'the worst at u_reorder/$(BUDGET_FAULT_PORT) (inside setup, func slow,' $(BUDGET_FAULT_DIR)/budget_table.log; then \
+	  echo "budget-table-fault: failed as it must: $$(grep -m1 'figures below 0' $(BUDGET_FAULT_DIR)/budget_table.log)"; \
+	else \
+	  tail -5 $(BUDGET_FAULT_DIR)/budget_table.log; echo "budget-table-fault: failed for another reason"; exit 1; \
+	fi
