@@ -227,9 +227,9 @@ foreach value {0 1} master {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} terminal {L
 puts "eco: [llength $tied] collar inputs tied by $ties cells"
 
 # NEW CHAINS
-# The removed registers leave their chains. A chain that comes out more than one flop shorter than the
-# others takes links from the ends of its neighbours, which lie beside it on the scan edge: the tail of
-# the chain before it and the head of the chain after it.
+# The removed registers leave their chains. A chain that lost registers takes links from the ends of its
+# neighbours, which lie beside it on the scan edge: the tail of the chain before it and the head of the
+# chain after it, so that the three come out equal.
 set new_chains [lmap chain $chains {
   lmap inst $chain {expr {[lsearch -exact $removed_flops $inst] >= 0 ? [continue] : $inst}}
 }]
