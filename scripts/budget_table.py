@@ -118,10 +118,13 @@ def read_boundary(path):
             for match in map(PIN.match, lines) if match]
     if not pins:
         fail(f"{path} times no boundary pin")
+    commit = field(lines, "commit", path)
+    if not re.fullmatch(r"[0-9a-f]{40}", commit):
+        fail(f"{path} gives the commit as '{commit}', not a full hash")
     tree = field(lines, "tree", path)
     if tree not in ("clean", "changed"):
-        fail(f"{path} gives the tree as {tree}, not clean or changed")
-    return {"inputs": check_inputs(path, lines), "commit": (field(lines, "commit", path), tree),
+        fail(f"{path} gives the tree as '{tree}', not clean or changed")
+    return {"inputs": check_inputs(path, lines), "commit": (commit, tree),
             "period": float(period.group(1)), "pins": pins}
 
 

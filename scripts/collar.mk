@@ -58,16 +58,20 @@ BOUNDARY_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS
 # $(call boundary_run,MODE,CORNER,REPORT): one session of the boundary report, on the inputs of flat timing
 boundary_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(LIBS_$(2)) $(FLAT_MEMORY_LIBS)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_SDCS="constraints/mode_$(1).sdc $(TOP_SDC)" BOUNDARY_REPORT=$(3) \
-  BOUNDARY_COMMIT=$$(git rev-parse HEAD) BOUNDARY_TREE=$$(test -z "$$(git status --porcelain)" && echo clean || echo changed) \
+  BOUNDARY_COMMIT=$$(sed -n 1p $(BUDGET_COMMIT)) BOUNDARY_TREE=$$(sed -n 2p $(BUDGET_COMMIT)) \
   THREADS=$(THREADS) $(call lay_out,scripts/boundary_slack.tcl)
 
-# The reports name the commit and whether the tree held changes, so they are made again when either differs.
-$(BUDGET_DIR)/commit.stamp: FORCE
+# The reports name the commit and whether the tree held changes, so they are made again when either differs. Every
+# session takes both from this stamp, which is written once a make, so that a commit made meanwhile does not split them.
+BUDGET_COMMIT := $(BUDGET_DIR)/commit.stamp
+$(BUDGET_COMMIT): FORCE
 	@mkdir -p $(@D)
-	@{ git rev-parse HEAD && git status --porcelain | md5sum; } > $@.new
+	@git rev-parse HEAD > $@.new
+	@status=$$(git status --porcelain) && { test -z "$$status" && echo clean || echo changed; \
+	  echo "$$status" | md5sum; } >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BOUNDARY_REPORTS): $(BUDGET_DIR)/%.rpt: $(FLAT_INPUTS) scripts/boundary_slack.tcl $(BUDGET_DIR)/commit.stamp
+$(BOUNDARY_REPORTS): $(BUDGET_DIR)/%.rpt: $(FLAT_INPUTS) scripts/boundary_slack.tcl $(BUDGET_COMMIT)
 	@mkdir -p $(@D)
 	@echo "boundary slack: $*"
 	@$(call boundary_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) > $(BUDGET_DIR)/$*.log 2>&1 \
