@@ -11,9 +11,11 @@ give is set by the sections "Fetch rules" and "Requests that meet" of the
 Interface of the work-request walker, and the lane ports by the Partition
 interfaces.
 
-Both models are written in Murphi and checked with rumur. ``make -C model``
-runs them, and ``make -C model faults`` shows that each one finds the rule
-faults planted in it.
+Both models are written in Murphi and checked with rumur. ``make model`` (or
+``make -C model``) runs them, and ``make -C model faults`` shows that each one
+finds the rule faults planted in it. Since release 1.1 they follow the RTL's
+UNBIND rule (review finding D3 in the *Design review*), where an UNBIND waits
+only for an op of its own queue in stage 0 or 1 of the queue-table pipeline.
 
 Models
 ------
@@ -23,21 +25,32 @@ system. The host links WQEs and rings doorbells, the lane turns doorbells,
 binds and unbinds into pipeline ops, contexts send reads to the DMA engine,
 the DMA engine answers with a header to the lane and data to the reorder, and
 the reorder sends releases back in issue order. Every message is its own step,
-so any delay and any interleaving is explored. A pipeline op is applied in one
-step at its compute stage, in order. A message that its receiver does not
-expect (a header for a free read index, a header for a context of another
-queue, a release for a queue with no read ahead, a bind or unbind for a
-context in the wrong state) is an error.
+so any delay and any interleaving is explored. Pipeline ops are computed in
+order, each in one step. A doorbell for a bound queue then becomes a forward,
+which reaches its context in a later step of its own. The model has no cycles,
+so it takes one fact of the RTL's timing as given: a forward reaches its
+context before any op that entered the pipeline after the doorbell's compute
+stage computes. A message that its receiver does not expect (a header for a
+free read index, a header for a context of another queue, a release for a
+queue with no read ahead, a forward for a context no longer bound to its
+queue, a bind or unbind for a context in the wrong state) is an error.
 
 ``model/lane_pipeline.m`` is the lane cycle by cycle. It holds the queue
 table, the waiting map, the context array, the outstanding-read table, the
-request register and a pipeline of a read stage and a compute stage. One rule
-is the clock edge, and every register takes its next value from the values
-before the edge. The inputs (doorbell, header, release) are set by the
-environment between edges, so every combination of events in one cycle is
-reached. Only the stalls and bypasses of the lane's rules are modelled: an op
-waits while an op on its queue is in the pipeline, and a context issues only
-when the request register is free.
+request register, the three stages of the queue-table pipeline and the two
+registers that carry a forwarded doorbell to its context. Stage 0 reads the
+table word, which stage 1 holds and stage 2 uses. In the cycle after stage 2
+the forward reads the context's ``remaining``, and one cycle later it writes
+the context, which is held from issue in both cycles. One rule is the clock
+edge, and every register takes its next value from the values before the
+edge. The inputs (doorbell, header, release) are set by the environment
+between edges, so every combination of events in one cycle is reached. Only
+the stalls and bypasses of the lane's rules are modelled:
+
+* A DOORBELL or BIND waits while an op on its queue is in stage 0, 1 or 2.
+* An UNBIND waits while an op on its queue is in stage 0 or 1.
+* A context issues only when the request register is free and no forward to
+  it is on its way.
 
 In both models the host writes the next pointer of a queue's last WQE when it
 posts the WQE after it, before it rings. The DMA engine reads that pointer
@@ -89,7 +102,8 @@ Properties
    * - ownership
      - A queue is bound to at most one context. A header reaches only the
        context that issued its read, still bound to the read's queue. A
-       release finds a context bound to its queue with a read ahead. Every
+       release finds a context bound to its queue with a read ahead. A
+       doorbell forward finds its context still bound to its queue. Every
        read ahead of a queue belongs to the context bound to that queue.
    * - pointer
      - Each read is of the queue's next WQE in list order and never of a
@@ -136,76 +150,101 @@ fails the run.
        model)
    * - quantum unbind while every context is bound
      - the quantum hands a context over to a waiting queue
+   * - unbind waits for its queue in stage 1
+     - the UNBIND rule holds an UNBIND (cycle model)
+   * - unbind enters past a doorbell of its queue in stage 2
+     - the UNBIND rule lets an UNBIND pass a doorbell that forwards (cycle
+       model)
+   * - unbind enters past a doorbell of another queue in stage 2
+     - the case that the RTL held back before release 1.1 when both queues
+       share a bank (cycle model)
+   * - unbind enters past a doorbell of its queue being forwarded
+     - the same pass in the message model
+   * - doorbell forward lands on an unbinding context
+     - the forward that an UNBIND passed reaches the context ahead of the
+       UNBIND's compute stage
 
 Results
 -------
 
-Both models pass at both sizes of the check. The runs below used 2 threads.
-The whole ``make -C model``, with translation and compilation, took 1 minute
-37 seconds.
+Both models pass at both sizes of the check, and every cover is hit. The runs
+below are of the models at commit 0361c3c, on one thread. The whole ``make -C
+model THREADS=1``, with translation and compilation, took 7 minutes 49
+seconds. The models before release 1.1 (commit 025b996) are given on the same
+machine and thread count for comparison. The three pipeline stages and the
+forward registers make the cycle model about three times larger.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 15 16 13
+   :widths: 20 26 18 18 18
 
    * - model
      - size
+     - states, before 1.1
      - states
-     - rules fired
-     - time
+     - time (before 1.1)
    * - ``messages``
      - 3 queues, lists of 2
      - 87,351
-     - 337,884
-     - 4 s
+     - 117,324
+     - 11 s (7 s)
    * - ``lane_pipeline``
      - 3 queues, lists of 2
      - 175,116
-     - 2,245,660
-     - 44 s
+     - 491,652
+     - 244 s (75 s)
    * - ``messages``
      - 2 queues, lists of 3
      - 94,847
-     - 400,296
-     - 4 s
+     - 244,104
+     - 18 s (7 s)
    * - ``lane_pipeline``
      - 2 queues, lists of 3
      - 182,334
-     - 1,688,143
-     - 26 s
+     - 562,194
+     - 166 s (44 s)
 
-We also ran wider sizes once with ``SET``. None found an error. The cycle
-model at 3 queues with lists of 3 takes half an hour, well over the budget
-of five minutes for a run, so the check splits that size into the two above.
+We also ran wider sizes once with ``SET``. None found an error. Three of
+them were repeated on the models of release 1.1 (commit 0361c3c, one thread).
+The other two were run only on the models before release 1.1, on 2 threads.
+The cycle model at 3 queues with lists of 3 took half an hour then and would
+take several times longer now, well over the budget of five minutes for a
+run, so the check splits that size into the two above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 16 14
+   :widths: 20 38 14 14 14
 
    * - model
      - size
      - states
      - time
+     - models
+   * - ``messages``
+     - 3 queues, 3 contexts, lists of 2
+     - 540,481
+     - 76 s
+     - release 1.1
+   * - ``messages``
+     - 2 queues, lists of 3, quantum 2
+     - 223,026
+     - 14 s
+     - release 1.1
+   * - ``lane_pipeline``
+     - 2 queues, lists of 3, quantum 2
+     - 652,724
+     - 188 s
+     - release 1.1
    * - ``messages``
      - 3 queues, lists of 3
      - 3,443,967
      - 231 s
-   * - ``messages``
-     - 3 queues, 3 contexts, lists of 2
-     - 350,965
-     - 27 s
-   * - ``messages``
-     - 2 queues, lists of 3, quantum 2
-     - 99,593
-     - 3 s
-   * - ``lane_pipeline``
-     - 2 queues, lists of 3, quantum 2
-     - 214,579
-     - 30 s
+     - before 1.1
    * - ``lane_pipeline``
      - 3 queues, lists of 3
      - 5,836,776
      - 29 min
+     - before 1.1
 
 What the models leave out
 -------------------------
@@ -213,33 +252,59 @@ What the models leave out
 * One lane only, with no tags, no reorder slot memory and no tag ring. The
   reorder is a queue of reads in issue order, and a read is answered in one
   step that stands for both beats.
-* Configuration packets, ``QUANTUM`` changes, BIST, resets and the TAP.
-* The ahead limit is 2, where the lane allows 4. A context reaches either
+* Sizes. The lane has 512 queues, 64 contexts, an ahead limit of 4 and an
+  8-bit ``QUANTUM``. The models have 2 or 3 queues, 2 contexts, lists of 2 or
+  3 WQEs, an ahead limit of 2 and a quantum of 1. A context reaches either
   limit the same way.
-* Counter widths. ``remaining`` never wraps, and a doorbell never has a count
-  of zero, because the top drops those.
-* The port conflicts of the single-port queue-table banks. The cycle model
-  writes the queue table at the compute stage. An RTL write stage after it
-  must stay inside the same-queue window (rule 4 below).
-* The bound of ``QUANTUM`` WQEs before a waiting queue gets its turn, and the
-  rate and latency targets. The liveness property says that delivery can
-  always still happen, not that a fair arbiter makes it happen.
-* The host has one doorbell on the channel at a time. The lane takes it in
-  order, so more would add no ordering of its own.
+* Data widths. Addresses are a queue and a list index, or a stale mark.
+  ``remaining`` never wraps, and a doorbell never has a count of zero,
+  because the top drops those.
+* Configuration packets, ``QUANTUM`` changes, BIST and its hold of the
+  pipeline, resets and the TAP.
+* Timing in the message model, which takes the forward's lead over a later
+  op from the RTL (see *Models*).
+* Parts of the cycle model's timing:
+
+  * The table write, the waiting-map update and the load or vacate of the
+    context happen at the edge that ends stage 2. The RTL registers them there
+    and applies them one edge later.
+  * The RTL holds a DOORBELL or BIND while any op of the same bank is in
+    stage 2, because that op's write takes the bank's single port. The model
+    holds it only for an op of its own queue. Bank conflicts and the port are
+    not modelled.
+  * A context that passes its unbind test enters the pipeline at the same
+    edge. The RTL moves it to UNBINDING first and offers the UNBIND two
+    cycles later. The context neither issues nor reloads in those cycles, and
+    a forward may still reach it. In the model a context whose UNBIND is held
+    by stage 0 or 1 stays BOUND, so it may still issue or reload when a
+    forward or an empty waiting map allows it.
+  * The unbind test and the quantum reload read the waiting map directly.
+    The RTL reads a registered copy one cycle old.
+  * The arbiter may pick any op that may enter. The RTL gives an UNBIND
+    priority over a BIND and a BIND over a DOORBELL.
+  * The host has one doorbell on the channel at a time, where the lane
+    queues four. The lane takes them in order, so more would add no ordering
+    of its own.
+* The bound of ``QUANTUM`` WQEs before a waiting queue gets its turn, the
+  unbind latency, and the rate and latency targets. The liveness property
+  says that delivery can always still happen, not that a fair arbiter makes
+  it happen.
 
 Rules for the specification
 ---------------------------
 
-The first two rules change the lane's rules as written before the models. The
-others fix what the rules left open.
+The first two rules changed the lane's rules as written before the models.
+The others fix what the rules left open. Rules 4 and 5 are written for the
+three-stage pipeline of release 1.1.
 
-#. A doorbell forwarded to a context in the same cycle as that context issues
-   a read tests ``remaining`` after the issue. When the issue is the tail
-   read, the doorbell's address is loaded and ``pointer_valid`` is set, over
-   the clear of the tail issue. Tested on ``remaining`` before the issue, the
-   doorbell's address is dropped, the tail header's pointer is ignored and
-   the context keeps work with no pointer, so the queue hangs (fault 9,
-   bench case ``review_r2_same_cycle``).
+#. A doorbell forwarded to a context reads its ``remaining`` in the cycle
+   after the doorbell's compute stage, so after an issue at the edge that
+   ends that stage. When the issue is the tail read, the doorbell's address
+   is loaded and ``pointer_valid`` is set, over the clear of the tail issue.
+   Tested on ``remaining`` before the issue, the doorbell's address is
+   dropped, the tail header's pointer is ignored and the context keeps work
+   with no pointer, so the queue hangs (fault 9, bench case
+   ``review_r2_same_cycle``).
 #. A BIND never finds its queue bound or empty, because it picks only a
    queue that has no op in flight, clears that queue's waiting bit when it
    enters the pipeline, and reserves its free context at the same time. The
@@ -249,18 +314,20 @@ others fix what the rules left open.
 #. The read index is the context number. A context has at most one read
    outstanding, so the outstanding-read table needs one entry a context and
    a header finds its context without a search.
-#. An op waits while an op on the same queue is anywhere from the queue-table
-   read to its write. The cycle model folds the write into the compute
-   stage. Without this stall two doorbells of one queue read the same word
-   and one count is lost (fault 8, bench case ``review_doorbell_burst``).
-#. An UNBIND freezes its context from the cycle it enters the pipeline. The
-   context issues nothing and does not reload its quantum until the compute
-   stage writes it back and frees it. Because of rule 4 the only doorbell
-   that can still reach it is one already in the compute stage when the
-   UNBIND enters, and its forward lands before the UNBIND's compute stage.
-   The models fold the write into the compute stage, so they keep the
-   UNBIND waiting for that doorbell as well, as the RTL did before
-   release 1.1.
+#. A DOORBELL or BIND reads the table word in stage 0, so it waits while an
+   op on the same queue is anywhere from stage 0 to the write-back of stage
+   2. Without this stall two doorbells of one queue read the same word and
+   one count is lost (fault 8, bench case ``review_doorbell_burst``).
+#. An UNBIND reads no table word. It waits only while an op on its queue is
+   in stage 0 or 1. A doorbell of its queue in stage 2 when the UNBIND
+   enters forwards to the context, and the forward writes the context two
+   cycles later, one cycle before the UNBIND's own stage 2 reads it. The
+   UNBIND then writes back the doorbell's WQEs and its queue waits again.
+   From the cycle it enters, the UNBIND's context issues nothing and does not
+   reload its quantum. The models find no counterexample to this rule. An
+   UNBIND that passed a doorbell in stage 1 would read the context in the
+   same cycle as the forward writes it, and the doorbell's WQEs would be lost
+   with the context (fault 10, bench case ``review_unbind_doorbell``).
 #. The unbind test, the issue test and the quantum reload use the waiting map
    and the context as they were before the edge. An UNBIND that entered for
    a used-up quantum completes even when the waiting map empties before its
@@ -270,9 +337,15 @@ others fix what the rules left open.
    they reach the lane by different paths. The unbind waits for both, so
    either order is safe.
 #. Within one edge a context applies the issue, then the header, then the
-   release, then the doorbell forward, then the quantum reload. A non-tail
-   header and a load of a doorbell address never meet in one cycle, since
-   ``remaining`` is at least 1 after a non-tail issue. The model checks
+   release, then the doorbell forward, then the quantum reload. An issue and
+   a forward's write never meet on one context, because the context is held
+   from issue while its forward is on its way. Without the hold an issue
+   can fall between the forward's read and write of ``remaining``, and the
+   WQE it reads stays counted. The context then takes its tail read for a
+   middle one and follows a stale next pointer (fault 11, bench case
+   ``review_forward_issue``). A
+   non-tail header and a load of a doorbell address never meet in one cycle,
+   since ``remaining`` is at least 1 after a non-tail issue. The model checks
    this.
 #. The pipeline arbiter may pick any op that is allowed to enter. The models
    take every choice, and never leave the pipeline idle while an op can
@@ -282,8 +355,9 @@ others fix what the rules left open.
 Review cases for the bench
 --------------------------
 
-Each counterexample of a planted fault, and the finding of rule 1, is given
-below as a case for the bench's ``review`` run. All queues are in lane 0 (for
+Each counterexample of a planted fault, the finding of rule 1 and the state
+that rule 5 is about are given below as cases for the bench's ``review`` run.
+The last two cases are proposed for the bench and are not yet in it. All queues are in lane 0 (for
 example queues 4, 8 and 12) and ``QUANTUM`` is written to 1 first unless the
 case says otherwise. Every case expects each posted WQE to be requested from
 its list address and delivered exactly once in list order, ``DROPPED`` to stay
@@ -336,6 +410,22 @@ its list address and delivered exactly once in list order, ``DROPPED`` to stay
      - The count of every doorbell is kept. The first WQE is read from the
        first doorbell's address, and a later doorbell's address is used only
        when every earlier WQE had been requested.
+   * - ``review_unbind_doorbell``
+     - Post one WQE on queue 4 and hold ``wqe_ready`` low once it is read.
+       Raise ``wqe_ready`` so that beat 1 is transferred at edge E. Transfer
+       a doorbell of one WQE for queue 12 (the same bank) at edge E + d - 1
+       and one for queue 4 at edge E + d. Repeat for d from -3 to 3, and
+       record the measured d of every run.
+     - At the lane, d = 0 puts queue 4's doorbell in stage 1 and queue 12's
+       in stage 2 when the UNBIND is first offered, and d = 1 puts queue 4's
+       in stage 0. Each run reads the new WQE of queue 4 once, from its
+       doorbell's address. The runs must include d = 0 and d = 1.
+   * - ``review_forward_issue``
+     - Post 6 WQEs on queue 20 with a DMA latency of 20 cycles. Once its
+       second read is transferred, wait d cycles and post one more. Repeat
+       for d from 0 to 31.
+     - Every run reads exactly 7 WQEs of queue 20 in list order, none past
+       the list.
 
 Planted faults
 --------------
@@ -386,19 +476,42 @@ liveness violation. An unhit cover alone does not count.
      - every posted WQE is requested or counted exactly once
    * - 9
      - ``FORWARD_BEFORE_ISSUE``
-     - the forward tests ``remaining`` before a same-cycle issue (cycle
-       model only)
+     - the forward tests ``remaining`` in stage 2, before an issue at the
+       edge that ends it (cycle model only)
      - work with no read outstanding has a valid pointer
+   * - 10
+     - ``UNBIND_IGNORES_STAGE_1``
+     - an UNBIND enters with an op on its queue in stage 1 (cycle model)
+     - every posted WQE is requested or counted exactly once
+   * - 10
+     - ``UNBIND_BEFORE_COMPUTE``
+     - an UNBIND enters with an op on its queue not yet computed (message
+       model)
+     - doorbell forward reached a context no longer bound to its queue
+   * - 11
+     - ``NO_FORWARD_HOLD``
+     - a context may issue while its forward is on its way (cycle model
+       only)
+     - every posted WQE is requested or counted exactly once
 
-Faults 1 to 7 are found by the same property in both models. All 16 planted
-faults were found in 1 minute 40 seconds.
+Faults 1 to 7 are found by the same property in both models. The
+counterexample of fault 10 in the cycle model takes 20 steps. A queue with one
+WQE is bound, a doorbell of one more WQE enters the pipeline at the edge where
+the context issues its read, the header and the release come back, and the
+UNBIND enters with the doorbell in stage 1. The forward then writes the
+context at the edge where the UNBIND's stage 2 frees it, and the doorbell's
+WQE is counted nowhere. In the message model the UNBIND computes before the
+forward arrives, and the forward finds a free context.
+
+All 19 planted faults were found in 3 minutes 52 seconds on one thread, at
+commit 0361c3c.
 
 Running
 -------
 
 ``make -C model`` translates each model to C with rumur (Debian package
-``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on 2 threads. It
-fails on any error, unhit cover or failed liveness property. ``SET`` overrides
-constants of one run, for example
+``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it on ``THREADS``
+threads, 2 unless set. It fails on any error, unhit cover or failed liveness
+property. ``SET`` overrides constants of one run, for example
 ``make -C model run-lane_pipeline SET="QUANTUM=2 WQES=3"``. Builds, logs and
 counterexample traces go to ``build/model``. The runs are not part of CI.
