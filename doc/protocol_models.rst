@@ -340,10 +340,11 @@ three-stage pipeline of release 1.1.
    release, then the doorbell forward, then the quantum reload. An issue and
    a forward's write never meet on one context, because the context is held
    from issue while its forward is on its way. Without the hold an issue
-   can fall between the forward's read and write of ``remaining``, and the
-   WQE it reads stays counted. The context then takes its tail read for a
-   middle one and follows a stale next pointer (fault 11, bench case
-   ``review_forward_issue``). A
+   can fall between the forward's read and write of ``remaining``. The WQE
+   it reads then stays counted, and the context takes its tail read for a
+   middle one and follows a stale next pointer. An issue at the edge of the
+   write overrides it, and the doorbell's WQEs are lost (fault 11, bench
+   case ``review_forward_issue``). A
    non-tail header and a load of a doorbell address never meet in one cycle,
    since ``remaining`` is at least 1 after a non-tail issue. The model checks
    this.
