@@ -115,84 +115,12 @@ less the top's own, in the mode where the two are furthest apart. The top's
 clock tree must keep this difference within the bound on ``s`` given under
 Flat timing.
 
-.. Measured tables written by scripts/budget_table.py (make budget-table). Edit the script, not the note.
+``make budget-table`` writes both tables from the layouts that the release
+run signs off, and names the commit and whether the tree held changes. It
+fails and writes no tables if flat timing failed in any mode or corner, or if
+any figure is below 0.
 
-These figures come from ``make flat-timing`` and ``make boundary-slack`` on
-commit ``00300ca9e2eb``. Each cell gives the slow and fast corners in that
-order, in ps. Flat timing passed in every mode and corner. Every side of every
-row meets its budget.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 16 16 16 16
-
-   * - ports
-     - mode
-     - partition side, setup
-     - partition side, hold
-     - top side, setup
-     - top side, hold
-   * - partition ports, ``rst_n`` included
-     - func, bist
-     - 16.7 / 123.2
-     - 50.6 / 22.7
-     - 51.3 / 340.8
-     - 49.1 / 7.6
-   * - partition ports, ``rst_n`` included
-     - shift
-     - 1231.1 / 1337.6
-     - 50.6 / 22.7
-     - 2884.9 / 3174.4
-     - 49.1 / 7.6
-   * - ``scan_in``, ``scan_out``
-     - func, bist
-     - 9.9 / 129.4
-     - 59.0 / 9.8
-     - 21.2 / 222.8
-     - 7.3 / 4.1
-   * - ``scan_in``, ``scan_out``
-     - shift
-     - 1165.5 / 1262.8
-     - 59.0 / 9.8
-     - 2105.7 / 2273.1
-     - 7.3 / 4.1
-   * - reorder ``wqe_*``
-     - func, bist
-     - 34.1 / 207.5
-     - 56.6 / 13.9
-     - 11.7 / 50.5
-     - 4.7 / 9.1
-   * - reorder ``wqe_*``
-     - shift
-     - 3512.1 / 3685.5
-     - 56.6 / 13.9
-     - 11.7 / 50.5
-     - 4.7 / 9.1
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - partition
-     - slow (ps)
-     - fast (ps)
-   * - ``u_lane0``
-     - +10.2
-     - -8.6
-   * - ``u_lane1``
-     - +8.0
-     - -7.5
-   * - ``u_lane2``
-     - +10.9
-     - -7.9
-   * - ``u_lane3``
-     - +7.9
-     - -7.6
-   * - ``u_reorder``
-     - -10.6
-     - -7.3
-
-.. End of the measured tables written by scripts/budget_table.py.
+.. include:: budgets_measured.rst
 
 Derivation
 ----------
@@ -404,4 +332,16 @@ bist and shift. It must show:
 * the reorder's WQE port registers within the top's 430 ps budget, counted
   from the top's mean arrival;
 * no path inside a partition worse than in that partition's own sign-off by
-  more than its hold margin.
+  more than its hold margin;
+* no unconstrained endpoint and no register without a clock edge in any
+  mode or corner, with both counts in the verdict line of each run.
+
+The 35 unread ``db_data`` inputs (bits 79:75 and 125:96) drive nothing. The
+layout tool's timer still lists each of them as an unconstrained endpoint in
+every mode, because its input delay names a reference register and the SDC
+bounds ``rst_n`` and ``trst_n`` by a ``set_max_delay`` without ``-to``. No
+path ends at such a port, and OpenSTA, the sign-off's timer, lists none of
+them when given the same netlists and constraints (checked in shift mode,
+without parasitics). Flat timing therefore sets aside an input port whose net
+has no pin at all, and counts it separately in the verdict. Any other input
+port in the list still fails the run.
