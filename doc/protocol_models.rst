@@ -358,7 +358,13 @@ Review cases for the bench
 
 Each counterexample of a planted fault, the finding of rule 1 and the state
 that rule 5 is about are given below as cases for the bench's ``review`` run.
-The last two cases are proposed for the bench and are not yet in it. All queues are in lane 0 (for
+The last two cases are proposed for the bench and are not yet in it. Each was
+run once as a task in a copy of the bench, on the RTL of commit e5bcad2 and
+with the sign-off's simulator, and passed. A probe in that copy showed the
+first case offer the UNBIND with queue 4's doorbell in stage 1 and queue 12's
+in stage 2 (d = 0), and with queue 4's in stage 0 (d = 1), and then launch it
+past queue 4's doorbell in stage 2. The second case held a ready context for
+its forward in two of its runs. All queues are in lane 0 (for
 example queues 4, 8 and 12) and ``QUANTUM`` is written to 1 first unless the
 case says otherwise. Every case expects each posted WQE to be requested from
 its list address and delivered exactly once in list order, ``DROPPED`` to stay
