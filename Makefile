@@ -249,7 +249,8 @@ ci:
 SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
-  equivalence-all flat-timing check-collars bist-hierarchy check-bist-map check-handoff-views handoff-sdc-fault
+  equivalence-all flat-timing flat-timing-endpoint-fault budget-table budget-table-fault check-collars bist-hierarchy \
+  check-bist-map check-handoff-views handoff-sdc-fault
 
 .PHONY: signoff
 signoff: ci-flow

@@ -174,9 +174,12 @@ Test
   started and read through the TAP, drains traffic first and leaves the
   functional ports closed until the next ``rst_n``. The test sequence and the
   status bits are in the interface specification, section "BIST run".
-* Scan uses 54 chains of 923 to 992 muxed scan flops, shifted at 200 MHz with
+* Scan uses 54 chains of 921 to 957 muxed scan flops, shifted at 200 MHz with
   ``scan_en`` and ``test_mode`` high. Chains 0 to 39 belong to the lanes (ten
-  each, lane 0 first), 40 to 47 to the reorder and 48 to 53 to the top. The
-  chains invert, since ``SDFH`` has only an inverted output: the expected
-  parity of each chain is in ``build/<level>/scan_chains.txt``.
+  each, lane 0 first), 40 to 47 to the reorder and 48 to 53 to the top. Each
+  lane's chains 3 to 5 hold 921 flops and its others 940, since the lane's
+  ECO stage of release 1.2 stitched them around the removed write-word flops.
+  ``build/<level>/scan_chains.txt`` gives each chain's length and its first
+  and last flop. Some chains invert, since ``SDFH`` has only an inverted
+  output, and ``make scan-flush-<level>`` reports each chain's inversion.
 * TCK-domain flops and the reset synchronizer are not on the chains.
