@@ -310,6 +310,15 @@ Changes after RTL freeze
      - review finding D3 (*Design review*): the read and the bank term served
        no function
 
+   * - 3b0c892
+     - the outstanding-read table registers only bits 6:0 of its write word,
+       and the collar's functional write data above them is a constant 0;
+       made on release 1.1's lane layout by its own ECO stage, which also
+       stitches the scan chains around the removed flops (*Lane ECO for
+       review finding D4*)
+     - review finding D4 (*Design review*): bits 63:7 are never read in
+       function, so their 57 flops and 284 cells served no function
+
 The change of commit b3d6a76 leaves the lane with 50,940 cells at synthesis (54,133 before)
 and 9,405 registers (9,917). At its 62% utilization target the lane's die is
 now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline
