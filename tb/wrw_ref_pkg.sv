@@ -9,6 +9,7 @@ package wrw_ref_pkg;
   localparam int CONTEXTS = 64;            // chase contexts of a lane
   localparam int AHEAD_LIMIT = 4;          // WQEs of a queue issued and not yet released
   localparam int CHASE_LIMIT = 12;         // beat 0 to the next rreq_valid of the queue
+  localparam int EAGER_LINKS = 8;          // WQEs of a doorbell linked before the walker reads any
 
   // UNBIND LATENCY
   // From the transfer of beat 1 of the last WQE of a turn to the context's return to FREE, and from
@@ -61,6 +62,36 @@ package wrw_ref_pkg;
   localparam int BIST_IDLE_LIMIT = 6000;   // request to done from an idle walker
   localparam int STATUS_LAG_TCK = 8;
 
+  // RANDOM STREAM
+  // Every draw of the bench comes from this one generator, seeded from +seed. A seed given to $urandom
+  // reaches only the process that calls it in a simulator that keeps a generator for each process, and
+  // the bench draws from many processes.
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  longint random_draws = 0;
+  bit [31:0] random_signature = 32'h811C_9DC5;
+
+  function automatic void seed_random(int seed);
+    bit [63:0] mixed;
+    mixed = 64'(seed) + 64'h9E37_79B9_7F4A_7C15;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 31);
+    random_state = mixed == '0 ? 64'd1 : mixed;
+    random_draws = 0;
+    random_signature = 32'h811C_9DC5;
+  endfunction
+
+  function automatic bit [31:0] random_word();
+    bit [63:0] product;
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    product = random_state * 64'h2545_F491_4F6C_DD1D;
+    random_draws++;
+    random_signature = (random_signature ^ product[63:32]) * 32'h0100_0193;
+    return product[63:32];
+  endfunction
+
   // TAP CONTROLLER STATES
   typedef enum int {
     TAP_RESET, TAP_IDLE,
@@ -110,7 +141,7 @@ package wrw_ref_pkg;
   // PACKET BUILDERS
   // Every field that a packet does not use is filled with random bits.
   function automatic logic [127:0] filler();
-    return {$urandom(), $urandom(), $urandom(), $urandom()};
+    return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
   function automatic logic [127:0] doorbell_packet(int qid, logic [63:0] address, int count);
@@ -182,6 +213,7 @@ package wrw_ref_pkg;
     // HOST MEMORY
     host_wqe_t host[logic [57:0]];
     logic [57:0] linked[QUEUES][$];      // linked in host memory, not yet requested
+    int unlinked[QUEUES];                // announced behind the tail, linked when the walker nears them
     int posted[QUEUES];                  // announced by accepted doorbells, not yet requested
     logic [57:0] tail[QUEUES];
     bit has_tail[QUEUES];
@@ -234,6 +266,7 @@ package wrw_ref_pkg;
       host.delete();
       for (int qid = 0; qid < QUEUES; qid++) begin
         linked[qid].delete();
+        unlinked[qid] = 0;
         posted[qid] = 0;
         has_tail[qid] = 1'b0;
         tail[qid] = '0;
@@ -281,47 +314,58 @@ package wrw_ref_pkg;
     function logic [57:0] fresh_index();
       logic [57:0] index;
       serial++;
-      index = {$urandom(), serial[25:0]};
+      index = {random_word(), serial[25:0]};
       index[25] = 1'b0;
       return index;
     endfunction
 
     function logic [63:0] dangling_pointer();
       logic [63:0] pointer;
-      pointer = {$urandom(), $urandom()};
+      pointer = {random_word(), random_word()};
       pointer[31] = 1'b1;
       return pointer;
     endfunction
 
-    // Links count new WQEs behind the queue's tail and returns the doorbell address.
+    // Links count new WQEs behind the queue's tail and returns the doorbell address. Only the first
+    // EAGER_LINKS are linked at once, and the rest as the walker reads, since a long doorbell is
+    // mostly cut short by a core reset and its WQEs would cost the bench far more than the walker.
     function logic [63:0] link(int qid, int count);
       logic [63:0] first;
-      first = {$urandom(), $urandom()};
-      for (int number = 0; number < count; number++) begin
-        host_wqe_t wqe;
-        logic [57:0] index;
-        index = fresh_index();
-        wqe.qid = qid;
-        wqe.place = listed[qid];
-        listed[qid]++;
-        for (int word = 0; word < 16; word++)
-          wqe.data[32 * word +: 32] = $urandom();
-        wqe.data[63:0] = dangling_pointer();
-        wqe.data[95:64] = {5'd0, qid[10:0], 16'(linked[qid].size())};
-        host[index] = wqe;
-        if (has_tail[qid] && host.exists(tail[qid]))
-          host[tail[qid]].data[63:6] = index;
+      while (unlinked[qid] > 0)
+        link_next(qid);
+      first = {random_word(), random_word()};
+      for (int number = 0; number < count && number < EAGER_LINKS; number++) begin
+        link_next(qid);
         if (number == 0)
-          first[63:6] = index;
-        tail[qid] = index;
-        has_tail[qid] = 1'b1;
-        linked[qid].push_back(index);
+          first[63:6] = tail[qid];
       end
+      unlinked[qid] = count > EAGER_LINKS ? count - EAGER_LINKS : 0;
       return first;
     endfunction
 
+    function void link_next(int qid);
+      host_wqe_t wqe;
+      logic [57:0] index;
+      index = fresh_index();
+      wqe.qid = qid;
+      wqe.place = listed[qid];
+      listed[qid]++;
+      for (int word = 0; word < 16; word++)
+        wqe.data[32 * word +: 32] = random_word();
+      wqe.data[63:0] = dangling_pointer();
+      wqe.data[95:64] = {5'd0, qid[10:0], 16'(linked[qid].size())};
+      host[index] = wqe;
+      if (has_tail[qid] && host.exists(tail[qid]))
+        host[tail[qid]].data[63:6] = index;
+      tail[qid] = index;
+      has_tail[qid] = 1'b1;
+      if (unlinked[qid] > 0)
+        unlinked[qid]--;
+      linked[qid].push_back(index);
+    endfunction
+
     function int unannounced(int qid);
-      return linked[qid].size() - posted[qid];
+      return linked[qid].size() + unlinked[qid] - posted[qid];
     endfunction
 
     function int waiting(int qid);
@@ -398,11 +442,15 @@ package wrw_ref_pkg;
       logic [57:0] index;
       qid = int'(data[82:72]);
       index = data[63:6];
+
+      // The WQE after this one must be in host memory before this one's next pointer is read.
+      while (linked[qid].size() < 2 && unlinked[qid] > 0)
+        link_next(qid);
       entry.tag = int'(data[71:64]);
       entry.qid = qid;
       entry.index = index;
       entry.issued = cycle;
-      entry.data = {8{$urandom(), $urandom()}};
+      entry.data = {8{random_word(), random_word()}};
       entry.place = -1;
       entry.beats = 2'b00;
       if (data[95:83] != '0 || data[5:0] != '0)

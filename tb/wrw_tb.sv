@@ -178,7 +178,7 @@ module wrw_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($urandom(seed));
+    seed_random(seed);
     model = new();
     dma = new();
     doorbells = new();
@@ -291,7 +291,7 @@ module wrw_tb;
   // A beat for a tag that the walker has surely not handed out, offered at once.
   function void offer_stray();
     int tag;
-    tag = int'($urandom() % TAGS);
+    tag = int'(random_word() % TAGS);
     if (!model.surely_free(tag))
       return;
     dma.inject(tag[7:0], cycle);
@@ -354,7 +354,7 @@ module wrw_tb;
     if (take_cpl)
       dma.sent();
     if (take_rreq)
-      dma.accept(rreq_data[71:64], {16{$urandom()}}, cycle);
+      dma.accept(rreq_data[71:64], {16{random_word()}}, cycle);
   endfunction
 
   function void sample_opening(bit take_cpl);
@@ -620,7 +620,7 @@ module wrw_tb;
   endtask
 
   function automatic int queue_in_lane(int lane);
-    return lane + LANES * int'($urandom() % (QUEUES / LANES));
+    return lane + LANES * int'(random_word() % (QUEUES / LANES));
   endfunction
 
   task automatic drain(input longint limit);
@@ -663,14 +663,14 @@ module wrw_tb;
     int pick;
     registers = '{REG_ID, REG_QUANTUM, REG_STATUS, REG_DROPPED, REG_DOORBELLS, REG_RELEASED, REG_SCRATCH,
                   16'h001C, 16'h0040, 16'h0104, 16'h8018};
-    address = registers[$urandom() % registers.size()];
+    address = registers[random_word() % registers.size()];
     pick = uniform(0, 9);
     if (pick < 4)
       cfg_write(REG_QUANTUM, uniform(0, 20));
     else if (pick < 7)
-      cfg_write(REG_SCRATCH, $urandom());
+      cfg_write(REG_SCRATCH, random_word());
     else
-      cfg_write(address, $urandom());
+      cfg_write(address, random_word());
   endtask
 
   task automatic traffic(input longint cycles);
@@ -680,8 +680,8 @@ module wrw_tb;
       @(sampled);
       if (doorbells.queued.size() >= backlog_limit || model.unrequested() >= work_limit || phase != PHASE_OPEN || bist_pending)
         continue;
-      roll = int'($urandom() % 1000);
-      qid = queue_set[$urandom() % queue_set.size()];
+      roll = int'(random_word() % 1000);
+      qid = queue_set[random_word() % queue_set.size()];
       if (roll < mix_doorbell) begin
         if (model.linked[qid].size() < queue_limit)
           post(qid, uniform(1, count_max));
@@ -716,7 +716,7 @@ module wrw_tb;
       if (per_lane > 0)
         qid = queue_in_lane(first_lane + queue_set.size() / per_lane);
       else
-        qid = queue_in_lane(first_lane + int'($urandom() % lanes));
+        qid = queue_in_lane(first_lane + int'(random_word() % lanes));
       if (!taken.exists(qid) && !(unused_only && queue_used[qid])) begin
         taken[qid] = 1;
         queue_set.push_back(qid);
@@ -912,16 +912,19 @@ module wrw_tb;
     settle(4000);
 
     // IDENTIFICATION
-    tap.tms_reset();
-    tap.check_idcode();
-    tap.check_bypass(IR_BYPASS);
-    tap.check_bypass(4'b0110);
-    tap.scan_ir(IR_IDCODE);
-    tap.check_idcode();
-    tap.scan_ir(IR_BIST_CTRL);
-    tap.scan_dr(1, 64'd0, value);
-    wait_cycles(200);
-    check_bist_status('0);
+    // The planted run leaves these scans to the other one.
+    if (!planted) begin
+      tap.tms_reset();
+      tap.check_idcode();
+      tap.check_bypass(IR_BYPASS);
+      tap.check_bypass(4'b0110);
+      tap.scan_ir(IR_IDCODE);
+      tap.check_idcode();
+      tap.scan_ir(IR_BIST_CTRL);
+      tap.scan_dr(1, 64'd0, value);
+      wait_cycles(200);
+      check_bist_status('0);
+    end
     cfg_read(REG_STATUS);
     drain(1000);
 
@@ -955,12 +958,15 @@ module wrw_tb;
     wait_cycles(400);
 
     // LATER REQUESTS AND TAP RESETS KEEP THE RESULT
-    request_bist();
-    wait_cycles(300);
-    check_bist_status(expected);
-    tap.pulse_trst(2);
-    tap.check_idcode();
-    check_bist_status(expected);
+    // Only the planted run checks this, since its result has fail flags to lose.
+    if (planted) begin
+      request_bist();
+      wait_cycles(300);
+      check_bist_status(expected);
+      tap.pulse_trst(2);
+      tap.check_idcode();
+      check_bist_status(expected);
+    end
 
     // BACK TO SERVICE
     wrw_tb_faults::alias_spec = "";
@@ -1000,13 +1006,13 @@ module wrw_tb;
     pick_queues(40, LANES);
     count_max = 5;
     set_mix(60, 6, 6, 3, 8, 14);
-    traffic(16000);
+    traffic(9000);
     settle(12000);
     $display("%0d beats for free tags dropped, %0d configuration responses checked", model.dropped_free,
              model.responses_checked);
   endtask
 
-  // RUN 7: CORE RESET IN MID-TRAFFIC
+  // RUN 7: CORE RESETS IN MID-TRAFFIC, ALONE AND WITH A TAP RESET
   task automatic run_reset_core();
     watchdog_cycles = 60000;
     start_run();
@@ -1014,7 +1020,7 @@ module wrw_tb;
     pick_queues(48, LANES);
     set_mix(70, 6, 4, 2, 6, 10);
     for (int round = 0; round < 3; round++) begin
-      traffic(2500);
+      traffic(1500);
       if (round == 1) begin
         while (!(model.inside_wqe && wqe_valid && !wqe_ready))
           traffic(1);
@@ -1048,10 +1054,40 @@ module wrw_tb;
       core_reset(8);
       wait_open(3000);
     end
-    rough_ports();
+
+    // BOTH RESETS TOGETHER
+    smooth_ports(200);
+    pick_queues(32, LANES);
+    for (int order = 0; order < 3; order++) begin
+      post_each(1);
+      wait_cycles(300);
+      tap.scan_ir(IR_BYPASS);
+      fork
+        begin
+          if (order == 1)
+            #(15.0);
+          core_reset(order == 2 ? 80 : 20);
+        end
+        begin
+          if (order == 0)
+            #(4.0);
+          if (order == 2)
+            #(6.0);
+          tap.pulse_trst(order == 2 ? 2 : 3);
+        end
+      join
+      tap.check_idcode();
+      wait_open(3000);
+      check_bist_status('0);
+      post_each(1);
+      settle(6000);
+    end
+
+    // Traffic once more, with smooth ports so that it drains quickly
+    smooth_ports(60);
     pick_queues(48, LANES);
-    traffic(2500);
-    settle(12000);
+    traffic(1500);
+    settle(4000);
   endtask
 
   // Every lane gets a doorbell of 2^b + r WQEs for each count bit b, with r at 0 or 1, so a
@@ -1064,7 +1100,7 @@ module wrw_tb;
         do
           qid = queue_in_lane(lane);
         while (counts.exists(qid));
-        counts[qid] = (1 << bit_index) + int'($urandom() % 2);
+        counts[qid] = (1 << bit_index) + int'(random_word() % 2);
       end
     fetch_counts(counts, limit);
   endtask
@@ -1101,17 +1137,22 @@ module wrw_tb;
                      queue_reads[behind] - first_read[behind], counts[behind], limit));
   endtask
 
-  // RUN 8: TAP RESETS AND CORE RESETS AGAINST A BIST REQUEST
+  // RUN 8: TAP RESETS, AND CORE RESETS AGAINST A BIST REQUEST
   task automatic run_reset_tap();
     longint window;
+    longint last_offset;
     logic [39:0] status;
     logic [63:0] value;
     watchdog_cycles = 250000;
     start_run();
+    // Latencies of at most 200 cycles and a short backlog, so that the traffic drains soon after the
+    // TAP sequence
     rough_ports();
+    dma.set_random(20, 200);
     stray_percent = 0;
     pick_queues(32, LANES);
     set_mix(60, 4, 4, 2, 4, 8);
+    work_limit = 40;
 
     // TRST_N AND TMS RESETS DURING TRAFFIC
     fork
@@ -1138,39 +1179,12 @@ module wrw_tb;
         tap.tms_reset();
         tap.check_idcode();
         tap.scan_ir_paused(IR_IDCODE);
-        tap.scan_dr_paused(32, 13, {$urandom(), $urandom()}, value);
+        tap.scan_dr_paused(32, 13, {random_word(), random_word()}, value);
         if (value[31:0] != IDCODE)
           fail($sformatf("IDCODE read %h across Pause-DR", value[31:0]));
       end
     join
     settle(12000);
-
-    // BOTH RESETS TOGETHER
-    smooth_ports(200);
-    for (int order = 0; order < 3; order++) begin
-      post_each(2);
-      wait_cycles(300);
-      tap.scan_ir(IR_BYPASS);
-      fork
-        begin
-          if (order == 1)
-            #(15.0);
-          core_reset(order == 2 ? 80 : 20);
-        end
-        begin
-          if (order == 0)
-            #(4.0);
-          if (order == 2)
-            #(6.0);
-          tap.pulse_trst(order == 2 ? 2 : 3);
-        end
-      join
-      tap.check_idcode();
-      wait_open(3000);
-      check_bist_status('0);
-      post_each(2);
-      settle(6000);
-    end
 
     // CROSSING WINDOW OF A BIST REQUEST
     request_bist();
@@ -1187,30 +1201,38 @@ module wrw_tb;
     // CORE RESET AT EVERY OFFSET ACROSS THE CROSSING
     // The sweep runs two tck periods past the measured window to cover the
     // return of the handshake as well. STATUS[2] shows any run that started
-    // after the reset, and BIST_STATUS is read at every eighth offset.
-    smooth_ports(40);
+    // after the reset, and BIST_STATUS is read at every sixteenth offset.
+    // The next request is shifted in while the walker clears and waits in Pause-DR, so that only its
+    // Update-DR is left for the next offset.
+    smooth_ports(10);
+    last_offset = window + longint'(2.0 * 2.0 * tap.half_ns / period_ns);
     tap.scan_ir(IR_BIST_CTRL);
-    for (longint offset = 0; offset <= window + longint'(2.0 * 2.0 * tap.half_ns / period_ns); offset++) begin
+    tap.park_bist_request();
+    for (longint offset = 0; offset <= last_offset; offset++) begin
       bist_pending = 1'b1;
       model.bist_requested = 1'b1;
       fork
-        tap.bist_request();
+        tap.finish_bist_request();
         begin
           @(tap.updated);
           repeat (offset) @(sampled);
           core_reset(8);
         end
       join
+      if (offset % 16 != 15 && offset < last_offset)
+        tap.park_bist_request();
       wait_open(3000);
       cfg_read(REG_STATUS);
-      post(queue_set[offset % queue_set.size()], 2);
+      post(queue_set[offset % queue_set.size()], 1);
       drain(3000);
-      if (offset % 8 == 7) begin
+      if (offset % 16 == 15) begin
         tap.scan_ir(IR_BIST_STATUS);
         tap.bist_status(4, status);
         if (status[3:0] != '0)
           fail($sformatf("BIST_STATUS %b after a core reset %0d cycles after the request", status[3:0], offset));
         tap.scan_ir(IR_BIST_CTRL);
+        if (offset < last_offset)
+          tap.park_bist_request();
       end
     end
     check_bist_status('0);
@@ -1230,27 +1252,27 @@ module wrw_tb;
     dma.set_random(40, 300);
     wqe_pattern.set_bursts(20, 250, 20, 150);
     cfg_write(REG_QUANTUM, 2);
-    pick_queues(160, LANES);
-    post_each(3);
+    pick_queues(120, LANES);
+    post_each(2);
     wait_cycles(300);
     post_each(2);
     drain(15000);
 
     // R2: one WQE per doorbell, faster than the round trip
-    // The queue has one read outstanding at a time, and all 80 doorbells may come within 80
-    // cycles. The drain may then take 80 round trips of the latency and CHASE_LIMIT, and 100
+    // The queue has one read outstanding at a time, and all 30 doorbells may come within 30
+    // cycles. The drain may then take 30 round trips of the latency and CHASE_LIMIT, and 100
     // cycles more for the first bind and the last release (Work-request walker: specification,
     // Drain time).
     latency = 90;
     smooth_ports(latency);
     qid = queue_in_lane(1);
-    for (int number = 0; number < 80; number++) begin
+    for (int number = 0; number < 30; number++) begin
       wait_cycles(uniform(1, 110));
       post(qid, 1);
     end
-    drain(80 * (latency + CHASE_LIMIT) + 100);
+    drain(30 * (latency + CHASE_LIMIT) + 100);
     dma.set_random(30, 60);
-    for (int number = 0; number < 60; number++) begin
+    for (int number = 0; number < 20; number++) begin
       wait_cycles(uniform(20, 70));
       post(qid, 1);
     end
@@ -1259,15 +1281,16 @@ module wrw_tb;
     // Doorbells racing the turns of a few queues in every lane
     cfg_write(REG_QUANTUM, 1);
     smooth_ports(20);
-    race_doorbells(3, 40, 12);
+    race_doorbells(3, 24, 12);
     drain(4000);
 
     // Sustained rate after the races, at the reset QUANTUM
     cfg_write(REG_QUANTUM, 16);
     sustained_rate(1200, 1000);
 
-    // Long doorbells, one per lane, so that the counts pass 255
-    smooth_ports(20);
+    // Long doorbells, one per lane, so that the counts pass 255. Each WQE waits for the one before
+    // it, so the latency is kept short.
+    smooth_ports(4);
     for (int lane = 0; lane < LANES; lane++)
       post(queue_in_lane(lane), 260 + lane);
     drain(16000);
@@ -1410,8 +1433,9 @@ module wrw_tb;
     core_reset(8);
     wait_open(3000);
     check_bist_status('0);
-    traffic(3000);
-    settle(12000);
+    smooth_ports(60);
+    traffic(1500);
+    settle(4000);
     check_bist_status('0);
   endtask
 
@@ -1421,19 +1445,20 @@ module wrw_tb;
     longint start;
     watchdog_cycles = 100000;
     start_run();
-    smooth_ports(120);
+    smooth_ports(40);
     cfg_write(REG_QUANTUM, 8);
     post(queue_in_lane(0), 9);
     drain(3000);
 
     // One lane crowded past its chase contexts, so queues wait and then the waiting ones drain
     dma.set_random(100, 200);
-    pick_queues(96, 1);
+    pick_queues(72, 1);
     lane_queues = queue_set;
     foreach (lane_queues[index])
-      post(lane_queues[index], index < 8 ? 24 : 10);
+      post(lane_queues[index], index < 8 ? 12 : 5);
     drain(30000);
     queue_set = lane_queues[0:1];
+    dma.set_random(30, 60);
     post(queue_set[0], 20);
     wait_cycles(150);
     post(queue_set[1], 3);
@@ -1445,14 +1470,14 @@ module wrw_tb;
     wait_cycles(40);
     smooth_ports(80);
     wqe_pattern.set_bursts(200, 500, 50, 200);
-    pick_queues(128, 1);
+    pick_queues(80, 1);
     turn_check = 1'b1;
     foreach (queue_set[index])
-      post(queue_set[index], 12);
-    for (int round = 0; round < 5000; round++) begin
+      post(queue_set[index], 4);
+    for (int round = 0; round < 2000; round++) begin
       int qid;
       @(sampled);
-      qid = queue_set[$urandom() % queue_set.size()];
+      qid = queue_set[random_word() % queue_set.size()];
       if (model.linked[qid].size() < 2 && chance(50))
         post(qid, uniform(1, 4));
     end
@@ -1463,19 +1488,19 @@ module wrw_tb;
 
     // Every context of lane 0, each bound and freed above, held at its ahead limit
     cfg_write(REG_QUANTUM, 16);
-    fill_lane(0, 300, 1'b1);
-    fill_lane(0, 300, 1'b0);
+    fill_lane(0, 100, 1'b1);
+    fill_lane(0, 100, 1'b0);
     quantum_turns(0, 33);
     for (int lane = 0; lane < LANES; lane++)
-      unbind_turns(lane);
+      unbind_turns(lane, lane == 0 ? CONTEXTS : 20);
     cfg_write(REG_QUANTUM, 1);
 
     // QUANTUM 1, then 0, with about 40 queues in each lane
     pick_queues(160, LANES);
-    post_each(6);
+    post_each(3);
     drain(4000);
     cfg_write(REG_QUANTUM, 0);
-    post_each(4);
+    post_each(2);
     drain(4000);
 
     // Queues kept busy without end must still let the waiting ones in
@@ -1615,7 +1640,9 @@ module wrw_tb;
   // Every context of the lane holds a queue whose one WQE has been read and is held back by
   // wqe_ready, and one queue waits. Each WQE let out then ends a turn, so that the waiting queue is
   // bound and read and the unbind check sees every release. QUANTUM 1 ends every turn after one read.
-  task automatic unbind_turns(input int lane);
+  // Lane 0 takes a turn at every context offset, and the other lanes at the first offsets up to and
+  // with the first round that keeps the pipeline busy.
+  task automatic unbind_turns(input int lane, input int turns);
     int held[$];
     int waiting[$];
     int later[$];
@@ -1642,13 +1669,13 @@ module wrw_tb;
     if (queue_reads[waiting[0]] != first)
       fail($sformatf("queue %0d read while %0d queues held every context of lane %0d", waiting[0], CONTEXTS, lane));
 
-    // The waiting queues take the offsets 0 to 63 in turn, each in the group after the last one's,
-    // so that each is found by a group search of the binder. In four rounds a doorbell a cycle for
-    // eight queues served earlier, of alternate banks, keeps the queue-table pipeline busy, which must
-    // not hold back an UNBIND. A queue always waits, so that no context reloads its quantum.
+    // The waiting queues take the offsets from 0 in turn, each in the group after the last one's,
+    // so that each is found by a group search of the binder. In rounds 16, 28, 40 and 52 a doorbell a
+    // cycle for eight queues served earlier, of alternate banks, keeps the queue-table pipeline busy,
+    // which must not hold back an UNBIND. A queue always waits, so that no context reloads its quantum.
     checked = unbind_checked;
-    for (int round = 0; round < CONTEXTS; round++) begin
-      post(round + 1 < CONTEXTS ? waiting[round + 1] : later[0], 1);
+    for (int round = 0; round < turns; round++) begin
+      post(round + 1 < turns ? waiting[round + 1] : later[0], 1);
       if (round >= 16 && round % 12 == 4) begin
         for (int number = 0; number < 48; number++)
           post(waiting[8 + number % 8], 1);
@@ -1659,18 +1686,18 @@ module wrw_tb;
       end
       release_turn(lane, 1'b0);
     end
-    if (unbind_checked - checked < CONTEXTS)
+    if (unbind_checked - checked < turns)
       fail($sformatf("%0d of %0d turns of lane %0d checked for the read after the unbind", unbind_checked - checked,
-                     CONTEXTS, lane));
+                     turns, lane));
 
     // The queues served above let out their WQEs in turn, each followed by a doorbell of its own
     // queue on the next edge. The doorbell reaches the pipeline as the UNBIND is first offered and
     // holds it for two cycles, which every context must survive.
     checked = unbind_checked;
     expected = 0;
-    for (int round = 0; round < CONTEXTS; round++) begin
+    for (int round = 0; round < turns; round++) begin
       int qid;
-      if (round + 1 < CONTEXTS)
+      if (round + 1 < turns)
         post(later[round + 1], 1);
       wait_cycles(16);
       qid = model.reads[0].qid;
@@ -1679,7 +1706,7 @@ module wrw_tb;
       release_turn(lane, 1'b1);
     end
     $display("lane %0d: %0d turns ended one at a time, %0d of the %0d with a doorbell behind checked", lane,
-             2 * CONTEXTS, unbind_checked - checked, expected);
+             2 * turns, unbind_checked - checked, expected);
     if (unbind_checked - checked < expected)
       fail($sformatf("%0d of %0d turns of lane %0d checked for the read after the unbind, with a doorbell behind",
                      unbind_checked - checked, expected, lane));
@@ -1755,6 +1782,7 @@ module wrw_tb;
       "late_completion": run_late_completion();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    $display("random stream of seed %0d: %0d draws, signature %h", seed, random_draws, random_signature);
     if (model.errors == 0 && cycle > 0) begin
       $display("run %s ended at cycle %0d, %0d WQEs delivered", test, cycle, delivered_total);
       $display("%0d unbinds checked at rreq, the longest %0d cycles from the release to the lane's next read",

@@ -1,12 +1,14 @@
 // Models of the walker's neighbours: DMA engine, doorbell source and ready generators.
 package wrw_tb_pkg;
 
+  import wrw_ref_pkg::random_word;
+
   function automatic int uniform(int low, int high);
-    return low + int'($urandom() % (high - low + 1));
+    return low + int'(random_word() % (high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
-    return int'($urandom() % 100) < percent;
+    return int'(random_word() % 100) < percent;
   endfunction
 
   // DMA ENGINE
@@ -76,8 +78,8 @@ package wrw_tb_pkg;
     function void inject(logic [7:0] tag, longint cycle);
       beat_t stray;
       stray.tag = tag;
-      stray.beat = $urandom() % 2;
-      stray.data = {8{$urandom()}};
+      stray.beat = random_word() % 2;
+      stray.data = {8{random_word()}};
       stray.due = cycle;
       stray.free_tag = 1'b1;
       pending.push_back(stray);
@@ -101,7 +103,7 @@ package wrw_tb_pkg;
           due.push_back(index);
       if (due.size() == 0)
         return;
-      pick = due[$urandom() % due.size()];
+      pick = due[random_word() % due.size()];
       offer = pending[pick];
       pending.delete(pick);
       offering = 1'b1;

@@ -201,7 +201,7 @@ module wrw_tb_tap (
   // INSTRUCTIONS
   task automatic check_idcode();
     logic [63:0] value;
-    scan_dr(32, {$urandom(), $urandom()}, value);
+    scan_dr(32, {random_word(), random_word()}, value);
     if (value[31:0] != IDCODE)
       fail($sformatf("IDCODE read %h", value[31:0]));
   endtask
@@ -209,7 +209,7 @@ module wrw_tb_tap (
   task automatic check_bypass(input logic [3:0] code);
     logic [63:0] pattern;
     logic [63:0] value;
-    pattern = {32'd0, $urandom()};
+    pattern = {32'd0, random_word()};
     scan_ir(code);
     scan_dr(33, pattern, value);
     if (value[0] != 1'b0 || value[32:1] != pattern[31:0])
@@ -222,6 +222,29 @@ module wrw_tb_tap (
     scan_dr(1, 64'd1, value);
     if (value[0] != 1'b0)
       fail("BIST_CTRL captured 1");
+  endtask
+
+  // The same request in two parts: the bit is shifted in and the controller waits in Pause-DR, and
+  // the second part goes on through Update-DR.
+  task automatic park_bist_request();
+    bit out;
+    if (state == TAP_RESET)
+      move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    step(1'b1, 1'b1, out);
+    move(1'b0);
+    if (out != 1'b0)
+      fail("BIST_CTRL captured 1");
+  endtask
+
+  task automatic finish_bist_request();
+    if (state != TAP_PAUSE_DR)
+      fail($sformatf("a parked request finished from %s", state.name()));
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
   endtask
 
   // Reads the low bits of BIST_STATUS; BIST_STATUS must already be the instruction.
