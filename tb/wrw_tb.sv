@@ -1241,6 +1241,93 @@ module wrw_tb;
   endtask
 
   // RUN 9: DIRECTED CASES
+  // UNBIND AGAINST THE DOORBELLS OF ITS LANE
+  // Queue first of a lane ends a turn of one WQE while a doorbell of its own queue and, one cycle
+  // ahead of it, a doorbell of second (the same bank) reach the queue-table pipeline. The own
+  // doorbell is swept from 3 cycles before to 3 cycles after the transfer of beat 1 of first's WQE,
+  // one turn a step. At 0 it is in stage 1 when the UNBIND is first offered, and second's doorbell
+  // is in stage 2. At +1 it is in stage 0. Every step must read the new WQE of first from its
+  // doorbell's address, exactly once.
+  task automatic unbind_doorbell_sweep(input int lane);
+    int first;
+    int second;
+    int reached[int];
+    longint start;
+    longint release_at;
+    longint doorbell_at;
+    first = lane + LANES * 1;
+    second = lane + LANES * 3;
+    smooth_ports(30);
+    for (int offset = -3; offset <= 3; offset++) begin
+      int own_step;
+      own_step = 5 + offset;
+
+      // One WQE of first read and held at the WQE port
+      wqe_pattern.force_value = 0;
+      post(first, 1);
+      start = cycle;
+      while (!(doorbells.idle() && model.unrequested() == 0 && dma.idle()) && cycle - start < 3000)
+        @(sampled);
+      wait_cycles(20);
+
+      // wqe_ready rises after step 4, so beat 0 is transferred at step 5 and beat 1 at step 6.
+      // A doorbell posted after step n is transferred at step n + 1.
+      release_at = -1;
+      doorbell_at = -1;
+      start = cycle;
+      for (int step = 0; step <= 12; step++) begin
+        @(sampled);
+        if (last_release > start && release_at < 0) begin
+          release_at = last_release;
+          wqe_pattern.force_value = -1;
+        end
+        if (step == 4)
+          wqe_pattern.force_value = 1;
+        if (step == own_step - 1)
+          post(second, 1);
+        if (step == own_step)
+          post(first, 1);
+        if (step == own_step + 1)
+          doorbell_at = lane_doorbell_at[lane];
+      end
+      if (release_at < 0)
+        fail($sformatf("beat 1 of queue %0d's WQE not transferred in step %0d of the sweep", first, offset));
+      else begin
+        $display("queue %0d: own doorbell %0d cycles after the release, queue %0d's one cycle before it",
+                 first, doorbell_at - release_at, second);
+        reached[int'(doorbell_at - release_at)] = 1;
+      end
+      drain(3000);
+    end
+    if (!reached.exists(0) || !reached.exists(1))
+      fail($sformatf("the sweep of queue %0d did not place its own doorbell both 0 and 1 cycles after the release",
+                     first));
+  endtask
+
+  // FORWARD AGAINST AN ISSUE OF THE SAME CONTEXT
+  // A queue walks a list of 6 WQEs, one read at a time, and a doorbell of one more WQE is swept over
+  // 32 consecutive cycles, about one round trip, after the transfer of its second read. The forward reads the context's
+  // count a cycle after the doorbell's compute stage and writes it a cycle later. In some step the
+  // context's next read comes due inside those two cycles, and the context must issue it only after
+  // the update. Every step must fetch the 7 WQEs once, in list order, with none read past the list.
+  task automatic forward_issue_sweep(input int lane);
+    int qid;
+    longint first;
+    qid = lane + LANES * 5;
+    smooth_ports(20);
+    for (int delay = 0; delay < 32; delay++) begin
+      first = queue_reads[qid];
+      post(qid, 6);
+      while (queue_reads[qid] < first + 2)
+        @(sampled);
+      wait_cycles(delay);
+      post(qid, 1);
+      drain(3000);
+      if (queue_reads[qid] != first + 7)
+        fail($sformatf("queue %0d read %0d WQEs for 7 posted in step %0d", qid, queue_reads[qid] - first, delay));
+    end
+  endtask
+
   task automatic run_review();
     int qid;
     int latency;
@@ -1304,6 +1391,11 @@ module wrw_tb;
     drain(3000);
     if (chase_max > CHASE_LIMIT)
       fail($sformatf("chase loop took %0d cycles, more than %0d", chase_max, CHASE_LIMIT));
+
+    // Cases of the protocol models: an UNBIND against the doorbells of its lane, and a doorbell's
+    // forward against an issue of the same context
+    unbind_doorbell_sweep(0);
+    forward_issue_sweep(0);
     revisit(4000);
     check_registers();
   endtask
