@@ -358,9 +358,19 @@ Review cases for the bench
 
 Each counterexample of a planted fault, the finding of rule 1 and the state
 that rule 5 is about are given below as cases for the bench's ``review`` run.
-The last two cases are proposed for the bench and are not yet in it. Each was
-run once as a task in a copy of the bench, on the RTL of commit e5bcad2 and
-with the sign-off's simulator, and passed. A probe in that copy showed the
+The last two cases are in the bench's ``review`` run, as the tasks
+``unbind_doorbell_sweep`` and ``forward_issue_sweep`` on lane 0 (commit
+98efb42), where they pass. We planted faults 10 and 11 in copies of the RTL of
+that commit, an UNBIND that ignores stage 1 (``unbind_blocked`` without its
+stage-1 term) and a context that issues during its forward
+(``eligible`` without ``forward_hold``). The sign-off's bench run failed on
+both. The first failed ``review``, both ``random`` runs and ``quantum`` at the
+ports (a read of a wrong list address, and 64 WQEs never requested). The
+second failed ``review``, ``reset_core`` and ``random`` with ``seed=1`` on a
+context assertion, and ``random`` with ``seed=2`` and ``bist_traffic`` at
+the ports (a read past the end of a list). Before they went into the bench,
+both cases had been run once in a copy of it, on the RTL of commit e5bcad2
+with the sign-off's simulator. A probe in that copy showed the
 first case offer the UNBIND with queue 4's doorbell in stage 1 and queue 12's
 in stage 2 (d = 0), and with queue 4's in stage 0 (d = 1), and then launch it
 past queue 4's doorbell in stage 2. The second case held a ready context for
