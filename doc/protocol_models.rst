@@ -364,7 +364,7 @@ The last two cases are in the bench's ``review`` run, as the tasks
 that commit, an UNBIND that ignores stage 1 (``unbind_blocked`` without its
 stage-1 term) and a context that issues during its forward
 (``eligible`` without ``forward_hold``). The sign-off's bench run failed on
-both. The first failed ``review``, both ``random`` runs and ``quantum`` at the
+both. The first failed ``review``, ``random`` with ``seed=2`` and ``quantum`` at the
 ports (a read of a wrong list address, and 64 WQEs never requested). The
 second failed ``review``, ``reset_core`` and ``random`` with ``seed=1`` on a
 context assertion, and ``random`` with ``seed=2`` and ``bist_traffic`` at
