@@ -58,8 +58,36 @@ bench-seeds-$(1): $(BENCH_SEEDS_DIR)/$(1)/files.f
 endef
 $(foreach configuration,rtl $(BENCH_SEEDS_STAGES),$(eval $(call bench_seeds_runs,$(configuration))))
 
+# THE SAME RUNS IN VERILATOR
+# The sign-off's simulator, with each run's start and the bench's seed drawn from its +seed. The runs are laid
+# out as the batch runs are, and their streams are compared with the RTL's above.
+BENCH_SEEDS_VERILATOR := $(BENCH_SEEDS_DIR)/verilator
+
+$(BENCH_SEEDS_VERILATOR)/bench: $(BENCH_SEEDS_DIR)/rtl/files.f
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_SIM_JOBS) \
+	  --top-module wrw_tb --Mdir $(@D)/obj -o $(abspath $@) -f $< > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-seeds-verilator
+bench-seeds-verilator: $(BENCH_SEEDS_VERILATOR)/bench
+	rm -rf $(BENCH_SEEDS_VERILATOR)/runs
+	mkdir -p $(BENCH_SEEDS_VERILATOR)/runs
+	$(PYTHON) scripts/bench_seeds.py plusargs --runs $(BENCH_SEEDS_RUNS) | nl -v 0 -w 1 -s ' ' \
+	  > $(BENCH_SEEDS_VERILATOR)/runs/rows.txt
+	@while read -r index plusargs; do \
+	  seed=$${plusargs##*+seed=}; \
+	  mkdir -p $(BENCH_SEEDS_VERILATOR)/runs/rows/$$index; \
+	  $< +verilator+seed+$$seed +verilator+rand+reset+2 $$plusargs > $(BENCH_SEEDS_VERILATOR)/runs/rows/$$index/stdout 2>&1; \
+	  echo "$$index V EXIT status=$$?" >> $(BENCH_SEEDS_VERILATOR)/runs/records.txt; \
+	done < $(BENCH_SEEDS_VERILATOR)/runs/rows.txt
+	$(PYTHON) scripts/bench_seeds.py check $(BENCH_SEEDS_VERILATOR)/runs --runs $(BENCH_SEEDS_RUNS) \
+	  --reference $(BENCH_SEEDS_DIR)/rtl/runs > $(BENCH_SEEDS_VERILATOR)/check.txt; \
+	  status=$$?; cat $(BENCH_SEEDS_VERILATOR)/check.txt; exit $$status
+
 .PHONY: bench-seeds bench-seeds-fault
-bench-seeds: bench-seeds-rtl $(addprefix bench-seeds-,$(BENCH_SEEDS_STAGES))
+bench-seeds: bench-seeds-rtl bench-seeds-verilator $(addprefix bench-seeds-,$(BENCH_SEEDS_STAGES))
 
 # A copy of the bench that seeds its generator with 1 whatever +seed says. The check must fail on two seeds
 # of the chase run and name the shared stream.
