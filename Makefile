@@ -57,6 +57,7 @@ model:
 	$(MAKE) -C model
 
 include scripts/checks.mk
+include scripts/bench_seeds.mk
 include scripts/handoff.mk
 include scripts/bist_hier.mk
 include scripts/collar.mk
@@ -161,7 +162,7 @@ CI_CHECK_JOBS := 4
 # Other make files add their checks and fault cases here.
 CI_CHECKS += check-floorplan check-floorplan-fault slvt-share slvt-share-fault check-views check-views-fault \
   reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault \
-  flat-timing flat-timing-fault
+  flat-timing flat-timing-fault bench-seeds-rtl bench-seeds-verilator bench-seeds-fault
 
 # Lines that a passing job prints, from sign-off runs and from the own checks
 CI_SIGNOFF_LINES := '^(PASS|FAIL|OPEN|N/A|LOCK|SIGNOFF) '
@@ -250,7 +251,7 @@ SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
   equivalence-all flat-timing flat-timing-endpoint-fault budget-table budget-table-fault check-collars bist-hierarchy \
-  check-bist-map check-handoff-views handoff-sdc-fault
+  check-bist-map check-handoff-views handoff-sdc-fault bench-seeds bench-seeds-fault
 
 .PHONY: signoff
 signoff: ci-flow

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added C1 to C4, and
-findings on the lane RTL and the bench added D1 to D4. Each row gives the
+findings on the RTL and the bench added D1 to D5. Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``
 of the top testbench), model or sign-off run that covers it.
 
@@ -198,3 +198,15 @@ of the top testbench), model or sign-off run that covers it.
      - Equivalence of the ECO layout with the resynthesized RTL, the frozen
        layout check against release 1.1's lane, the scan flush through the
        new chains at every level, and the BIST run on the final netlists.
+   * - D5
+     - The reorder's six-entry beat FIFO fills in pairs from entry 0 after
+       every reset, because beat 0 and beat 1 of a slot are fetched on
+       consecutive cycles and both pointers reset together. Entries 0, 2 and
+       4 only ever hold a beat 0 and entries 1, 3 and 5 a beat 1, so the six
+       stored last flags are constants and ``fifo_head_last`` equals the
+       read pointer's low bit. The flags serve no function. Reorder mutants
+       25 and 109 lie in them.
+     - low
+     - Open. No change in release 1.2, whose reorder is release 1.0's.
+     - Reorder mutants (25 survives with the reason, and the sign-off proves
+       109 equivalent).
