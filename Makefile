@@ -197,6 +197,10 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	$(call ci_job,$*.function,nice -n $(CI_FUNCTION_NICE) signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) \
 	  -j $(CI_CORES_$*) --out $(SIGNOFF_CI)/$*.function,$(CI_SIGNOFF_LINES))
 
+# The lane's configuration includes the list of cells that its ECO stage removed, so its function job waits
+# for its flow.
+ci-function-wrw_lane: ci-flow-wrw_lane
+
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 # Each level's flow is one make, so that no two makes write the stamps of one level. It also takes the base
