@@ -10,6 +10,8 @@ import sys
 import klayout.db as kdb
 
 BOUNDARY_LAYER = (235, 0)
+SMALL_UM = 2.0
+MARGIN_UM = 0.6                      # the deck's margin around a window
 
 
 def fail(text):
@@ -17,23 +19,34 @@ def fail(text):
 
 
 def window_of(path, pitch_x, pitch_y):
-    """The window that a clip of the deck covers, from the median centre of its shapes. A clip keeps
-    whole shapes that reach into it, so long wires stick out, but most shapes lie inside."""
+    """The window that a clip of the deck covers. A clip holds every shape that touches the window widened
+    by the deck's margin, whole, and the shapes of one tap cell nearby. Of the windows around the middle of
+    the small shapes, the one whose widened box touches most of them is taken, since over a macro a window
+    holds few cells and most of its shapes lie in the margin."""
     layout = kdb.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    xs, ys = [], []
+    boxes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY_LAYER:
             continue
         for shape in top.shapes(index).each():
-            box = shape.bbox()
-            xs.append((box.left + box.right) / 2 * layout.dbu)
-            ys.append((box.bottom + box.top) / 2 * layout.dbu)
-    if not xs:
-        fail(f"{path} holds no shapes")
-    return int(statistics.median(xs) // pitch_x), int(statistics.median(ys) // pitch_y)
+            box = shape.dbbox()
+            if box.width() < SMALL_UM and box.height() < SMALL_UM:
+                boxes.append(box)
+    if not boxes:
+        fail(f"{path} holds no small shapes")
+    column = int(statistics.median(box.center().x for box in boxes) // pitch_x)
+    line = int(statistics.median(box.center().y for box in boxes) // pitch_y)
+
+    def touching(square):
+        zone = kdb.DBox(square[0] * pitch_x, square[1] * pitch_y, (square[0] + 1) * pitch_x,
+                        (square[1] + 1) * pitch_y).enlarged(MARGIN_UM, MARGIN_UM)
+        return sum(1 for box in boxes if box.touches(zone))
+
+    around = [(column + i, line + j) for i in (-1, 0, 1) for j in (-1, 0, 1) if column + i >= 0 and line + j >= 0]
+    return max(around, key=touching)
 
 
 def die_of(path):
@@ -67,7 +80,7 @@ def main():
         lines = math.ceil(height / arguments.window_um - 1e-6)
         windows = {window_of(clip, width / columns, height / lines) for clip in clips}
         if len(windows) != len(clips):
-            fail(f"{run}: {len(clips)} clips fall into {len(windows)} windows")
+            fail(f"{run}: {len(clips)} clips fall into {len(windows)} windows, so a window was not told apart")
         figures = drc["figures"]
         level = data["name"]
         union.setdefault(level, (columns * lines, set()))[1].update(windows)
