@@ -407,6 +407,68 @@ cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+c749d6f, in a folder beside the locked limits, with ``build/`` empty. It
+rebuilt release 1.0's layouts from commit c239633, ran release 1.1's and
+release 1.2's lane ECO stages and the top's ECO stage on them, ran the whole
+sign-off of each level with the release bars, one after the other, then the
+project's own checks, and wrote the README's table of targets and the
+measured budget tables. It ended with exit 0 after 5,592 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 30 passed (frozen among them: cells added 8, removed
+       341, resized 0, moved 0, nets rerouted 375); not applicable: antenna,
+       rebuilt, levels, faults
+     - about 1,450 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 646 s
+   * - wrw_top
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 1,821 s
+   * - own checks
+     - every check passed and every fault case failed as it must, the new
+       ones included: flat timing with a doorbell input unconstrained and
+       with ``tck`` held, the budget table with a late WQE launch, and the
+       bench with ``+seed`` ignored; the bench on seeds 11 to 13 passed on the
+       RTL under both simulators and on both netlists (45 runs each)
+     - about 1,390 s
+
+Figures of the run: setup at SS lane +3.7 ps, reorder +34.5 ps, top
++23.9 ps, flat +12.2 ps; hold lane +8.9 ps, reorder +6.3 ps, top +10.0 ps,
+flat +7.5 ps; lane 50,559 cells at synthesis; top power 387.09 mW; DRC 0
+judged markers at every level. The lane's time counts from the end of the
+flow, which the log does not date, so it is an estimate. A CI run
+(``.ci/run``) on a clean clone of commit c749d6f with an empty HOME passed in
+969 s beside it. The README with the written table was then committed, and
+``make check-target-table`` on it against the release run's build found all
+33 rows as the build gives them.
+
+A first release run on commit d59ce69 was stopped after a few minutes,
+because a CI run of the same commit failed at once: the lane's function job
+read the lane's sign-off configuration before the ECO stage had written the
+except list that it includes. Commit c749d6f makes that job wait for the
+lane's flow.
+
+The run record was renewed before the release with the sign-off's record
+option from runs of the size, placement, routing, power, slack, exceptions,
+constrained and bench checks at each level. The top's power figure was kept
+at release 1.1's 387.353 mW, since that partial top run found no run of the
+reorder to take its power from and counted it by its Liberty alone (225.4
+mW). The release run gave 387.09 mW.
+
 Release 1.1
 -----------
 
