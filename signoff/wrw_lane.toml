@@ -1,22 +1,10 @@
-include = ["signoff/wrw_lane.limits.toml", "build/wrw_lane/eco_write_word_frozen.toml"]
+include = "signoff/wrw_lane.limits.toml"
 design = "designs/wrw_lane.json"
 
 [files]
 synth = "build/wrw_lane/synth.v"
 def = "build/wrw_lane/final.def"
 gds = "build/wrw_lane/final.gds"
-
-# RELEASE 1.2
-# The lane is release 1.1's lane, rebuilt by make (release 1.0 from its commit, then release 1.1's ECO stage),
-# with review finding D4 applied by this release's ECO stage. The registers of the unused write-word bits and
-# every cell that served only them are removed, so the cells that stay keep their places and the clock tree
-# keeps its cells, with the removed cells, which the ECO stage lists in the included file, excepted. Wires
-# change on the partition's own layers (M1 to M6), so only the layers above them stay as they were.
-[frozen]
-start = "build/wrw_lane/eco_unbind.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "review finding D4: the write word's bits 63:7, their enable gates, inverters and hold buffers are removed, the collar inputs tied, and the scan chains stitched around them"
 
 # MEMORIES
 # Our own models carry the pin names of the LEF views. The kit's register-file models have other ports.

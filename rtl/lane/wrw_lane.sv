@@ -146,6 +146,7 @@ module wrw_lane
   wrw_lane_dbl_queue u_dbl_queue (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
     .check_enable (check_enable),
     .open         (bist_cleared && !hold),
     .dbl_valid    (dbl_valid),
@@ -164,6 +165,7 @@ module wrw_lane
   wrw_lane_qtab_pipe u_qtab_pipe (
     .clk                     (clk),
     .rst_n                   (rst_n_q),
+    .scan_en                 (scan_en),
     .check_enable            (check_enable),
     .hold                    (hold),
     .db_valid                (db_valid),
@@ -213,6 +215,7 @@ module wrw_lane
 
   wrw_lane_qtab u_qtab (
     .clk              (clk),
+    .scan_en          (scan_en),
     .bist_sel         (bist_sel),
     .bank_ce          (bank_ce),
     .bank_we          (bank_we),
@@ -249,6 +252,7 @@ module wrw_lane
   wrw_lane_ctx_array #(.CONTEXT_COUNT(CONTEXT_COUNT)) u_ctx (
     .clk                     (clk),
     .rst_n                   (rst_n_q),
+    .scan_en                 (scan_en),
     .check_enable            (check_enable),
     .cfg_quantum             (cfg_quantum),
     .rel_valid               (rel_valid),
@@ -319,6 +323,7 @@ module wrw_lane
   wrw_lane_ort u_ort (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .scan_en       (scan_en),
     .hdr_valid     (hdr_valid),
     .hdr_ridx      (hdr_ridx),
     .hdr_next      (hdr_next),

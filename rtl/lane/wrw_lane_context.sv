@@ -4,6 +4,7 @@ module wrw_lane_context
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  check_enable,
   input  logic [7:0]            quantum_load,
   input  logic                  waiting_any,
@@ -131,17 +132,43 @@ module wrw_lane_context
             && !outstanding_base && ahead_base < 3'd4 && quantum_base != '0;
     end
 
-  // DATAPATH
+  // QUEUE AND POINTER CLOCK GATES
+  // Queue index and pointer change only on a BIND, a forwarded doorbell or a
+  // header, so each takes its own gated clock and loads without a hold path.
+  logic pointer_load;
+  logic qidx_clk;
+  logic pointer_clk;
+
+  assign pointer_load = load || (forward && forward_pointer_load) || chain;
+
+  wrw_clock_gate u_qidx_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load),
+    .test_enable (scan_en),
+    .clk_gated   (qidx_clk)
+  );
+
+  wrw_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || pointer_load),
+    .test_enable (scan_en),
+    .clk_gated   (pointer_clk)
+  );
+
+  always_ff @(posedge qidx_clk)
+    qidx <= update_qidx;
+
   // A tail read clears pointer_valid, and its header leaves the pointer to a doorbell that came meanwhile.
-  always_ff @(posedge clk) begin
-    if (load)
-      qidx <= update_qidx;
+  always_ff @(posedge pointer_clk)
     if (load)
       pointer <= update_pointer;
     else if (forward && forward_pointer_load)
       pointer <= forward_pointer;
-    else if (chain)
+    else
       pointer <= header_next;
+
+  // DATAPATH
+  always_ff @(posedge clk) begin
     pointer_valid <= issue ? pointer_valid && !tail : pointer_valid_base;
     remaining <= issue ? remaining - COUNT_BITS'(1) : remaining_base;
     outstanding <= issue || outstanding_base;

@@ -6,6 +6,7 @@ module wrw_lane_ctx_array
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   input  logic                                    check_enable,
 
   // LANE INPUTS
@@ -94,6 +95,7 @@ module wrw_lane_ctx_array
     wrw_lane_context u_context (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .scan_en              (scan_en),
       .check_enable         (check_enable),
       .quantum_load         (quantum_load),
       .waiting_any          (waiting_any),

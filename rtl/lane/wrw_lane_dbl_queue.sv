@@ -4,6 +4,7 @@ module wrw_lane_dbl_queue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  check_enable,
   input  logic                  open,
 
@@ -55,12 +56,23 @@ module wrw_lane_dbl_queue
   logic [1:0]            read_slot;
   logic [2:0]            count;
 
-  always_ff @(posedge clk)
-    if (push) begin
-      entry_qidx[write_slot] <= in_qidx;
-      entry_addr[write_slot] <= in_addr;
-      entry_count[write_slot] <= in_count;
+  // Each entry has its own gated clock, which runs only when the entry is written.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic entry_clk;
+
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (push && write_slot == 2'(slot))),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_qidx[slot] <= in_qidx;
+      entry_addr[slot] <= in_addr;
+      entry_count[slot] <= in_count;
     end
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin

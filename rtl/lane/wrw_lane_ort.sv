@@ -4,6 +4,7 @@ module wrw_lane_ort
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // HEADER PORT
   input  logic                 hdr_valid,
@@ -61,15 +62,24 @@ module wrw_lane_ort
       write_valid_q <= write_valid;
 
   // Entry: context [5:0], tail [6].
-  always_ff @(posedge clk)
-    if (write_valid) begin
-      write_ridx_q <= write_ridx;
-      write_word <= {write_tail, write_context};
-    end
+  logic write_clk;
+
+  wrw_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_valid),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_ridx_q <= write_ridx;
+    write_word <= {write_tail, write_context};
+  end
 
   // TABLE
   wrw_mem_64x64 u_table (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .func_ren   (hdr_valid_q),
     .func_raddr (hdr_ridx_q),
@@ -98,9 +108,30 @@ module wrw_lane_ort
       apply_valid <= read_valid;
     end
 
-  always_ff @(posedge clk) begin
+  // Each stage's index and next pointer load only behind a valid header.
+  logic read_clk;
+  logic apply_clk;
+
+  wrw_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || hdr_valid_q),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  wrw_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_valid),
+    .test_enable (scan_en),
+    .clk_gated   (apply_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_ridx <= hdr_ridx_q;
     read_next <= hdr_next_q;
+  end
+
+  always_ff @(posedge apply_clk) begin
     apply_ridx <= read_ridx;
     apply_next <= read_next;
   end

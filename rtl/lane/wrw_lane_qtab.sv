@@ -1,6 +1,7 @@
 // Queue tables of one lane: pointer and state words of both banks.
 module wrw_lane_qtab (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             bist_sel,
 
   // FUNCTIONAL PORTS
@@ -21,6 +22,7 @@ module wrw_lane_qtab (
 
   wrw_mem_256x64 u_bank0_ptr (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .func_ce    (bank_ce[0]),
     .func_we    (bank_we[0]),
@@ -35,6 +37,7 @@ module wrw_lane_qtab (
 
   wrw_mem_256x64 u_bank0_state (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .func_ce    (bank_ce[0]),
     .func_we    (bank_we[0]),
@@ -49,6 +52,7 @@ module wrw_lane_qtab (
 
   wrw_mem_256x64 u_bank1_ptr (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .func_ce    (bank_ce[1]),
     .func_we    (bank_we[1]),
@@ -63,6 +67,7 @@ module wrw_lane_qtab (
 
   wrw_mem_256x64 u_bank1_state (
     .clk        (clk),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .func_ce    (bank_ce[1]),
     .func_we    (bank_we[1]),

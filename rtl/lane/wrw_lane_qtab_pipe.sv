@@ -4,6 +4,7 @@ module wrw_lane_qtab_pipe
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  check_enable,
   input  logic                  hold,
 
@@ -219,15 +220,28 @@ module wrw_lane_qtab_pipe
       end
     end
 
-  always_ff @(posedge clk)
-    for (int index = 0; index < 2; index++)
-      if (write && bank == index[0]) begin
+  // Each bank's write words have their own gated clock, which runs only for a write.
+  for (genvar index = 0; index < 2; index++) begin : g_bank
+    logic write_clk;
+
+    wrw_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && bank == index[0])),
+      .test_enable (scan_en),
+      .clk_gated   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      bank_ptr_wdata[index] <= ptr_wdata;
+      bank_state_wdata[index] <= state_wdata;
+    end
+
+    always_ff @(posedge clk)
+      if (write && bank == index[0])
         bank_addr[index] <= stage_qidx[2][8:1];
-        bank_ptr_wdata[index] <= ptr_wdata;
-        bank_state_wdata[index] <= state_wdata;
-      end else if (launch && launch_qidx[0] == index[0]) begin
+      else if (launch && launch_qidx[0] == index[0])
         bank_addr[index] <= launch_qidx[8:1];
-      end
+  end
 
   // RESULTS
   always_ff @(posedge clk)
@@ -243,7 +257,17 @@ module wrw_lane_qtab_pipe
       wait_clear <= bind_ok;
     end
 
-  always_ff @(posedge clk) begin
+  // The results load only behind a valid stage 2, and are read only with their strobes.
+  logic update_clk;
+
+  wrw_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stage_valid[2]),
+    .test_enable (scan_en),
+    .clk_gated   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     update_context <= stage_context[2];
     update_qidx <= stage_qidx[2];
     update_pointer <= ptr_word[ADDR_BITS-1:0];
