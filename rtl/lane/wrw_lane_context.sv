@@ -132,21 +132,13 @@ module wrw_lane_context
             && !outstanding_base && ahead_base < 3'd4 && quantum_base != '0;
     end
 
-  // QUEUE AND POINTER CLOCK GATES
+  // QUEUE AND POINTER CLOCK GATE
   // Queue index and pointer change only on a BIND, a forwarded doorbell or a
-  // header, so each takes its own gated clock and loads without a hold path.
+  // header, so they share one gated clock and the pointer loads without a hold path.
   logic pointer_load;
-  logic qidx_clk;
   logic pointer_clk;
 
   assign pointer_load = load || (forward && forward_pointer_load) || chain;
-
-  wrw_clock_gate u_qidx_gate (
-    .clk         (clk),
-    .enable      (!rst_n || load),
-    .test_enable (scan_en),
-    .clk_gated   (qidx_clk)
-  );
 
   wrw_clock_gate u_pointer_gate (
     .clk         (clk),
@@ -155,8 +147,9 @@ module wrw_lane_context
     .clk_gated   (pointer_clk)
   );
 
-  always_ff @(posedge qidx_clk)
-    qidx <= update_qidx;
+  always_ff @(posedge pointer_clk)
+    if (load)
+      qidx <= update_qidx;
 
   // A tail read clears pointer_valid, and its header leaves the pointer to a doorbell that came meanwhile.
   always_ff @(posedge pointer_clk)

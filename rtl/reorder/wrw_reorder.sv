@@ -51,6 +51,7 @@ module wrw_reorder
   // An entry freed by a push holds a new beat five cycles later (credit count, read issue, macro read, capture,
   // FIFO write). Reads take credits in pairs, so six entries keep the port moving one beat a cycle.
   localparam int FIFO_DEPTH = 6;
+  localparam logic [FIFO_DEPTH-1:0] ODD_ENTRIES = {FIFO_DEPTH/2{2'b10}};
 
   // PORT REGISTERS
   logic                reset;
@@ -118,28 +119,66 @@ module wrw_reorder
   logic [TAG_BITS-1:0]            head;
   logic                           second_pending;   // beat 0 of the head slot read, beat 1 next
 
-  always_ff @(posedge clk)
-    if (reset) begin
-      allocated <= '0;
-      beat0_in <= '0;
-      beat1_in <= '0;
-    end else begin
-      if (second_pending) begin
-        allocated[head] <= 1'b0;
-        beat0_in[head] <= 1'b0;
-        beat1_in[head] <= 1'b0;
-      end
-      if (iss_valid_q)
-        allocated[iss_tag_q] <= 1'b1;
-      if (cpl_valid_q && !cpl_beat_q)
-        beat0_in[cpl_tag_q] <= 1'b1;
-      if (cpl_valid_q && cpl_beat_q)
-        beat1_in[cpl_tag_q] <= 1'b1;
-    end
+  // The flags of eight slots share a gate, which opens for an issue record, a beat or the release of any of
+  // them. Each flag keeps its own set and clear, since the gate also opens for the other seven slots.
+  for (genvar group = 0; group < TAGS / 8; group++) begin : g_slot_flags
+    logic       flag_clk;
+    logic [7:0] group_allocated;
+    logic [7:0] group_beat0_in;
+    logic [7:0] group_beat1_in;
 
-  always_ff @(posedge clk)
-    if (iss_valid_q)
-      slot_qid[iss_tag_q] <= iss_qid_q;
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (second_pending && head[TAG_BITS-1:3] == (TAG_BITS-3)'(group))
+                    || (iss_valid_q && iss_tag_q[TAG_BITS-1:3] == (TAG_BITS-3)'(group))
+                    || (cpl_valid_q && cpl_tag_q[TAG_BITS-1:3] == (TAG_BITS-3)'(group))),
+      .test_enable (scan_en),
+      .clk_gated   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk)
+      if (reset) begin
+        group_allocated <= '0;
+        group_beat0_in <= '0;
+        group_beat1_in <= '0;
+      end else begin
+        for (int slot = 0; slot < 8; slot++) begin
+          if (second_pending && head == TAG_BITS'(8 * group + slot)) begin
+            group_allocated[slot] <= 1'b0;
+            group_beat0_in[slot] <= 1'b0;
+            group_beat1_in[slot] <= 1'b0;
+          end
+          if (iss_valid_q && iss_tag_q == TAG_BITS'(8 * group + slot))
+            group_allocated[slot] <= 1'b1;
+          if (cpl_valid_q && !cpl_beat_q && cpl_tag_q == TAG_BITS'(8 * group + slot))
+            group_beat0_in[slot] <= 1'b1;
+          if (cpl_valid_q && cpl_beat_q && cpl_tag_q == TAG_BITS'(8 * group + slot))
+            group_beat1_in[slot] <= 1'b1;
+        end
+      end
+
+    assign allocated[8*group +: 8] = group_allocated;
+    assign beat0_in[8*group +: 8] = group_beat0_in;
+    assign beat1_in[8*group +: 8] = group_beat1_in;
+  end
+
+  // Each slot's queue loads only with its own issue record.
+  for (genvar slot = 0; slot < TAGS; slot++) begin : g_slot_qid
+    logic                qid_clk;
+    logic [QID_BITS-1:0] qid;
+
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (iss_valid_q && iss_tag_q == TAG_BITS'(slot)),
+      .test_enable (scan_en),
+      .clk_gated   (qid_clk)
+    );
+
+    always_ff @(posedge qid_clk)
+      qid <= iss_qid_q;
+
+    assign slot_qid[slot] = qid;
+  end
 
   // RELEASE HEAD
   logic [TAGS-1:0] slot_full;
@@ -184,7 +223,7 @@ module wrw_reorder
 
   // READ PIPELINE
   // The wrapper's rdata holds the word two cycles after the read, so the group, queue and last flag follow it
-  // by two stages.
+  // by two stages. The last flag serves only the FIFO's parity check, so the netlist has no flops for it.
   logic [3:0]          fetch_group_1;
   logic [3:0]          fetch_group_2;
   logic                fetch_last_1;
@@ -231,6 +270,7 @@ module wrw_reorder
     for (genvar g = 0; g < 4; g++) begin : g_group
       wrw_mem_128x64 u_slot (
         .clk        (clk),
+        .scan_en    (scan_en),
         .bist_sel   (bist_sel),
         .func_ren   (read_enable[g]),
         .func_raddr (read_address),
@@ -250,7 +290,6 @@ module wrw_reorder
   // BEAT FIFO
   logic [FIFO_DEPTH-1:0][255:0]         fifo_data;
   logic [FIFO_DEPTH-1:0][QID_BITS-1:0]  fifo_qid;
-  logic [FIFO_DEPTH-1:0]                fifo_last;
   logic [FIFO_DEPTH-1:0]                fifo_write_select;   // one-hot write and read pointers
   logic [FIFO_DEPTH-1:0]                fifo_read_select;
   logic [3:0]                           fifo_count;
@@ -259,24 +298,41 @@ module wrw_reorder
   logic                                 fifo_head_last;
   logic                                 push_beat;
 
-  always_ff @(posedge clk)
-    for (int entry = 0; entry < FIFO_DEPTH; entry++)
-      if (fetch_valid && fifo_write_select[entry]) begin
-        fifo_data[entry] <= fetch_data;
-        fifo_qid[entry] <= fetch_qid_2;
-        fifo_last[entry] <= fetch_last_2;
-      end
+  // An entry has no reset term in its enable. Loading it in reset would change wqe_data and wqe_qid, which show
+  // entry 0 while the port is idle after a reset.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+    logic                entry_clk;
+    logic [255:0]        data;
+    logic [QID_BITS-1:0] qid;
+
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_valid && fifo_write_select[entry]),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= fetch_data;
+      qid <= fetch_qid_2;
+    end
+
+    assign fifo_data[entry] = data;
+    assign fifo_qid[entry] = qid;
+  end
 
   always_comb begin
     fifo_head_data = '0;
     fifo_head_qid = '0;
-    fifo_head_last = 1'b0;
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
       fifo_head_data |= fifo_data[entry] & {256{fifo_read_select[entry]}};
       fifo_head_qid |= fifo_qid[entry] & {QID_BITS{fifo_read_select[entry]}};
-      fifo_head_last |= fifo_last[entry] && fifo_read_select[entry];
     end
   end
+
+  // Both beats of a slot are fetched on consecutive cycles and both pointers start at entry 0, so every odd
+  // entry holds a beat 1.
+  assign fifo_head_last = |(fifo_read_select & ODD_ENTRIES);
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -307,9 +363,22 @@ module wrw_reorder
   assign cfg_taken = cfgrsp_valid_q && cfgrsp_ready_seen;
   assign cfg_count_next = cfg_count + 2'(cfg_taken) - 2'(push_cfg);
 
-  always_ff @(posedge clk)
-    if (cfg_taken)
-      cfg_data[cfg_write_pointer] <= cfgrsp_data_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_cfg_entry
+    logic        entry_clk;
+    logic [55:0] data;
+
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cfg_taken && cfg_write_pointer == 1'(entry)),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      data <= cfgrsp_data_q;
+
+    assign cfg_data[entry] = data;
+  end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -474,8 +543,10 @@ module wrw_reorder
         assert (!allocated[iss_tag_q]);
       if (cpl_valid_q)
         assert (allocated[cpl_tag_q] && !(cpl_beat_q ? beat1_in[cpl_tag_q] : beat0_in[cpl_tag_q]));
-      if (fetch_valid)
+      if (fetch_valid) begin
         assert (fifo_count != 4'(FIFO_DEPTH));
+        assert (fetch_last_2 == |(fifo_write_select & ODD_ENTRIES));
+      end
       if (cfg_taken)
         assert (cfg_count != 2'd2);
     end

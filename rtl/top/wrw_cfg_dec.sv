@@ -2,6 +2,7 @@
 module wrw_cfg_dec (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        check_enable,
 
   // PACKETS
@@ -42,16 +43,39 @@ module wrw_cfg_dec (
   logic [31:0] value;
 
   // WRITES
-  always_ff @(posedge clk)
-    if (!rst_n) begin
+  logic write_quantum;
+  logic write_scratch;
+  logic quantum_clk;
+  logic scratch_clk;
+
+  assign write_quantum = cfg_push && cfg_write && cfg_address == ADDRESS_QUANTUM;
+  assign write_scratch = cfg_push && cfg_write && cfg_address == ADDRESS_SCRATCH;
+
+  wrw_clock_gate u_quantum_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_quantum),
+    .test_enable (scan_en),
+    .clk_gated   (quantum_clk)
+  );
+
+  wrw_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_scratch),
+    .test_enable (scan_en),
+    .clk_gated   (scratch_clk)
+  );
+
+  always_ff @(posedge quantum_clk)
+    if (!rst_n)
       cfg_quantum <= 8'd16;
+    else
+      cfg_quantum <= cfg_wdata[7:0];
+
+  always_ff @(posedge scratch_clk)
+    if (!rst_n)
       scratch <= '0;
-    end else if (cfg_push && cfg_write) begin
-      if (cfg_address == ADDRESS_QUANTUM)
-        cfg_quantum <= cfg_wdata[7:0];
-      if (cfg_address == ADDRESS_SCRATCH)
-        scratch <= cfg_wdata;
-    end
+    else
+      scratch <= cfg_wdata;
 
   // READS
   always_comb

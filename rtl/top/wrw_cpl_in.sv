@@ -4,6 +4,7 @@ module wrw_cpl_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  cpl_accept,
 
   // WEST PINS
@@ -86,10 +87,19 @@ module wrw_cpl_in
   end
 
   // DROPPED COUNTER
-  always_ff @(posedge clk)
+  logic dropped_clk;
+
+  wrw_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (!rst_n || drop),
+    .test_enable (scan_en),
+    .clk_gated   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk)
     if (!rst_n)
       dropped <= '0;
-    else if (drop)
+    else
       dropped <= dropped + 1'b1;
 
 endmodule

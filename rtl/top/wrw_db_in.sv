@@ -4,6 +4,7 @@ module wrw_db_in
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                check_enable,
   input  logic                                walker_open,
 
@@ -79,17 +80,39 @@ module wrw_db_in
   assign pin_packet = {pin_kind, pin_count == '0, pin_count, pin_qid, pin_low};
 
   // PACKET QUEUE
-  // Entry 0 is the head, so the decode starts from flops. The queue shifts down on every pop.
-  always_ff @(posedge clk)
-    for (int index = 0; index < DEPTH; index++)
-      if (pop) begin
-        if (write && fill == 3'(index + 1))
-          entries[index] <= pin_packet;
-        else if (index + 1 < DEPTH)
-          entries[index] <= entries[index + 1];
-      end else if (write && fill == 3'(index)) begin
-        entries[index] <= pin_packet;
-      end
+  // Entry 0 is the head, so the decode starts from flops. The queue shifts down on every pop. Each entry has its
+  // own gate, which opens for a shift or for the packet that arrives in it.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic    entry_clk;
+    logic    arrival;
+    packet_t entry;
+
+    assign arrival = write && fill == 3'(pop ? index + 1 : index);
+
+    if (index + 1 < DEPTH) begin : g_shift
+      wrw_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrival || pop),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk)
+        entry <= arrival ? pin_packet : entries[index + 1];
+    end else begin : g_last
+      wrw_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrival),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk)
+        entry <= pin_packet;
+    end
+
+    assign entries[index] = entry;
+  end
 
   assign fill_next = fill + 3'(write) - 3'(pop);
 
@@ -150,14 +173,25 @@ module wrw_db_in
   end
 
   // DOORBELL COUNTER
+  logic doorbells_clk;
+
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       doorbell_seen <= 1'b0;
-      doorbells <= '0;
-    end else begin
+    else
       doorbell_seen <= pop && is_doorbell;
-      if (doorbell_seen)
-        doorbells <= doorbells + 1'b1;
-    end
+
+  wrw_clock_gate u_doorbells_gate (
+    .clk         (clk),
+    .enable      (!rst_n || doorbell_seen),
+    .test_enable (scan_en),
+    .clk_gated   (doorbells_clk)
+  );
+
+  always_ff @(posedge doorbells_clk)
+    if (!rst_n)
+      doorbells <= '0;
+    else
+      doorbells <= doorbells + 1'b1;
 
 endmodule

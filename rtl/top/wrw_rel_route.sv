@@ -4,6 +4,7 @@ module wrw_rel_route
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // FROM THE REORDER
   input  logic                  rel_valid,
@@ -29,10 +30,19 @@ module wrw_rel_route
     lane_rel_qidx <= rel_qid[QID_BITS-1:2];
 
   // RELEASED COUNTER
-  always_ff @(posedge clk)
+  logic released_clk;
+
+  wrw_clock_gate u_released_gate (
+    .clk         (clk),
+    .enable      (!rst_n || |lane_rel_valid),
+    .test_enable (scan_en),
+    .clk_gated   (released_clk)
+  );
+
+  always_ff @(posedge released_clk)
     if (!rst_n)
       released <= '0;
-    else if (|lane_rel_valid)
+    else
       released <= released + 1'b1;
 
 endmodule

@@ -4,6 +4,7 @@ module wrw_req_arb
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                check_enable,
   input  logic                                walker_open,
 
@@ -92,17 +93,25 @@ module wrw_req_arb
       last_lane <= grant_lane;
 
   // ISSUE RECORD
+  logic record_clk;
+
   always_ff @(posedge clk)
     if (!rst_n)
       iss_valid <= 1'b0;
     else
       iss_valid <= grant;
 
-  always_ff @(posedge clk)
-    if (grant) begin
-      iss_tag <= next_tag;
-      iss_qid <= grant_qid;
-    end
+  wrw_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .clk_gated   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    iss_tag <= next_tag;
+    iss_qid <= grant_qid;
+  end
 
   // OUTPUT STAGE
   always_ff @(posedge clk)
@@ -113,9 +122,18 @@ module wrw_req_arb
     else if (output_ready)
       stage_valid <= 1'b0;
 
-  always_ff @(posedge clk)
-    if (grant)
-      stage_data <= {grant_qid, next_tag, head_addr[grant_lane]};
+  // The issue record goes to the reorder and the stage to the read request pins, so each has a gate of its own.
+  logic stage_clk;
+
+  wrw_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .clk_gated   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    stage_data <= {grant_qid, next_tag, head_addr[grant_lane]};
 
   // WEST PINS
   wrw_skid_buffer #(

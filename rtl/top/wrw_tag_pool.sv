@@ -4,6 +4,7 @@ module wrw_tag_pool
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 check_enable,
 
   // ALLOCATION
@@ -46,23 +47,33 @@ module wrw_tag_pool
         freed <= freed + 1'b1;
     end
 
-  // LIVE BITS
-  // One bit per lane and tag, so a lookup gives the lane's header valid without a compare.
-  always_ff @(posedge clk)
-    if (!rst_n)
-      live <= '0;
-    else
-      for (int tag = 0; tag < TAGS; tag++)
-        if (grant && next_tag == TAG_BITS'(tag))
-          live[tag] <= LANES'(1) << grant_lane;
-        else if (release_tag && oldest_tag == TAG_BITS'(tag))
-          live[tag] <= '0;
+  // TAG TABLE
+  // One live bit per lane and tag, so a lookup gives the lane's header valid without a compare. Each tag's row
+  // has its own gate, which opens when the tag is granted or freed. The read index loads on both. A freed tag's
+  // live bits stay clear until the next grant writes the whole row, so its index is never used.
+  for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
+    logic                 row_clk;
+    logic                 granted;
+    logic [LANES-1:0]     row_live;
+    logic [RIDX_BITS-1:0] row_read_index;
 
-  // READ INDEX TABLE
-  always_ff @(posedge clk)
-    for (int tag = 0; tag < TAGS; tag++)
-      if (grant && next_tag == TAG_BITS'(tag))
-        read_index[tag] <= grant_ridx;
+    assign granted = grant && next_tag == TAG_BITS'(tag);
+
+    wrw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || granted || (release_tag && oldest_tag == TAG_BITS'(tag))),
+      .test_enable (scan_en),
+      .clk_gated   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_live <= rst_n && granted ? LANES'(1) << grant_lane : '0;
+      row_read_index <= grant_ridx;
+    end
+
+    assign live[tag] = row_live;
+    assign read_index[tag] = row_read_index;
+  end
 
   assign lookup_live = live[lookup_tag];
   assign lookup_ridx = read_index[lookup_tag];

@@ -151,6 +151,7 @@ module wrw_top
   wrw_db_in u_db_in (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
     .check_enable  (check_enable),
     .walker_open   (walker_open),
     .db_valid      (db_valid),
@@ -174,6 +175,7 @@ module wrw_top
   wrw_cfg_dec u_cfg_dec (
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
     .check_enable (check_enable),
     .cfg_push     (cfg_push),
     .cfg_ready    (cfg_ready),
@@ -196,6 +198,7 @@ module wrw_top
   wrw_req_arb u_req_arb (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
     .check_enable  (check_enable),
     .walker_open   (walker_open),
     .req_valid     (req_valid),
@@ -219,6 +222,7 @@ module wrw_top
   wrw_tag_pool u_tag_pool (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
     .check_enable  (check_enable),
     .grant         (grant),
     .grant_lane    (grant_lane),
@@ -236,6 +240,7 @@ module wrw_top
   wrw_cpl_in u_cpl_in (
     .clk         (clk),
     .rst_n       (unit_rst_n),
+    .scan_en     (scan_en),
     .cpl_accept  (cpl_accept),
     .cpl_valid   (cpl_valid),
     .cpl_ready   (cpl_ready),
@@ -261,6 +266,7 @@ module wrw_top
   wrw_rel_route u_rel_route (
     .clk            (clk),
     .rst_n          (unit_rst_n),
+    .scan_en        (scan_en),
     .rel_valid      (rel_valid),
     .rel_qid        (rel_qid),
     .lane_rel_valid (lane_rel_valid),
