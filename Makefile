@@ -40,16 +40,12 @@ endef
 FORCE:
 
 # LAYOUTS OF THIS RELEASE
-# No level is laid out anew. The lane and the top are the base release's layouts changed by ECO stages,
-# and the reorder is the base release's own (flow/base.mk).
-LAID_OUT_LEVELS :=
-ECO_LEVELS := wrw_lane wrw_top
-TAKEN_LEVELS := wrw_reorder
+# Every level is laid out from its sources on the outline, macro places and pin places of release 1.2.
+LAID_OUT_LEVELS := wrw_lane wrw_reorder wrw_top
 
 include tools/tools.mk
 include flow/partition.mk
 -include flow/top.mk
-include flow/base.mk
 include tools/equivalence.mk
 
 .PHONY: model
@@ -61,18 +57,19 @@ include scripts/bench_seeds.mk
 include scripts/handoff.mk
 include scripts/bist_hier.mk
 include scripts/collar.mk
+include scripts/clock_gates.mk
 include scripts/target_table.mk
+include scripts/power.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: check-floorplan check-floorplan-fault
-# The lane's ECO stage stitches its chains anew, so they are read from its final layout.
-CHAIN_DEF_wrw_lane := $(BUILD)/wrw_lane/final.def
-check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def $(CHAIN_DEF_$(level)))
+# Utilization is measured on the routed layout, with the tree and repair buffers, as the plan defines it.
+check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/final.def)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py \
-	  $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def$(addprefix :,$(CHAIN_DEF_$(level)))) \
+	  $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def:$(BUILD)/$(level)/final.def) \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^(wrw_|FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log
 
@@ -197,22 +194,16 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	$(call ci_job,$*.function,nice -n $(CI_FUNCTION_NICE) signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) \
 	  -j $(CI_CORES_$*) --out $(SIGNOFF_CI)/$*.function,$(CI_SIGNOFF_LINES))
 
-# The lane's configuration includes the list of cells that its ECO stage removed, so its function job waits
-# for its flow.
-ci-function-wrw_lane: ci-flow-wrw_lane
-
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
-# Each level's flow is one make, so that no two makes write the stamps of one level. It also takes the base
-# release's placement and scan chain reports, which the early runs and the scan checks read. The top names the
+# Each level's flow is one make, so that no two makes write the stamps of one level. The top names the
 # partitions' views by full path and never starts their layout, so it waits for both partitions.
 $(addprefix ci-flow-,$(PARTITIONS)): ci-flow-%:
-	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v \
-	  $(addprefix $(BUILD)/$*/,$(BASE_TAKEN_$*) $(ECO_RESULTS_$*)))
+	$(call ci_job,$*.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-$* abstract-$* $(BUILD)/$*/synth.v)
 
 ci-flow-wrw_top: $(addprefix ci-flow-,$(PARTITIONS))
 	$(call ci_job,wrw_top.flow,$(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) gds-wrw_top abstract-wrw_top \
-	  $(BUILD)/wrw_top/synth.v $(addprefix $(BUILD)/wrw_top/,$(BASE_TAKEN_wrw_top)))
+	  $(BUILD)/wrw_top/synth.v)
 
 ci-flow: ci-flow-wrw_top
 

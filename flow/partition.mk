@@ -3,10 +3,10 @@ PARTITIONS := wrw_lane wrw_reorder
 PARTITION_DIRS := $(addprefix $(BUILD)/,$(PARTITIONS))
 in_partitions = $(addsuffix /$(1),$(PARTITION_DIRS))
 
-# Partitions laid out here from their sources. The others start from the base release's layouts (flow/base.mk).
+# Partitions laid out here from their sources.
 LAID_OUT_PARTITIONS := $(filter $(PARTITIONS),$(LAID_OUT_LEVELS))
 in_laid_out = $(addsuffix /$(1),$(addprefix $(BUILD)/,$(LAID_OUT_PARTITIONS)))
-in_own_final = $(addsuffix /$(1),$(addprefix $(BUILD)/,$(filter $(PARTITIONS),$(LAID_OUT_LEVELS) $(ECO_LEVELS))))
+in_own_final = $(addsuffix /$(1),$(addprefix $(BUILD)/,$(filter $(PARTITIONS),$(LAID_OUT_LEVELS))))
 level_of = $(notdir $(1))
 
 COMMON_RTL := rtl/common/wrw_pkg.sv $(filter-out rtl/common/wrw_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -140,45 +140,6 @@ $(foreach stage,$(PARTITION_ROUTE_STAGES),$(call in_laid_out,$(stage).odb)): %.o
 
 $(call in_own_final,final.def) $(call in_own_final,final.v): %: $$(@D)/final.odb
 	@test -f $@ && touch $@
-
-# ECO
-# The lane is the base release's routed lane changed by two ECO stages in turn. The first applies release
-# 1.1's change and gives release 1.1's lane, which the second, this release's change, starts from.
-ECO_PARTITIONS := $(filter $(PARTITIONS),$(ECO_LEVELS))
-# Results of the stages that CI's flow job builds beside the GDS and views.
-ECO_RESULTS_wrw_lane := eco_unbind.def scan_chains.txt eco_write_word_frozen.toml
-ECO_COMMON := tools/eco.tcl scripts/scan_check.tcl $(PARTITION_LAYOUT_COMMON)
-
-$(BUILD)/wrw_lane/eco_unbind.stamp: $$(BASE_BUILD)/wrw_lane/final.odb flow/partition/eco_unbind.tcl \
-    $(call partition_sdc,wrw_lane) $(ECO_COMMON) FORCE
-	$(call content_stamp,$(call partition_env,wrw_lane,slow,fast) $(call lay_out,))
-
-$(BUILD)/wrw_lane/final.stamp: $(BUILD)/wrw_lane/eco_unbind.odb flow/partition/eco_write_word.tcl \
-    $(call partition_sdc,wrw_lane) $(ECO_COMMON) FORCE
-	$(call content_stamp,$(call partition_env,wrw_lane,slow,fast) $(call lay_out,))
-
-# $(call run_eco,SCRIPT,START): one ECO stage on the level of the target's folder
-define run_eco
-	@mkdir -p $(@D)/logs
-	@echo "layout: $(1) for $(call level_of,$(@D))"
-	@ECO_START=$(2) $(call partition_env,$(call level_of,$(@D)),slow,fast) $(call lay_out,$(1)) \
-	  > $(@D)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -n 30 $(@D)/logs/$(basename $(notdir $(1))).log; exit 1; }
-endef
-
-$(BUILD)/wrw_lane/eco_unbind.odb: $(BUILD)/wrw_lane/eco_unbind.stamp
-	$(call run_eco,flow/partition/eco_unbind.tcl,$(BASE_BUILD)/wrw_lane/final.odb)
-
-$(BUILD)/wrw_lane/eco_unbind.def $(BUILD)/wrw_lane/eco_unbind.v: $(BUILD)/wrw_lane/eco_unbind.odb
-	@test -f $@ && touch $@
-
-$(BUILD)/wrw_lane/final.odb: $(BUILD)/wrw_lane/final.stamp
-	$(call run_eco,flow/partition/eco_write_word.tcl,$(BUILD)/wrw_lane/eco_unbind.odb)
-
-$(BUILD)/wrw_lane/scan_chains.txt $(BUILD)/wrw_lane/eco_write_word_frozen.toml: $(BUILD)/wrw_lane/final.odb
-	@test -f $@ && touch $@
-
-# The scan shift check runs through the chains of the final lane.
-CHECKS_DEF_wrw_lane := $(BUILD)/wrw_lane/final.def
 
 # GDS
 # The memories ship LEF views only, so their cells keep the LEF's pins.

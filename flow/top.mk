@@ -60,7 +60,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/1_synth.stamp
 	@python3 scripts/cell_summary.py $@ --output $(TOP_DIR)/synth_summary.txt --liberty $(LIBS_slow) $(TOP_MACRO_LIBS)
 
 # LAYOUT STAGES
-# Only where the top is laid out here. Otherwise it starts from the base release's layout (flow/base.mk).
+# Only where the top is laid out here.
 ifneq ($(filter $(TOP),$(LAID_OUT_LEVELS)),)
 # Each stage reads the database of the one before and writes its own.
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) flow/top/floorplan.tcl scripts/scan_swap.tcl \
@@ -111,23 +111,6 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/5_place.odb
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	@test -f $@ && touch $@
 
-endif
-
-# ECO
-# Where the top is of ECO_LEVELS, its last stage is flow/top/eco.tcl on the base release's routed database.
-ifneq ($(filter $(TOP),$(ECO_LEVELS)),)
-$(TOP_DIR)/final.stamp: $$(BASE_BUILD)/$(TOP)/8_route.odb flow/top/eco.tcl scripts/scan_check.tcl \
-    $(TOP_MACRO_LIBS) $(TOP_MACRO_HOLD_LIBS) $(TOP_CLOCKED_COMMON) FORCE
-	$(call content_stamp,$(top_env) $(top_hold_env))
-
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	@mkdir -p $(TOP_DIR)/logs
-	@echo "layout: flow/top/eco.tcl for $(TOP)"
-	@ECO_START=$(BASE_BUILD)/$(TOP)/8_route.odb $(top_env) $(top_hold_env) $(call lay_out,flow/top/eco.tcl) \
-	  > $(TOP_DIR)/logs/eco.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/eco.log; rm -f $@; exit 1; }
-
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
-	@test -f $@ && touch $@
 endif
 
 # GDS

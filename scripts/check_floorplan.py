@@ -237,23 +237,21 @@ def chains_of(level, block):
 
 def main(arguments):
     if len(arguments) < 2 or len(arguments) % 2:
-        raise SystemExit("usage: check_floorplan.py LEVEL DEF[:CHAIN_DEF] [LEVEL DEF[:CHAIN_DEF] ...]")
+        raise SystemExit("usage: check_floorplan.py LEVEL DEF[:ROUTED_DEF] [LEVEL DEF[:ROUTED_DEF] ...]")
     everything = []
     for level, paths in zip(arguments[::2], arguments[1::2]):
-        # A level changed by ECO after placement has its chains read from its final layout.
-        path, _, chain_path = paths.partition(":")
+        # Utilization counts the routed cells, tree and repair buffers included, so it and the chains
+        # are read from the routed layout where one is given.
+        path, _, routed_path = paths.partition(":")
         db, block = load(path)
         units = block.getDbUnitsPerMicron()
+        routed_block = load(routed_path)[1] if routed_path else block
         if level != "wrw_top":
-            check_utilization(level, block, units)
+            check_utilization(level, routed_block, units)
         check_macros(level, block, units)
         check_pins(level, block)
         check_layers(level, block, db.getTech())
-        if chain_path:
-            _, chain_block = load(chain_path)
-            lengths = chains_of(level, chain_block)
-        else:
-            lengths = chains_of(level, block)
+        lengths = chains_of(level, routed_block)
         everything += [length for length in lengths.values() if length]
     if everything:
         longest, shortest = max(everything), min(everything)

@@ -28,16 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The core holds the grown cell area and the macros at the target utilization.
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-
-# Width in steps of 0.432 um (8 sites, 9 M5 tracks), height in steps of
-# 2.16 um (8 rows, 45 M4 tracks), so that the die too lies on the grid on
-# which the top places partitions.
-set core_width [expr {0.432 * ceil($core_width / 0.432)}]
-set core_height [expr {2.16 * ceil($core_height / 2.16)}]
+# The core keeps its fixed size. Width is in steps of 0.432 um (8 sites, 9 M5
+# tracks) and height in steps of 2.16 um (8 rows, 45 M4 tracks), so that the
+# die too lies on the grid on which the top places partitions.
+lassign $core_size core_width core_height
+foreach {size step} [list $core_width 0.432 $core_height 2.16] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core size $size is off its $step um grid"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -50,8 +49,7 @@ read_timing_setup
 set report [open $results/floorplan.txt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "growth %.2f" $growth]
-puts $report [format "utilization_target %.2f" $utilization]
+puts $report [format "synthesized_utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
 close $report

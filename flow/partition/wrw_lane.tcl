@@ -1,9 +1,7 @@
 # CORE
-# Cell area grows through scan and repair by the factor measured at the
-# first placement, and later through the clock tree and hold buffers.
-set utilization 0.62
-set growth 1.17
-set aspect [expr {97.0 / 172.0}]
+# The outline of release 1.2, which was sized for 62% utilization from its
+# synthesized area grown by 1.17. The top places the lanes on it.
+set core_size {180.144 101.520}
 set core_margin 1.08
 
 # PLACEMENT

@@ -1,9 +1,7 @@
 # CORE
-# Cell area grows through scan and repair by the factor measured at the
-# first placement, and later through the clock tree and hold buffers.
-set utilization 0.60
-set growth 1.21
-set aspect [expr {225.0 / 70.0}]
+# The outline of release 1.2, which was sized for 60% utilization from its
+# synthesized area grown by 1.21. The top places the reorder on it.
+set core_size {69.120 222.480}
 set core_margin 1.08
 
 # PLACEMENT
