@@ -10,6 +10,9 @@ from collections import Counter, defaultdict
 MAX_LEAVES = 12
 MAX_CONE_CELLS = 400
 
+# Logic levels searched after a read-data pin for a hold multiplexer
+HOLD_DEPTH = 4
+
 
 # LIBERTY
 
@@ -30,6 +33,7 @@ class Cell:
         self.data_pin = None
         self.scan_pin = None
         self.memory = False
+        self.gate_pins = {}     # clock, enable, test or out -> pin of a clock gate
 
 
 def read_liberty(path, cells, memory):
@@ -86,6 +90,9 @@ def add_pin(cell, kind, name, values, types):
             cell.clocks.add(bit)
         if direction == "output" and "function" in values:
             cell.functions[bit] = values["function"]
+        for role in ("clock", "enable", "test", "out"):
+            if values.get(f"clock_gate_{role}_pin") == "true":
+                cell.gate_pins[role] = bit
 
 
 # Liberty functions: ! and ' negate, ^ is exclusive or, * & or a space is and, + | is or.
@@ -445,6 +452,42 @@ def describe(level, instance, pin):
     return f"{level.cell_of(instance)} {plain(instance)}/{pin}"
 
 
+# Logic cells within a few levels after the given instances, and the flop data pins that they reach
+def fan_out(level, instances):
+    logic = set()
+    flops = []
+    current = set(instances)
+    for _ in range(HOLD_DEPTH):
+        following = set()
+        for instance in current:
+            cell = level.cells[level.cell_of(instance)]
+            for pin, net in level.pins[instance].items():
+                if cell.pins[pin] != "output":
+                    continue
+                for load, load_pin in level.loads.get(net, []):
+                    load_cell = level.cells.get(level.cell_of(load)) if load != "port" else None
+                    if load_cell is None:
+                        continue
+                    if load_cell.state == "ff" and load_pin == load_cell.data_pin:
+                        flops.append((load, load_pin))
+                    elif load_cell.state is None and load_cell.functions and load not in logic:
+                        logic.add(load)
+                        following.add(load)
+        current = following
+    return logic, flops
+
+
+# A hold multiplexer: logic after the read data that reaches the D pin of a flop whose own output comes back
+def hold_flop(level, instance):
+    logic, flops = fan_out(level, [instance])
+    logic.add(instance)
+    for flop, data_pin in flops:
+        feedback, _ = fan_out(level, [flop])
+        if feedback & logic:
+            return flop, data_pin
+    return None
+
+
 def check_read_data(level, instance, pin, net, failures):
     loads = level.loads.get(net, [])
     if not loads:
@@ -459,7 +502,9 @@ def check_read_data(level, instance, pin, net, failures):
         elif cell is not None and cell.state == "ff":
             reason = "a flop pin other than its data"
         elif cell is not None and cell.functions and cell.state is None:
-            reason = "a cell between the read data and its flop"
+            held = hold_flop(level, load)
+            reason = (f"a hold multiplexer in front of {describe(level, *held)}" if held
+                      else "a cell between the read data and its flop")
         else:
             reason = "which is not a capture flop"
         failures.append(f"{plain(instance)}/{pin}: drives {describe(level, load, load_pin)}, {reason}")

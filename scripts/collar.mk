@@ -21,11 +21,13 @@ check-collars: $(foreach level,$(COLLAR_LEVELS),$(BUILD)/$(level)/final.v) scrip
 	@$(call check_collars,$(foreach level,$(COLLAR_LEVELS),$(level):$(BUILD)/$(level)/final.v:$(COLLAR_MEMORIES_$(level)))) \
 	  --total $(COLLAR_TOTAL) > $(COLLAR_DIR)/check_collars.log 2>&1; status=$$?; cat $(COLLAR_DIR)/check_collars.log; exit $$status
 
-# A buffer on one read-data net and a second multiplexer on one address pin of the lane. The check must fail on
-# each and name that pin.
+# A buffer on one read-data net, a second multiplexer on one address pin and a hold multiplexer in front of one
+# capture flop of the lane. The check must fail on each and name that pin.
 COLLAR_FAULT_LEVEL := wrw_lane
 COLLAR_FAULT_READ := u_qtab.u_bank0_ptr.u_macro/rd_out[0]
 COLLAR_FAULT_ADDRESS := u_qtab.u_bank1_state.u_macro/addr_in[3]
+COLLAR_FAULT_HOLD := u_ort.u_table.u_macro/rdata_out[7]
+comma := ,
 
 # $(call collar_fault,KIND,INSTANCE/PIN,MESSAGE)
 define collar_fault
@@ -44,6 +46,7 @@ check-collars-fault: $(BUILD)/$(COLLAR_FAULT_LEVEL)/final.v scripts/check_collar
 	@mkdir -p $(COLLAR_DIR)/faults
 	$(call collar_fault,buffer,$(COLLAR_FAULT_READ),drives BUFx2_ASAP7_75t_R fault_buffer/A)
 	$(call collar_fault,mux,$(COLLAR_FAULT_ADDRESS),more than one 2:1 multiplexer)
+	$(call collar_fault,hold,$(COLLAR_FAULT_HOLD),drives AO22x1_ASAP7_75t_R fault_hold/A2$(comma) a hold multiplexer in front of)
 
 # MEASURED SLACK BESIDE THE PARTITION BUDGETS
 # Every session of flat timing is repeated with the boundary report, which gives the times at every partition port's
