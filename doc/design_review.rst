@@ -3,9 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added C1 to C4, and
-findings on the RTL and the bench added D1 to D5. Each row gives the
+findings on the RTL and the bench added D1 to D5. The clock gating of release
+1.3 was given, with the requirements and the whole plan, to one reviewer who
+had no part in it, and that review added G1 to G4. Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``
-of the top testbench), model or sign-off run that covers it.
+of the top testbench), model, own check (``make`` target) or sign-off run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +210,68 @@ of the top testbench), model or sign-off run that covers it.
        read pointer's low bit. The flags serve no function. Reorder mutants
        25 and 109 lie in them.
      - low
-     - Open. No change in release 1.2, whose reorder is release 1.0's.
-     - Reorder mutants (25 survives with the reason, and the sign-off proves
-       109 equivalent).
+     - Release 1.3 takes the six flags out. The head's last flag comes from
+       the read pointer, set at the odd entries, and an RTL assertion checks
+       that the last flag of each pushed beat matches the parity of its
+       entry. Reorder mutants 25 and 109 went with the flags.
+     - The parity assertion in every bench run on the RTL, and ``wqe_last``
+       at the WQE port in every bench run.
+   * - G1
+     - A gate whose test enable is ``test_mode`` is open in scan capture as
+       well as in shift. If the enable of a tag-table row's gate is stuck at
+       0, the row loads its D in every capture cycle, so no scan pattern sees
+       the fault, while in use the row is never written. In release 1.2 the
+       same decode drove the select of a hold multiplexer, which capture
+       observed.
+     - medium
+     - Each new gate takes the level's ``scan_en`` as its test enable. The
+       BIST engines' gates keep ``test_mode``.
+     - ``make check-clock-gates`` (every new gate's SE from ``scan_en``
+       through buffers only, every gate's CLK from the level's ``clk``
+       through the tree), seen to fail on a gate tied to ``test_mode``
+       (``make check-clock-gates-fault``). The scan flush at every level
+       (``make scan-flush-<level>``) with the gates opened by ``scan_en``
+       alone.
+   * - G2
+     - A load enable in the RTL on a memory's read capture register becomes
+       a 2:1 hold multiplexer in front of each of the 2,304 capture flops,
+       because the scan flop has no enable. That puts a cell between read
+       data and its flop at all 36 memories.
+     - medium
+     - The capture register keeps the bare read data on D, behind a wrapper
+       gate of its own. The gate is enabled by the collar's read strobe
+       registered once, so BIST reads are captured as functional ones are.
+     - ``make check-collars`` on the routed netlists (read data straight into
+       flop D pins, a gated clock allowed), seen to fail on a capture
+       register with a hold multiplexer (``make check-collars-fault``, case
+       hold). BIST through the TAP on the routed hierarchy (``make
+       bist-hierarchy``).
+   * - G3
+     - The usual remedy for a gate enable that misses timing, taking it one
+       cycle earlier from a register, does not exist for groups decoded from
+       a port register or from a memory's capture register. Examples are a
+       context written at chase-loop cycle 6 from the outstanding-read word
+       captured at cycle 5, the doorbell and release matches, and a reorder
+       slot's beat-valid bits. An added stage costs a chase-loop cycle or tag
+       hold time, and it changes the pipeline that the model checked.
+     - medium
+     - Such a miss is fixed by splitting the group into smaller gates nearer
+       their decode, or by leaving the group ungated. A stage added all the
+       same goes into the chase-loop table and the tag hold time, and the
+       lane pipeline model is run again.
+     - The sign-off's clock gating checks in ``func`` and ``bist`` at every
+       corner. ``chase`` (``FIGURE chase_loop_cycles``, goal 12) and
+       ``workload`` (``FIGURE wqe_per_kcycle``, goal 500). No stage was
+       added, so the protocol models were not run again.
+   * - G4
+     - The power table of release 1.2 from which the gating was planned gave
+       leakage a column of its own, although every other column already held
+       its leakage. The columns therefore did not add up to the totals (53.05
+       against 52.2 mW for a lane).
+     - low
+     - The table is restated with totals, and each column includes its
+       leakage.
+     - ``make power-report`` on each level's sign-off power, whose groups
+       must add up to the sign-off's ``power_mw`` within 0.1 mW or the report
+       fails (``make power-report-fault``). It was run on the layouts of
+       release 1.2 and of release 1.3.

@@ -8,6 +8,11 @@ core clock (``clk``, 1.05 GHz) and has an IEEE 1149.1 test access port on its
 own clock (``tck``). This note gives what is seen at the ports and through the
 registers. It is the reference for the testbench and its reference model.
 
+Release 1.3 adds clock gating inside the walker, which changes nothing seen at
+the ports or through the registers. Outside the scan modes every port and
+register behaves cycle for cycle as in release 1.2, and the top-level
+testbench of release 1.2 runs unchanged.
+
 Conventions
 -----------
 
@@ -114,11 +119,13 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, low in functional and BIST modes
+     - scan shift enable, low in functional and BIST modes, holds every
+       clock gate open apart from those of the lanes' BIST engines
    * - ``test_mode``
      - in
      - 1
-     - high in scan modes, forces clock gates open
+     - high in scan modes, holds the clock gates of the lanes' BIST engines
+       open
    * - ``scan_in``, ``scan_out``
      - in, out
      - 54 each

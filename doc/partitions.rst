@@ -105,11 +105,17 @@ Lane
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan controls
+     - scan controls; ``scan_en`` is the test enable of every clock gate but
+       the BIST engine's, which takes ``test_mode``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 10, 10
      - scan chains; ``scan_out`` is tied low in RTL and stitched in layout
+
+Inside the lane ``scan_en`` goes to every unit that holds a clock gate:
+``qtab`` and ``ort`` (with their memory wrappers), ``ctx_array`` and each
+context in it, ``dbl_queue`` and ``qtab_pipe``. ``test_mode`` goes to
+``bist`` alone.
 
 Reorder
 -------
@@ -192,7 +198,8 @@ Reorder
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan controls
+     - scan controls; ``scan_en`` is the test enable of every clock gate, and
+       ``test_mode`` has no load in the reorder
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -201,29 +208,71 @@ Reorder
 Memory wrappers
 ---------------
 
-Each macro sits in a wrapper that holds the collar and the read capture
-register. The functional address, data and enable come from flops in the unit
-and pass one 2:1 multiplexer (functional or BIST side, selected by a flop of
-the BIST engine). Read data goes straight from the macro pins into the
-wrapper's capture register, which both the unit and the BIST engine read one
-cycle after the read.
+Each macro sits in a wrapper that holds the collar, the clock gates and the
+read capture register. The functional address, data and enable come from
+flops in the unit and pass one 2:1 multiplexer (functional or BIST side,
+selected by a flop of the BIST engine). Read data goes straight from the
+macro pins into the wrapper's capture register, which both the unit and the
+BIST engine read one cycle after the read.
+
+Each macro clock pin passes a clock gate of its own, enabled by the collar's
+output for its port, so the pin runs only in a cycle that accesses the port,
+functionally or from BIST. The capture register has no load enable. Its clock
+passes a gate enabled by the read strobe registered once (``read_q``), so it
+loads in the cycle after each read and holds its word until the next one. The
+single-port 256x64 also drives its old word out on a write, so its capture
+register loads after every access. Every gate in a wrapper takes ``scan_en``
+as its test enable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 26 48
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, gated inside the wrapper
+   * - ``scan_en``
+     - in
+     - 1
+     - the level's scan enable, holds the wrapper's gates open in shift
+   * - ``bist_sel``
+     - in
+     - 1
+     - BIST side of the collar selected, from a flop of the BIST engine
+   * - ``func_*``, ``bist_*``
+     - in
+     -
+     - functional and BIST side of the collar, one set each as below
+   * - ``rdata``
+     - out
+     - 64
+     - capture register, the word of the last read from the cycle after it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
 
    * - wrapper
      - macro
-     - ports
+     - ports on each side
+     - clock gates (enable)
    * - ``wrw_mem_256x64``
      - ``fakeram_256x64`` (1RW)
-     - ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]`` on
-       each side
+     - ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``
+     - ``u_clk_gate`` on ``clk`` (``ce``), ``u_capture_gate`` (``ce``
+       registered)
    * - ``wrw_mem_64x64``
      - ``fakeregfile_64x64`` (1R1W)
-     - ``ren``, ``raddr[5:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``,
-       ``rdata[63:0]``
+     - ``ren``, ``raddr[5:0]``, ``wen``, ``waddr[5:0]``, ``wdata[63:0]``
+     - ``u_rclk_gate`` on ``rclk`` (``ren``), ``u_wclk_gate`` on ``wclk``
+       (``wen``), ``u_capture_gate`` (``ren`` registered)
    * - ``wrw_mem_128x64``
      - ``fakeregfile_128x64`` (1R1W)
-     - ``ren``, ``raddr[6:0]``, ``wen``, ``waddr[6:0]``, ``wdata[63:0]``,
-       ``rdata[63:0]``
+     - ``ren``, ``raddr[6:0]``, ``wen``, ``waddr[6:0]``, ``wdata[63:0]``
+     - ``u_rclk_gate`` on ``rclk`` (``ren``), ``u_wclk_gate`` on ``wclk``
+       (``wen``), ``u_capture_gate`` (``ren`` registered)

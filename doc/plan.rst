@@ -68,6 +68,11 @@ Reorder (``wrw_reorder``):
 * The release head follows the tag ring. When both beats of the head slot are
   in, it reads them on two cycles, frees the tag as soon as the second word is
   read and drives the WQE port.
+* A six-entry beat FIFO passes the words read to the WQE port. The two beats
+  of a slot are read on consecutive cycles and both FIFO pointers start at
+  entry 0 after reset, so the odd entries only ever hold a beat 1. The FIFO
+  stores no last flag, and the head's last flag is set when the read pointer
+  is at an odd entry.
 * ``bist`` runs the march on the sixteen memories.
 
 Ordering rules
@@ -268,11 +273,12 @@ Memories
 
 Each macro sits in a wrapper with its collar: at most one 2:1 multiplexer on
 each functional address, data and enable pin, after its flop, and read data
-straight into the wrapper's capture flop. All macro pins are on the left edge
-on M4, so a macro is placed with that edge toward its logic. The kit ships no
-usable model of the register files and only typical Liberty for all three
-macros. Our own behavioural models carry the LEF pin names, and timing
-through the macros is an estimate with a 10% derate.
+straight into the wrapper's capture flops. The wrapper gates each macro clock
+pin and the capture flops, as given under clock gates below. All macro pins
+are on the left edge on M4, so a macro is placed with that edge toward its
+logic. The kit ships no usable model of the register files and only typical
+Liberty for all three macros. Our own behavioural models carry the LEF pin
+names, and timing through the macros is an estimate with a 10% derate.
 
 Clocks, resets and modes
 ------------------------
@@ -320,6 +326,245 @@ Clocks, resets and modes
   it issues a read, so that a completion of a read from before the reset can
   never meet a reused tag, however late the host answers.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 gated no functional clock, so every flop and every memory clock
+pin toggled on every edge. A memory clock pin draws 2.82 mW at 1.05 GHz
+(1.345 pJ an edge) whether or not its port is accessed. The sustained
+workload's sign-off power (typical corner, ``func``) was 52.2 mW a lane,
+161.7 mW for the reorder and 387.1 mW for the top with its partitions.
+Release 1.3 gates every memory clock pin and the register groups that load
+in few cycles. The rules are:
+
+* Every gate is an instance of ``wrw_clock_gate``, which holds one latch-based
+  clock gate cell with a test enable (``ICGx2_ASAP7_75t_L``). Synthesis
+  inserts no gate of its own.
+* The test enable of every new gate is the level's ``scan_en``. Every gate is
+  therefore open in shift, and in capture it follows its functional enable,
+  so that a fault on the enable reaches a scan flop. The lane's BIST engine
+  keeps its gate of release 1.2 (``u_bist.u_clock_gate``), whose test enable
+  is ``test_mode``. The reorder's BIST engine and the top's ``bist_ctl`` have
+  no gate.
+* Port registers, the reset synchronizer, the TAP and the BIST engines get no
+  new gate.
+* The gate of every register group in the lane, and every gate in front of
+  registers with a reset, has the level's reset as a term of its enable, so
+  these registers load in every reset cycle. The reorder's beat FIFO entries
+  have no reset term, because loading them in reset would change
+  ``wqe_data`` and ``wqe_qid``, which show entry 0 while the port is idle
+  after a reset. The reorder's slot
+  queues and configuration entries and the top's packet queue, issue record
+  and output stage have none either. They have no reset, and each is used
+  only behind a valid flag or count that the reset clears. The memory gates
+  and the capture registers hold no reset state and have no reset term.
+* A memory gate is enabled by the collar's output for its port (``ce``,
+  ``ren`` or ``wen`` after the functional or BIST multiplexer), so BIST and
+  the queue-table clear open it exactly as functional accesses do.
+* A read capture register keeps the bare read data on its D pins and takes a
+  gate of its own, enabled by the port's read strobe registered once
+  (``read_q``). The 256x64 drives its old word out on a write cycle as well,
+  so its capture register loads after every access. A macro holds its read
+  data between reads, so the register holds the same word as when it loaded
+  on every edge.
+
+In BIST the walker carries no traffic, so the register groups' enables stay
+low apart from the reset term. The flops and gates below are counted in the
+synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 19 19 7 6 20 7 13
+
+   * - level
+     - gate
+     - registers
+     - flops a gate
+     - gates
+     - enable
+     - reset
+     - BIST
+   * - lane
+     - ``u_ctx.g_context[n].u_context.u_pointer_gate``
+     - ``qidx``, ``pointer``
+     - 67
+     - 64
+     - ``load``, a forwarded doorbell that loads the pointer, or a header
+       that chains (``chain``)
+     - open
+     - closed
+   * - lane
+     - ``u_dbl_queue.g_entry[n].u_gate``
+     - ``entry_qidx``, ``entry_addr``, ``entry_count`` of entry n
+     - 83
+     - 4
+     - a push into entry n
+     - open
+     - closed
+   * - lane
+     - ``u_ort.u_write_gate``
+     - ``write_ridx_q``, ``write_word``
+     - 13
+     - 1
+     - ``write_valid``
+     - open
+     - closed
+   * - lane
+     - ``u_ort.u_read_gate``
+     - ``read_ridx``, ``read_next``
+     - 64
+     - 1
+     - ``hdr_valid_q``
+     - open
+     - closed
+   * - lane
+     - ``u_ort.u_apply_gate``
+     - ``apply_ridx``, ``apply_next``
+     - 64
+     - 1
+     - ``read_valid``
+     - open
+     - closed
+   * - lane
+     - ``u_qtab_pipe.g_bank[b].u_write_gate``
+     - ``bank_ptr_wdata[b]``, ``bank_state_wdata[b]``
+     - 128
+     - 2
+     - a write to bank b
+     - open
+     - closed
+   * - lane
+     - ``u_qtab_pipe.u_update_gate``
+     - ``update_context``, ``update_qidx``, ``update_pointer``,
+       ``update_pointer_valid``, ``update_remaining``, ``wait_qidx``
+     - 99
+     - 1
+     - ``stage_valid[2]``
+     - open
+     - closed
+   * - lane
+     - ``u_bist.u_clock_gate``, test enable ``test_mode``
+     - the engine's sequence, address, collar and compare registers
+     - 41
+     - 1
+     - reset, clear, march, flush, and the cycles that start the march and
+       release the collars
+     - open
+     - open
+   * - reorder
+     - ``g_slot_flags[n].u_gate``
+     - ``allocated``, ``beat0_in``, ``beat1_in`` of slots 8n to 8n + 7
+     - 24
+     - 32
+     - an issue record, a beat or the release of any of the eight slots
+     - open
+     - closed
+   * - reorder
+     - ``g_slot_qid[n].u_gate``
+     - ``slot_qid`` of slot n
+     - 11
+     - 256
+     - the issue record of slot n
+     - closed
+     - closed
+   * - reorder
+     - ``g_fifo_entry[n].u_gate``
+     - ``fifo_data``, ``fifo_qid`` of entry n
+     - 267
+     - 6
+     - ``fetch_valid`` with the write pointer at entry n
+     - closed
+     - closed
+   * - reorder
+     - ``g_cfg_entry[n].u_gate``
+     - ``cfg_data`` of entry n
+     - 56
+     - 2
+     - ``cfg_taken`` with the write pointer at entry n
+     - closed
+     - closed
+   * - top
+     - ``u_tag_pool.g_tag[n].u_gate``
+     - ``live``, ``read_index`` of tag n
+     - 10
+     - 256
+     - a grant or the release of tag n
+     - open
+     - closed
+   * - top
+     - ``u_cfg_dec.u_quantum_gate``, ``u_scratch_gate``
+     - ``cfg_quantum``, ``scratch``
+     - 8, 32
+     - 2
+     - a write of ``QUANTUM`` or ``SCRATCH``
+     - open
+     - closed
+   * - top
+     - ``u_db_in.u_doorbells_gate``, ``u_cpl_in.u_dropped_gate``,
+       ``u_rel_route.u_released_gate``
+     - ``doorbells``, ``dropped``, ``released``
+     - 32
+     - 3
+     - ``doorbell_seen``, ``drop``, a release to any lane
+     - open
+     - closed
+   * - top
+     - ``u_db_in.g_entry[n].u_gate``
+     - ``entries`` of entry n
+     - 94
+     - 4
+     - a packet that arrives in entry n, or a pop (entries 0 to 2)
+     - closed
+     - closed
+   * - top
+     - ``u_req_arb.u_record_gate``, ``u_stage_gate``
+     - ``iss_tag``, ``iss_qid``, and ``stage_data``
+     - 19, 77
+     - 2
+     - ``grant``
+     - closed
+     - closed
+   * - memories
+     - ``wrw_mem_256x64.u_clk_gate``
+     - macro pin ``clk``
+     - pin
+     - 16
+     - ``ce``
+     - closed
+     - every BIST access
+   * - memories
+     - ``wrw_mem_64x64`` and ``wrw_mem_128x64``, ``u_rclk_gate``
+     - macro pin ``rclk``
+     - pin
+     - 20
+     - ``ren``
+     - closed
+     - every BIST read
+   * - memories
+     - ``wrw_mem_64x64`` and ``wrw_mem_128x64``, ``u_wclk_gate``
+     - macro pin ``wclk``
+     - pin
+     - 20
+     - ``wen``
+     - closed
+     - every BIST write
+   * - memories
+     - ``u_capture_gate`` of every wrapper
+     - ``rdata``
+     - 64
+     - 36
+     - ``read_q``, which is ``ce`` or ``ren`` registered once
+     - closed
+     - the cycle after every BIST read
+
+In shift every gate is open, through ``scan_en``, apart from the lane's BIST
+engine gate, which ``test_mode`` opens. The 256x64 memories are the lanes'
+queue tables (four a lane), the 64x64 their outstanding-read tables and the
+128x64 the reorder's slots. A lane has 85 new gates, which clock 5,436 of its
+9,348 flops, the reorder 344 over 6,322 of its 7,658 flops and the top 267
+over 3,168 of its flops. The rest stay on the free clock, the port registers
+among them.
+
 BIST
 ----
 
@@ -339,7 +584,7 @@ stitched by placement. Each partition's chains start and end at its own
 ``scan_in`` and ``scan_out`` ports, and each top chain is one partition chain
 taken to its own pin pair. We fix one chain length of about 940 flops for the
 whole design and take each level's chain count from its synthesized flops:
-ten a lane (9,400 flops), eight for the reorder (7,651) and six for the top
+ten a lane (9,348 flops), eight for the reorder (7,658) and six for the top
 (about 5,550), 54 in all. All
 chains must lie within 10% of each other and none may exceed 1,200 flops.
 
