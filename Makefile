@@ -70,8 +70,8 @@ OPENROAD_PYTHON := openroad -python -exit
 check-floorplan: $(foreach level,$(PLACED_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/final.def)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py \
 	  $(foreach level,$(PLACED_LEVELS),$(level) $(BUILD)/$(level)/placed.def:$(BUILD)/$(level)/final.def) \
-	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log; exit 1; }
-	@grep -E '^(wrw_|FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log
+	  > $(BUILD)/check_floorplan.log 2>&1 || { grep -E '^(FAIL|OPEN|FLOORPLAN)' $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E '^(wrw_|OPEN|FAIL|FLOORPLAN)' $(BUILD)/check_floorplan.log
 
 # The lane's bank 0 memories are turned to face the core's west edge; the check must fail on it.
 check-floorplan-fault: $(BUILD)/wrw_lane/placed.def

@@ -82,7 +82,8 @@ def trace(level, net):
             return source
 
 
-# Test enable: the named port through buffers only
+# Test enable: the named port through buffers and an even number of inverters, since repair buffers a long net
+# with inverter pairs
 def inverters(count):
     return f"{count} inverter{'' if count == 1 else 's'}"
 
@@ -94,8 +95,8 @@ def test_fault(source, port):
         return f"from the clock gate {plain(source.gate)}, not port {port}"
     if source.port != port:
         return f"from port {plain(source.port)}, not {port}"
-    if source.inversions:
-        return f"from port {port} through {inverters(source.inversions)}"
+    if source.inversions % 2:
+        return f"from port {port} through {inverters(source.inversions)}, an odd number"
     return None
 
 

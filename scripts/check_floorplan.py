@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DEF[:CHAIN_DEF] [LEVEL DEF[:CHAIN_DEF] ...]
+# Run as: openroad -python -exit scripts/check_floorplan.py LEVEL DEF[:ROUTED_DEF] [LEVEL DEF[:ROUTED_DEF] ...]
 import glob
 import os
 import re
@@ -24,11 +24,40 @@ PIN_ORIENTS = {"R0", "MY", "MX", "R180"}
 PIN_ROOM_UM = 5.0                    # free width in front of a macro's pin edge
 SETTINGS = "flow/partition/{level}.tcl"
 
+PENDING = "signoff/pending"
+
 failures = []
+open_items = []
 
 
 def fail(level, text):
     failures.append(f"{level}: {text}")
+
+
+# OPEN ITEMS
+# A miss listed in the open items under floorplan-KIND-LEVEL is printed as open, and a listed item that
+# passes fails, as the sign-off treats its own rows.
+def pending_keys():
+    keys = set()
+    for line in open(PENDING):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
+
+
+def miss(level, kind, text):
+    key = f"floorplan-{kind}-{level}"
+    if key in pending_keys():
+        open_items.append((key, f"{level}: {text}"))
+    else:
+        fail(level, text)
+
+
+def passed(level, kind):
+    key = f"floorplan-{kind}-{level}"
+    if key in pending_keys():
+        fail(level, f"{key} is listed in {PENDING}, but nothing under it fails")
 
 
 def setting(level, name):
@@ -73,8 +102,12 @@ def check_utilization(level, block, units):
     percent = 100.0 * used / core_area
     print(f"{level}: utilization {percent:.1f}% of {core_area:.0f} um2")
     target = UTILIZATION.get(level)
-    if target is not None and abs(percent - target) > UTILIZATION_TOLERANCE:
-        fail(level, f"utilization {percent:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target}%")
+    if target is None:
+        return
+    if abs(percent - target) > UTILIZATION_TOLERANCE:
+        miss(level, "utilization", f"utilization {percent:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target}%")
+    else:
+        passed(level, "utilization")
 
 
 # MACROS: ORIENTATION AND KEEP-OUTS
@@ -179,7 +212,7 @@ def next_hop(net, seen):
                 return None, ends
             for term in current.getITerms():
                 master = term.getInst().getMaster().getName()
-                if re.match(r"(BUF|INV|HB|DLL)", master) and term.isInputSignal():
+                if re.match(r"(CK)?(BUF|INV)|HB|DLL", master) and term.isInputSignal():
                     output = next((t for t in term.getInst().getITerms() if t.isOutputSignal()), None)
                     if output is not None and output.getNet() is not None:
                         following.append(output.getNet())
@@ -259,9 +292,11 @@ def main(arguments):
             failures.append(f"longest chain {longest} flops, limit {CHAIN_LIMIT}")
         if longest > shortest * (1 + CHAIN_BALANCE):
             failures.append(f"chains from {shortest} to {longest} flops, more than {CHAIN_BALANCE:.0%} apart")
+    for key, line in open_items:
+        print("OPEN", line, f"(listed as {key})")
     for line in failures:
         print("FAIL", line)
-    print("FLOORPLAN CHECK", "FAIL" if failures else "PASS")
+    print("FLOORPLAN CHECK", "FAIL" if failures else "OPEN" if open_items else "PASS")
     sys.exit(1 if failures else 0)
 
 
