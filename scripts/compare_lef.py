@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+
+class LefError(Exception):
+    pass
+
+
+# READER
+def lef_tokens(path):
+    text = Path(path).read_text()
+    for match in re.finditer(r'"[^"]*"|;|[^\s;]+', re.sub(r"#[^\n]*", "", text)):
+        yield match.group(0)
+
+
+class Tokens:
+    def __init__(self, path):
+        self.path = path
+        self.words = list(lef_tokens(path))
+        self.position = 0
+
+    def next(self):
+        if self.position >= len(self.words):
+            raise LefError(f"{self.path}: ends inside a statement")
+        word = self.words[self.position]
+        self.position += 1
+        return word
+
+    def more(self):
+        return self.position < len(self.words)
+
+    def statement(self):
+        """The words up to the next ';'."""
+        words = []
+        while True:
+            word = self.next()
+            if word == ";":
+                return words
+            words.append(word)
+
+    def skip_block(self, name):
+        while True:
+            if self.next() == "END" and self.more() and self.words[self.position] == name:
+                self.position += 1
+                return
+
+
+def shape_statement(keyword, words, layer, path):
+    if layer is None:
+        raise LefError(f"{path}: {keyword} without a layer")
+    if words[:1] == ["MASK"]:
+        words = words[2:]
+    if keyword == "RECT":
+        if len(words) != 4:
+            raise LefError(f"{path}: RECT with {len(words)} values")
+        x0, y0, x1, y1 = map(float, words)
+        return ("RECT", layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return (keyword, layer, tuple(float(word) for word in words if word not in ("(", ")")))
+
+
+def read_shapes(tokens, path):
+    """LAYER, RECT and POLYGON statements up to a bare END, as (kind, layer, numbers)."""
+    shapes = []
+    layer = None
+    while True:
+        word = tokens.next()
+        if word == "END":
+            return shapes
+        words = tokens.statement()
+        if word == "LAYER":
+            layer = words[0]
+        elif word in ("RECT", "POLYGON"):
+            shapes.append(shape_statement(word, words, layer, path))
+        elif word in ("PATH", "VIA"):
+            raise LefError(f"{path}: {word} in a port or obstruction is not read")
+
+
+def read_macro(tokens, name, path):
+    macro = {"name": name, "class": "", "size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
+    while True:
+        word = tokens.next()
+        if word == "END":
+            if tokens.next() != name:
+                raise LefError(f"{path}: macro {name} ends with another name")
+            return macro
+        if word == "PIN":
+            pin_name = tokens.next()
+            pin = {"name": pin_name, "direction": "", "use": "SIGNAL", "ports": []}
+            while True:
+                key = tokens.next()
+                if key == "END":
+                    if tokens.next() != pin_name:
+                        raise LefError(f"{path}: pin {pin_name} of {name} ends with another name")
+                    break
+                if key == "PORT":
+                    pin["ports"].append(read_shapes(tokens, path))
+                    continue
+                words = tokens.statement()
+                if key == "DIRECTION":
+                    pin["direction"] = " ".join(words)
+                elif key == "USE":
+                    pin["use"] = words[0]
+            if pin_name in macro["pins"]:
+                raise LefError(f"{path}: pin {pin_name} of {name} is given twice")
+            macro["pins"][pin_name] = pin
+        elif word == "OBS":
+            macro["obstructions"].extend(read_shapes(tokens, path))
+        else:
+            words = tokens.statement()
+            if word == "CLASS":
+                macro["class"] = " ".join(words)
+            elif word == "SIZE":
+                if len(words) != 3 or words[1] != "BY":
+                    raise LefError(f"{path}: SIZE of {name} is not read: {' '.join(words)}")
+                macro["size"] = (float(words[0]), float(words[2]))
+            elif word == "ORIGIN":
+                macro["origin"] = (float(words[0]), float(words[1]))
+
+
+def read_via(tokens, name, path):
+    shapes = []
+    layer = None
+    while True:
+        word = tokens.next()
+        if word == "END":
+            if tokens.next() != name:
+                raise LefError(f"{path}: via {name} ends with another name")
+            return shapes
+        words = tokens.statement()
+        if word == "LAYER":
+            layer = words[0]
+        elif word == "RECT":
+            shapes.append(shape_statement(word, words, layer, path))
+
+
+def read_lef(path, macros=None, vias=None):
+    """Macros and fixed vias of a LEF file, added to the given dictionaries."""
+    macros = {} if macros is None else macros
+    vias = {} if vias is None else vias
+    if not Path(path).is_file():
+        raise LefError(f"missing LEF {path}")
+    tokens = Tokens(path)
+    while tokens.more():
+        word = tokens.next()
+        if word == "END":
+            if tokens.next() == "LIBRARY":
+                break
+            continue
+        if word == "MACRO":
+            name = tokens.next()
+            macros[name] = read_macro(tokens, name, path)
+        elif word == "VIA":
+            name = tokens.next()
+            while tokens.words[tokens.position] in ("DEFAULT", "Default", "GENERATED"):
+                tokens.position += 1
+            vias[name] = read_via(tokens, name, path)
+        elif word in ("LAYER", "VIARULE", "SITE", "UNITS", "PROPERTYDEFINITIONS", "SPACING", "NONDEFAULTRULE",
+                      "BEGINEXT"):
+            name = tokens.next()
+            if name == ";":
+                continue
+            tokens.skip_block(word if word in ("UNITS", "PROPERTYDEFINITIONS", "SPACING") else name)
+        else:
+            tokens.statement()
+    return macros, vias
+
+
+# COMPARISON
+def grid(value):
+    """Microns to nanometres, the grid on which two views are compared."""
+    return round(value * 1000)
+
+
+def shape_key(shape):
+    kind, layer, numbers = shape
+    return (kind, layer, tuple(grid(value) for value in numbers))
+
+
+def show(shape):
+    kind, layer, numbers = shape
+    return f"{layer} {kind.lower()} " + " ".join(f"{value / 1000:.3f}" for value in numbers)
+
+
+def port_keys(pin):
+    return sorted(tuple(sorted(shape_key(shape) for shape in port)) for port in pin["ports"])
+
+
+def shift_between(old_keys, new_keys):
+    """The offset in nanometres that moves every shape of one pin onto the other, if a single one does."""
+    old_shapes = sorted(key for port in old_keys for key in port)
+    new_shapes = sorted(key for port in new_keys for key in port)
+    if len(old_shapes) != len(new_shapes) or not old_shapes:
+        return None
+    offsets = set()
+    for (kind, layer, old_numbers), (new_kind, new_layer, new_numbers) in zip(old_shapes, new_shapes):
+        if (kind, layer) != (new_kind, new_layer) or len(old_numbers) != len(new_numbers):
+            return None
+        offsets |= {(new_numbers[index] - old_numbers[index], new_numbers[index + 1] - old_numbers[index + 1])
+                    for index in range(0, len(old_numbers), 2)}
+    return offsets.pop() if len(offsets) == 1 else None
+
+
+def compare_macro(reference, new, findings, notes):
+    if reference["class"] != new["class"]:
+        findings.append(f"class {new['class']}, reference {reference['class']}")
+    for key in ("size", "origin"):
+        old_value, new_value = reference[key], new[key]
+        if old_value is None or new_value is None:
+            if old_value != new_value:
+                findings.append(f"{key} {'not given' if new_value is None else 'given'} in the new view only")
+        elif tuple(map(grid, old_value)) != tuple(map(grid, new_value)):
+            findings.append(f"{key} {new_value[0]:.3f} by {new_value[1]:.3f} um, "
+                            f"reference {old_value[0]:.3f} by {old_value[1]:.3f} um")
+
+    for pin_name in sorted(set(reference["pins"]) - set(new["pins"])):
+        findings.append(f"pin {pin_name} is missing")
+    for pin_name in sorted(set(new["pins"]) - set(reference["pins"])):
+        findings.append(f"pin {pin_name} is not in the reference")
+
+    for pin_name in sorted(set(reference["pins"]) & set(new["pins"])):
+        old, pin = reference["pins"][pin_name], new["pins"][pin_name]
+        for key in ("direction", "use"):
+            if old[key] != pin[key]:
+                findings.append(f"pin {pin_name} {key} {pin[key] or 'not given'}, reference {old[key] or 'not given'}")
+        old_keys, new_keys = port_keys(old), port_keys(pin)
+        if old_keys == new_keys:
+            continue
+        if len(old["ports"]) != len(pin["ports"]):
+            findings.append(f"pin {pin_name} has {len(pin['ports'])} ports, reference {len(old['ports'])}")
+            continue
+        offset = shift_between(old_keys, new_keys)
+        if offset is not None:
+            findings.append(f"pin {pin_name} moved by ({offset[0] / 1000:+.3f}, {offset[1] / 1000:+.3f}) um")
+            continue
+        old_shapes = Counter(key for port in old_keys for key in port)
+        new_shapes = Counter(key for port in new_keys for key in port)
+        gone = sorted((old_shapes - new_shapes).elements())
+        added = sorted((new_shapes - old_shapes).elements())
+        detail = []
+        if gone:
+            detail.append(f"{len(gone)} shapes gone, the first {show(gone[0])}")
+        if added:
+            detail.append(f"{len(added)} shapes added, the first {show(added[0])}")
+        findings.append(f"pin {pin_name} port shapes differ: {'; '.join(detail) or 'grouped into other ports'}")
+
+    old_obstructions = Counter(shape_key(shape) for shape in reference["obstructions"])
+    new_obstructions = Counter(shape_key(shape) for shape in new["obstructions"])
+    gone = old_obstructions - new_obstructions
+    added = new_obstructions - old_obstructions
+    if gone or added:
+        layers = sorted({key[1] for key in gone + added})
+        text = f"obstructions differ on {', '.join(layers)}: {sum(gone.values())} shapes only in the reference, " \
+               f"{sum(added.values())} only in the new view"
+        old_layers = {key[1] for key in old_obstructions}
+        new_layers = {key[1] for key in new_obstructions}
+        if old_layers - new_layers:
+            text += f"; layers only in the reference: {', '.join(sorted(old_layers - new_layers))}"
+        if new_layers - old_layers:
+            text += f"; layers only in the new view: {', '.join(sorted(new_layers - old_layers))}"
+        notes.append(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a block's abstract LEF with a reference pin for pin")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    lines = []
+    findings = []
+    notes = []
+
+    def note(text):
+        lines.append(text)
+        print(text)
+
+    note(f"abstract of {arguments.level} against its reference")
+    note(f"reference: {arguments.reference}")
+    note(f"new: {arguments.new}")
+    try:
+        reference, _ = read_lef(arguments.reference)
+        new, _ = read_lef(arguments.new)
+        for label, macros in (("reference", reference), ("new view", new)):
+            if arguments.level not in macros:
+                raise LefError(f"the {label} holds no macro {arguments.level}: {', '.join(sorted(macros)) or 'none'}")
+            if not macros[arguments.level]["pins"]:
+                raise LefError(f"the {label} of {arguments.level} has no pin")
+        old_macro, new_macro = reference[arguments.level], new[arguments.level]
+        compare_macro(old_macro, new_macro, findings, notes)
+        shapes = sum(len(port) for pin in new_macro["pins"].values() for port in pin["ports"])
+        note(f"{len(new_macro['pins'])} pins with {shapes} port shapes, size {new_macro['size'][0]:.3f} by "
+             f"{new_macro['size'][1]:.3f} um, class {new_macro['class']}")
+    except (LefError, OSError, ValueError, IndexError) as error:
+        findings.append(str(error))
+
+    for text in notes:
+        note(f"note, not failed: {text}")
+    for text in findings:
+        note(f"LEF COMPARE FAIL {arguments.level}: {text}")
+    if not findings:
+        note(f"LEF COMPARE PASS {arguments.level}: size, class and every pin's direction, use and port shapes match"
+             f"{'; obstructions differ' if notes else ''}")
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+    return 1 if findings else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
