@@ -49,14 +49,15 @@ module wrw_lane_dbl_queue
   assign push = in_valid && in_ready;
 
   // QUEUE
-  logic [QIDX_BITS-1:0]  entry_qidx  [DEPTH];
-  logic [ADDR_BITS-1:0]  entry_addr  [DEPTH];
-  logic [COUNT_BITS-1:0] entry_count [DEPTH];
+  logic [DEPTH-1:0][QIDX_BITS-1:0]  entry_qidx;
+  logic [DEPTH-1:0][ADDR_BITS-1:0]  entry_addr;
+  logic [DEPTH-1:0][COUNT_BITS-1:0] entry_count;
   logic [1:0]            write_slot;
   logic [1:0]            read_slot;
   logic [2:0]            count;
 
-  // Each entry has its own gated clock, which runs only when the entry is written.
+  // Each entry has its own gated clock, which runs only when the entry is written. The entries are packed
+  // arrays, since an unpacked one written on several clocks is read as a memory with a write port a clock.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic entry_clk;
 
