@@ -35,9 +35,11 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # HOLD REPAIR
-# Shift paths are repaired too, because the scan controls are free here.
+# Shift paths are repaired too, because the scan controls are free here. The WQE outputs are kept out.
 estimate_parasitics -placement
+set_dont_touch [wqe_output_nets]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [wqe_output_nets]
 detailed_placement
 check_placement -verbose
 

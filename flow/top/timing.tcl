@@ -73,3 +73,20 @@ proc write_stage_report {stage} {
   close $summary
   puts [read [open $results/${stage}_summary.txt]]
 }
+
+# WQE OUTPUTS
+# Nets from each of the reorder's WQE output pins through its port buffer to the chip pin. Their outside
+# budget has room for the port buffer alone, and they meet hold by far at FF, but hold repair keeps slack
+# in hand on every end it touches and padded them with up to three buffers each.
+proc wqe_output_nets {} {
+  set nets {}
+  foreach port [get_ports -filter "direction == output" wqe_*] {
+    set net [get_nets -of_objects $port]
+    lappend nets $net
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      lappend nets [get_nets -of_objects $pin]
+    }
+  }
+  return $nets
+}
