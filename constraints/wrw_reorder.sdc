@@ -31,13 +31,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # WQE PORT
-# These ports run straight to the top's pins on the east edge. They take the top's own budget and 80 ps more for
+# These ports run straight to the top's pins on the east edge. They take the top's own budget and 90 ps more for
 # the top's port buffer, the wire across the channel and the offset of the top's reference register. A chip
 # input may change before the mean arrival and a chip output must hold past it, so the minimum delays are negative.
 if {$timing_mode eq "shift"} {
-  set wqe_budget [expr {0.2 * $clk_period + 80}]
+  set wqe_budget [expr {0.2 * $clk_period + 90}]
 } else {
-  set wqe_budget 510
+  set wqe_budget 520
 }
 set wqe_inputs [get_ports wqe_ready]
 set wqe_outputs [get_ports {wqe_valid wqe_data* wqe_qid* wqe_last wqe_cfg}]

@@ -37,8 +37,8 @@ def port_group(instance, port):
 # Outside delay of a port group in ps, for each direction: (share of the period or None, ps).
 def outside_budget(group, direction, mode, period):
     if group == "wqe":
-        # The top's own 430 ps (20% of the period in shift) and 80 ps for its port buffer, wire and clock offset
-        return None, (0.2 * period if mode in SHIFT_MODES else 430.0) + 80.0
+        # The top's own 430 ps (20% of the period in shift) and 90 ps for its port buffer, wire and clock offset
+        return None, (0.2 * period if mode in SHIFT_MODES else 430.0) + 90.0
     share = 0.72 if group == "scan" and direction == "output" else 0.70
     return share, share * period
 

@@ -241,15 +241,15 @@ foreach level $partitions {
 
 # CROSSINGS
 # Partition budgets: a partition port keeps 70% of the period outside and a scan output 72%. The reorder's
-# WQE port takes the top's own budget and 80 ps. Times at a boundary pin count from the mean arrival above.
+# WQE port takes the top's own budget and 90 ps. Times at a boundary pin count from the mean arrival above.
 set period [get_property [get_clocks clk] period]
 set setup_uncertainty 30
 proc outside_budget {pin} {
   if {[string match u_reorder/wqe_* $pin]} {
     if {$::mode eq "shift"} {
-      return [expr {0.2 * $::period + 80}]
+      return [expr {0.2 * $::period + 90}]
     }
-    return 510
+    return 520
   }
   if {[string match */scan_out* $pin]} {
     return [expr {0.72 * $::period}]

@@ -35,23 +35,23 @@ name = "shift"
 sdc = ["constraints/mode_shift.sdc", "constraints/wrw_reorder.sdc"]
 
 # PARTITION BUDGETS
-# The WQE port runs straight to the top's east pins. It takes the top's budget and 80 ps for the top's port
+# The WQE port runs straight to the top's east pins. It takes the top's budget and 90 ps for the top's port
 # buffer, channel wire and the offset of the top's reference register. A chip input may change before the mean
 # arrival, and a chip output must hold past it, so the minimum delays are below 0. The first entry that matches a
 # port binds.
 [[timing.port]]
 name = ["wqe_*"]
 modes = ["func", "bist"]
-input_ns = [-0.015, 0.510]
-output_ns = [-0.010, 0.510]
+input_ns = [-0.015, 0.520]
+output_ns = [-0.010, 0.520]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = ["wqe_*"]
 modes = ["shift"]
-input_ns = [-0.015, 1.080]
-output_ns = [-0.010, 1.080]
+input_ns = [-0.015, 1.090]
+output_ns = [-0.010, 1.090]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
