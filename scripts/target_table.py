@@ -355,7 +355,7 @@ class Build(Runs):
     def floorplan(self):
         path = os.path.join(self.root, "check_floorplan.log")
         text = self.text(path, "make check-floorplan")
-        self.search(r"^FLOORPLAN CHECK (PASS|FAIL)$", path, "make check-floorplan")
+        self.search(r"^FLOORPLAN CHECK (PASS|OPEN|FAIL)$", path, "make check-floorplan")
         utilization = {level: float(self.search(rf"^{level}: utilization ([0-9.]+)%", path,
                                                 "make check-floorplan")[1]) for level in PARTITIONS}
         chains = {}
@@ -676,6 +676,20 @@ def row_utilization(build):
             "make check-floorplan")
 
 
+# POWER
+# Release 1.3's targets on the sustained workload, leakage and the memories' assumed power included.
+POWER_TARGET_MW = {"wrw_lane": 35.0, "wrw_reorder": 100.0, TOP: 260.0}
+
+
+def row_power(build):
+    power = {level: build.figure(level, "power_mw") for level in LEVELS}
+    met = all(power[level] <= POWER_TARGET_MW[level] for level in LEVELS)
+    limit = ", ".join(f"{SHORT[level]} {POWER_TARGET_MW[level]:g} mW" for level in (*PARTITIONS, TOP))
+    measured = ", ".join(f"{SHORT[level]} {power[level]:.1f} mW" for level in (*PARTITIONS, TOP))
+    return ("power of the sustained workload, typical corner", f"at most {limit}, the top with its partitions",
+            judged(f"{measured}, estimates from the memories' assumed power", met), "sign-off of each level: power")
+
+
 def row_channels(build):
     boxes = build.partitions_placed()
     widths = []
@@ -969,7 +983,7 @@ def rows(build):
     makers += [lambda build, label=label, entries=entries: row_ports(build, label, entries)
                for label, entries in PORT_GROUPS]
     makers += [row_layers, row_utilization, row_channels, row_top_outline, row_partition_outlines, row_slvt,
-               row_ir_partitions, row_ir_top, row_ir_sum]
+               row_ir_partitions, row_ir_top, row_ir_sum, row_power]
     makers += [lambda build: row_bench(build, "sustained rate", "bench_wqe_per_kcycle", "WQEs per 1,000 cycles"),
                lambda build: row_bench(build, "chase loop", "bench_chase_loop_cycles", "cycles"),
                lambda build: row_bench(build, "BIST through the TAP, RTL", "bench_bist_cycles", "core cycles")]
