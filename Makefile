@@ -60,6 +60,7 @@ include scripts/collar.mk
 include scripts/clock_gates.mk
 include scripts/target_table.mk
 include scripts/power.mk
+include scripts/idle_power.mk
 include scripts/reports.mk
 
 # FLOORPLAN AND SCAN TARGETS
