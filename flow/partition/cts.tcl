@@ -25,9 +25,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Hold waits for global routing. On the estimates after the tree the port
-# registers and the mean-arrival reference lie apart differently than routed,
-# and repair here put up to four buffers on inputs that needed none routed.
+# HOLD REPAIR
+# Both corners, with the scan controls free, so that shift paths are repaired
+# too. Only ends that miss the margin are padded: with slack kept in hand at
+# every end it touched, repair put up to four buffers on inputs that met hold
+# by 49 ps once routed, and those inputs then missed setup.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -35,10 +35,11 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # HOLD REPAIR
-# Shift paths are repaired too, because the scan controls are free here. The WQE outputs are kept out.
+# Shift paths are repaired too, because the scan controls are free here. Only ends that miss the margin are
+# padded, as in the partitions, and the WQE outputs are kept out.
 estimate_parasitics -placement
 set_dont_touch [wqe_output_nets]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_touch [wqe_output_nets]
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_touch [wqe_output_nets]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_touch [wqe_output_nets]
 detailed_placement
 check_placement -verbose
