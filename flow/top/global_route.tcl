@@ -13,12 +13,17 @@ estimate_parasitics -global_routing
 write_stage_report grt_unrepaired
 
 # REPAIR ON GLOBAL ROUTES
+# Hold comes first and keeps slack in hand. The top times a partition's outputs by its views, while the
+# budgets let them change right at the partition's mean arrival, so the top's side of the BIST fail flags
+# met the budgets only with that slack. Setup repair then takes back what setup needs, and a last pass pads
+# only the ends that miss.
 global_route -start_incremental
 repair_design
+set_dont_touch [wqe_output_nets]
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_dont_touch [wqe_output_nets]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_touch [wqe_output_nets]
 detailed_placement
