@@ -54,9 +54,11 @@ proc read_timing_setup {} {
 
 # Repairs behind the clock tree keep a small margin at every end, for what
 # routing and extraction add to the estimates: at global route a margin of 0
-# left the lane 5 ps short of setup on extracted wires.
+# left the lane 5 ps short of setup on extracted wires. Hold at a lane's port
+# registers reads up to 8 ps worse in the sign-off's timing than here, and
+# flat timing of lane 3 put one input 0.3 ps short with a margin of 10 ps.
 set setup_margin 15
-set hold_margin 10
+set hold_margin 15
 
 # Stages behind the clock tree time propagated clocks, and the port budgets
 # count from the registers' mean clock arrival.
