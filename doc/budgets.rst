@@ -74,14 +74,14 @@ that order.
    * - reorder ``wqe_*``
      - func, bist
      - 952
-     - 510
-     - 412
+     - 520
+     - 402
      - -15 / -10
    * - reorder ``wqe_*``
      - shift
      - 5000
-     - 1080
-     - 3890
+     - 1090
+     - 3880
      - -15 / -10
 
 .. End of the budget table written by scripts/budget_table.py.
@@ -255,10 +255,13 @@ A new layout of the top must keep no hold slack in hand on these ports.
 The new budgets take the reference register into account.
 
 * WQE port: the ports that carry only their port buffer need at most 64.1 ps
-  beyond the top's 430 ps at SS (``BUFx2`` into 5 fF, wire and reference). We
-  allow 80 ps, so the outside is 510 ps and the inside 412 ps. The reorder
-  leaves at least 34.2 ps of that inside in flat timing. Its sign-off timing
-  with these budgets in its SDC leaves 34.5 ps (``wqe_data[244]``).
+  beyond the top's 430 ps at SS (``BUFx2`` into 5 fF, wire and reference).
+  Release 1.1 allowed 80 ps, so the outside was 510 ps and the inside 412 ps.
+  In the gated layouts of release 1.3 the reorder's mean arrival ran up to
+  16.5 ps after the top's at SS, against at most 8 ps before, so we allow
+  90 ps. The outside is 520 ps and the inside 402 ps, of which the reorder
+  leaves 49.6 ps in flat timing (``wqe_data[145]``) and the top 28.2 ps on
+  its side (``wqe_data[42]``).
 * Scan outputs: 72% of the period, so the top keeps 495 ps for the wire. Lane
   1's output then has 18.2 ps left at SS, and the partitions keep at least
   32.0 ps in flat timing and 38.3 ps in their sign-off timing (reorder

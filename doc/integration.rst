@@ -109,12 +109,12 @@ on any of these:
   another layout, and sign-off must run again.
 
 The check allows no exception. It fails on any register without a rising
-clock edge and on any untimed endpoint. The shift files hold ``test_mode`` at
-1 on every load except the test enable (SE) of a clock gate cell, which stays
-free. With SE held at 1 the timer would drop the gate cell's only arc with a
-rising delay, and the flops behind the lane's BIST clock gate
-(``u_bist.u_clock_gate``) would go untimed. An integrator who holds
-``test_mode`` at its port meets the same loss.
+clock edge and on any untimed endpoint. The shift files hold ``scan_en`` and
+``test_mode`` at 1 on every load except the test enable (SE) of a clock gate
+cell, which stays free. With SE held at 1 the timer would drop the gate
+cell's only arc with a rising delay, and every flop and memory behind a gate
+would go untimed. An integrator who holds ``scan_en`` or ``test_mode`` at its
+port meets the same loss.
 
 ``make handoff-sdc-fault`` raises the reorder's completion input delay by
 20 ps, and the check must fail on the setup slack. It also adds the old
@@ -174,12 +174,36 @@ Test
   started and read through the TAP, drains traffic first and leaves the
   functional ports closed until the next ``rst_n``. The test sequence and the
   status bits are in the interface specification, section "BIST run".
-* Scan uses 54 chains of 921 to 957 muxed scan flops, shifted at 200 MHz with
+* Scan uses 54 chains of 923 to 958 muxed scan flops, shifted at 200 MHz with
   ``scan_en`` and ``test_mode`` high. Chains 0 to 39 belong to the lanes (ten
-  each, lane 0 first), 40 to 47 to the reorder and 48 to 53 to the top. Each
-  lane's chains 3 to 5 hold 921 flops and its others 940, since the lane's
-  ECO stage of release 1.2 stitched them around the removed write-word flops.
-  ``build/<level>/scan_chains.txt`` gives each chain's length and its first
-  and last flop. Some chains invert, since ``SDFH`` has only an inverted
+  each, lane 0 first, 934 or 935 flops), 40 to 47 to the reorder (957 or 958)
+  and 48 to 53 to the top (923 or 924). ``build/<level>/scan_chains.txt``
+  gives each chain's length and its first and last flop. Some chains invert, since ``SDFH`` has only an inverted
   output, and ``make scan-flush-<level>`` reports each chain's inversion.
 * TCK-domain flops and the reset synchronizer are not on the chains.
+
+Clock gating
+------------
+
+Release 1.3 gates the clock of every memory pin and of the register groups
+that load in few cycles, at every level. The gates are latch-based clock gate
+cells with a test enable (``ICGx2_ASAP7_75t_L``), listed in the
+specification, section "Clock gates". For the chip this changes the
+following.
+
+* ``scan_en`` is the test enable of every new gate. It must be high for the
+  whole of a shift, and in capture the gates follow their functional enables,
+  so a pattern sees a gate's enable like any other logic. ``test_mode``
+  opens only the lanes' BIST engine gate, as in release 1.2.
+* Every memory clock pin sits behind its own gate, enabled by the collar's
+  output for that port. A memory's clock therefore runs only in a cycle that
+  accesses it, in BIST too.
+* The partitions' timing views carry the clock latency of their gated trees.
+  The lane's registers see about 240 ps of insertion at SS and the reorder's
+  about 200 ps, and the top balances its own registers to the partitions' by
+  a buffer in front of each partition's clock pin (``u_lane0_clock_delay``
+  and the like, ``BUFx12`` for the lanes, ``BUFx2`` for the reorder).
+* The top's own gates sit behind its clock tree like its flops. The port
+  registers of every level are not gated, so the port budgets count from the
+  mean arrival as before.
+* Nothing at the ports changes, cycle for cycle, in functional mode and BIST.
