@@ -92,8 +92,8 @@ budget-table: flat-timing $(BOUNDARY_REPORTS) scripts/budget_table.py
 	  --measured $(BUDGET_MEASURED) > $(BUDGET_DIR)/budget_table.log 2>&1; status=$$?; \
 	  grep '^budget_table: ' $(BUDGET_DIR)/budget_table.log; exit $$status
 
-# The reorder's wqe_valid launched 100 ps later in a copy of the functional report at the slow corner. The generator
-# must fail on that port's inside setup and write no tables.
+# The reorder's wqe_valid launched 300 ps later in a copy of the functional report at the slow corner, more than
+# any inside slack of that port can hold. The generator must fail on that port's inside setup and write no tables.
 CI_CHECKS += budget-table-fault
 BUDGET_FAULT_DIR := $(BUDGET_DIR)/fault
 BUDGET_FAULT_PORT := wqe_valid
@@ -102,7 +102,7 @@ budget-table-fault: flat-timing $(BUDGET_DIR)/func_slow.rpt scripts/budget_table
 	@rm -rf $(BUDGET_FAULT_DIR)
 	@mkdir -p $(BUDGET_FAULT_DIR)/flat $(BUDGET_FAULT_DIR)/boundary
 	@cp $(FLAT_DIR)/func_slow.rpt $(BUDGET_FAULT_DIR)/flat/
-	@awk '$$1 == "pin" && $$2 == "u_reorder" && $$3 == "$(BUDGET_FAULT_PORT)" && $$6 != "-" { $$6 = sprintf("%.1f", $$6 + 100) } \
+	@awk '$$1 == "pin" && $$2 == "u_reorder" && $$3 == "$(BUDGET_FAULT_PORT)" && $$6 != "-" { $$6 = sprintf("%.1f", $$6 + 300) } \
 	  { print }' $(BUDGET_DIR)/func_slow.rpt > $(BUDGET_FAULT_DIR)/boundary/func_slow.rpt
 	@if cmp -s $(BUDGET_DIR)/func_slow.rpt $(BUDGET_FAULT_DIR)/boundary/func_slow.rpt; then \
 	  echo "budget-table-fault: the copy holds no later launch"; exit 1; fi
