@@ -248,7 +248,8 @@ SIGNOFF_LEVELS := wrw_lane wrw_reorder wrw_top
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
   equivalence-all flat-timing flat-timing-endpoint-fault budget-table budget-table-fault check-collars bist-hierarchy \
-  check-bist-map check-handoff-views handoff-sdc-fault bench-seeds bench-seeds-fault
+  check-bist-map check-handoff-views handoff-sdc-fault bench-seeds bench-seeds-fault check-clock-gates \
+  check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density
 
 .PHONY: signoff
 signoff: ci-flow
