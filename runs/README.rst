@@ -319,6 +319,15 @@ Changes after RTL freeze
      - review finding D4 (*Design review*): bits 63:7 are never read in
        function, so their 57 flops and 284 cells served no function
 
+   * - 8bd55ee, 64a4621, 181fdf7
+     - clock gates at every memory clock pin and read capture register and
+       at register groups of every level, each the wrapper with ``scan_en``
+       as its test enable; the reorder's beat FIFO drops its six last flags;
+       the lane's doorbell entries become packed arrays
+     - the power report of release 1.2 (*Power of releases 1.2 and 1.3*):
+       every flop and memory clock pin toggled on every edge, and review
+       finding D5 (*Design review*): the last flags were constants
+
 The change of commit b3d6a76 leaves the lane with 50,940 cells at synthesis (54,133 before)
 and 9,405 registers (9,917). At its 62% utilization target the lane's die is
 now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline

@@ -154,8 +154,11 @@ def read_partition(cell, folder, counted, top_report):
 
 # GROUPS
 
+# A generate block's copies count as one unit, so that the reorder's 256 slot groups give one row.
 def unit_of(instance):
-    return instance.split(".", 1)[0] if "." in instance else "(level)"
+    if "." not in instance:
+        return "(level)"
+    return re.sub(r"\\?\[\d+\\?\]$", "[*]", instance.split(".", 1)[0])
 
 
 def group_rows(rows, clock_network, assumed, partitions):
