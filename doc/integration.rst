@@ -199,10 +199,12 @@ following.
   output for that port. A memory's clock therefore runs only in a cycle that
   accesses it, in BIST too.
 * The partitions' timing views carry the clock latency of their gated trees.
-  The lane's registers see about 240 ps of insertion at SS and the reorder's
-  about 200 ps, and the top balances its own registers to the partitions' by
-  a buffer in front of each partition's clock pin (``u_lane0_clock_delay``
-  and the like, ``BUFx12`` for the lanes, ``BUFx2`` for the reorder).
+  The lane's registers see about 210 ps of insertion at SS (137 ps at FF)
+  and the reorder's about 194 ps (123 ps), gated and ungated alike
+  (``make clock-report``), and the top balances its own registers to the
+  partitions' by a buffer in front of each partition's clock pin
+  (``u_lane0_clock_delay`` and the like, ``BUFx12`` for the lanes, ``BUFx2``
+  for the reorder).
 * The top's own gates sit behind its clock tree like its flops. The port
   registers of every level are not gated, so the port budgets count from the
   mean arrival as before.
