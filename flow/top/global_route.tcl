@@ -26,6 +26,27 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_touch [wqe_output_nets]
+
+# PORT BUFFERS
+# Setup repair may take an input's own buffer out and hang cells on the port's net, as it did on trst_n, so
+# such an input gets a buffer back.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {clk tck}} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+    continue
+  }
+  set label [regsub -all {[][]} $name _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name input_again_$label \
+    -net_name input_again_$label
+  puts "global_route.tcl: input $name gets its buffer back"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
