@@ -62,6 +62,7 @@ include scripts/target_table.mk
 include scripts/power.mk
 include scripts/idle_power.mk
 include scripts/reports.mk
+include scripts/lane_start.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
