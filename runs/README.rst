@@ -244,6 +244,83 @@ records of the routed partitions are notes of their own in this folder.
      - 4,392
      - -
      - *Top supply drop*
+   * - wrw_lane
+     - sign-off
+     - 8bd55ee
+     - -2.1
+     - -
+     - +8.6
+     - -
+     - -
+     - 7,945
+     - 60.1%
+     - *Layouts of release 1.3*
+   * - wrw_reorder
+     - route
+     - 64a4621
+     - -7.4
+     - -12.9
+     - +8.5
+     - 0
+     - 0
+     - 4,356
+     - 57.6%
+     - *Layouts of release 1.3*
+   * - wrw_reorder
+     - sign-off
+     - 7306b64
+     - -2.0
+     - -
+     - -
+     - -
+     - -
+     - 4,327
+     - 57.4%
+     - *Layouts of release 1.3*
+   * - wrw_top
+     - flat timing
+     - 7306b64
+     - -43.7
+     - -
+     - +8.1
+     - -
+     - -
+     - 4,149
+     - -
+     - *Layouts of release 1.3*
+   * - wrw_lane
+     - sign-off
+     - d1ac300
+     - +31.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,824
+     - 59.4%
+     - *Layouts of release 1.3*
+   * - wrw_reorder
+     - sign-off
+     - d1ac300
+     - +47.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,429
+     - 58.0%
+     - *Layouts of release 1.3*
+   * - wrw_top
+     - sign-off
+     - d1ac300
+     - +50.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,050
+     - -
+     - *Layouts of release 1.3*
 
 RTL freeze
 ----------

@@ -172,3 +172,57 @@ the partitions' synthesized cell area fell (lane 7,081 to 6,338 um2, reorder
 reorder, against 60%. The outlines stay, since the top places the partitions
 on them and the die-area goals rest on them. Both misses stand as open items
 with their figures.
+
+The top's trst_n input
+----------------------
+
+The top's whole sign-off run on these layouts passed every check but
+``electrical``: ``port_buffers: 1 ports meet logic with no buffer or pad
+between: trst_n``. Setup repair on global routes had taken out the port
+buffer of ``trst_n`` and hung the TAP's ``tdo`` flop on the port's net. The
+global-route stage now gives such an input a buffer back after its repairs
+(only ``trst_n`` needed one), and the check passes on the new top with every
+other figure unchanged (26,508 cells, setup +49 ps and hold +11 ps in the
+flow's timing).
+
+Views and clocks against release 1.2
+------------------------------------
+
+The partitions' LEF views match release 1.2's pin for pin: size, class, and
+each pin's direction, use and shapes (``make compare-lef-<level>``, with the
+views that make builds from commit ``c749d6f`` as the reference; those are
+byte for byte the views of release 1.2's release run). Only the obstructions
+differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - clock at SS (ps), ``make clock-report``
+     - ungated sinks, mean
+     - gated sinks, mean
+     - skew, ungated / gated
+     - port registers from the mean
+   * - lane, release 1.2
+     - 256.9
+     - 255.7
+     - 35.5 / 1.2
+     - 4.9
+   * - lane, release 1.3
+     - 208.3
+     - 214.0
+     - 11.7 / 21.9
+     - 6.8
+   * - reorder, release 1.2
+     - 180.6
+     - -
+     - 42.8 / -
+     - 12.1
+   * - reorder, release 1.3
+     - 194.5
+     - 193.1
+     - 17.2 / 30.6
+     - 10.0
+
+Skew counts every sink of the group, memory clock pins included. The lane's
+release 1.2 column holds only the BIST engine's 41 flops behind a gate.
