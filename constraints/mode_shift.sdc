@@ -1,21 +1,28 @@
 set timing_mode shift
 
 # TEST CONTROLS
-# Loads of a test control past its buffers, less the clock gates' test enables
+# Loads of a test control past its buffers and inverters, less the clock gates' test enables, by the value that
+# reaches them when the control is high. Repair drives a long control net through pairs of inverters.
 proc test_control_loads {port} {
-  set loads {}
-  set drivers [get_ports $port]
+  set loads [dict create 0 {} 1 {}]
+  set drivers [list [list [get_ports $port] 1]]
   while {[llength $drivers] > 0} {
     set next_drivers {}
-    foreach pin [get_fanout -from $drivers -flat -pin_levels 1] {
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-        lappend next_drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
-      } elseif {![string match ICG* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "SE"} {
-        lappend loads $pin
+    foreach driver $drivers {
+      lassign $driver from value
+      foreach pin [get_fanout -from $from -flat -pin_levels 1] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_buffer]} {
+          lappend next_drivers [list [get_pins -of_objects $cell -filter "direction == output"] $value]
+        } elseif {[get_property $lib_cell is_inverter]} {
+          lappend next_drivers [list [get_pins -of_objects $cell -filter "direction == output"] [expr {1 - $value}]]
+        } elseif {![string match ICG* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "SE"} {
+          dict lappend loads $value $pin
+        }
       }
     }
     set drivers $next_drivers
@@ -30,8 +37,12 @@ proc test_control_loads {port} {
 # check of SE.
 foreach port {scan_en test_mode} {
   set loads [test_control_loads $port]
-  if {[llength $loads] > 0} {
+  if {[llength [dict get $loads 1]] > 0} {
     # Every scan multiplexer and test_mode load, with the gates' SE pins left free as above.
-    set_case_analysis 1 $loads
+    set_case_analysis 1 [dict get $loads 1]
+  }
+  if {[llength [dict get $loads 0]] > 0} {
+    # The same loads behind an odd number of inverters, which see the control low.
+    set_case_analysis 0 [dict get $loads 0]
   }
 }
