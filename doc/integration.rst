@@ -36,8 +36,9 @@ from the committed sources, never committed themselves.
    * - SPEF
      - ``<level>.spef``, one file for all three corners
    * - SDC
-     - ``<level>_func.sdc``, ``_bist.sdc`` and ``_shift.sdc``, constraints
-       that stand alone
+     - ``<level>_<mode>_<corner>.sdc`` for the modes ``func``, ``bist`` and
+       ``shift`` at the ``slow``, ``typical`` and ``fast`` corners,
+       constraints that stand alone
 
 ``make check-views`` compares the pins of the LEF and Liberty views with the
 netlists, their delays across the corners, the GDS top cells (with both
@@ -68,20 +69,26 @@ Constraints
 
 The files in ``constraints/`` take the mean clock arrival from the sign-off
 tool's own procedures and choose the mode through a Tcl variable, so another
-timer cannot read them. ``make handoff-sdc`` writes one file for each level
-and mode instead.
+timer cannot read them. ``make handoff-sdc`` writes one file for each level,
+mode and corner instead.
 
 * Each file comes from a timing session of the routed netlist and the shipped
-  SPEF, with all three corners loaded, that reads the constraint files as
+  SPEF, with its corner alone loaded, that reads the constraint files as
   sign-off does. Every command that they issue is written with its values
   resolved, under the comments that head it there, so each exception keeps
   its written reason.
 * Port delays count from the mean clock arrival at the registers, so each
   file gives them against a reference pin. It is the clock pin of the
-  register whose arrival is nearest the mean at all three corners. Sign-off
-  picks the nearest register at each corner on its own, so a port path can
-  differ from sign-off's by the gap between the two registers (below 1 ps on
-  the layouts checked so far).
+  register whose arrival is nearest the mean at the file's corner, the
+  register that sign-off picks at that corner. The nearest register differs
+  between corners: one file a mode with the register nearest the mean at all
+  three corners moved the reorder's worst slack at the slow corner 2.4 ps
+  from sign-off's, so each corner has its own file. The three files of a
+  mode differ only in their reference pins and the corner that their first
+  lines name.
+* The Liberty views of a file's corner go with it: the kit's, the memories'
+  (typical only, derated) and at the top the partitions' views of that
+  corner.
 * Times are in ps and capacitances in fF, as ``set_units`` states. The clocks
   are propagated and the analysis is on-chip variation.
 * The timer must also check recovery, removal and clock gating, which no SDC
@@ -89,7 +96,7 @@ and mode instead.
 * A derate on a memory that the level does not hold is left out. At the top
   the memories sit inside the partitions, whose views carry their derate.
 
-``make check-handoff-sdc`` reads each file at each corner in a fresh session
+``make check-handoff-sdc`` reads each file at its corner in a fresh session
 of the timer with the shipped netlist, SPEF and Liberty views alone (the
 kit's, and at the top the partitions' views of that corner). A check fails
 on any of these:
@@ -117,8 +124,9 @@ would go untimed. An integrator who holds ``scan_en`` or ``test_mode`` at its
 port meets the same loss.
 
 ``make handoff-sdc-fault`` raises the reorder's completion input delay by
-20 ps, and the check must fail on the setup slack. It also adds the old
-``set_case_analysis`` on the ``test_mode`` port to the lane's shift file, and
+20 ps in its functional file of the slow corner, and the check must fail on
+the setup slack. It also adds the old ``set_case_analysis`` on the
+``test_mode`` port to the lane's shift file of the slow corner, and
 the check must fail on the flops that lose their clock edge.
 
 Estimates

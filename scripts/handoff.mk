@@ -29,7 +29,8 @@ handoff_partition_libs = $(if $(filter wrw_top,$(1)),$(foreach level,$(HANDOFF_P
 handoff_memory_libs = $(foreach macro,$(HANDOFF_MEMORIES_$(1)) $(HANDOFF_DERATED_$(1)),$(LIB_DIR)/$(macro).lib)
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level),.gds .lef .v .spef \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))))
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.rst
 
 .PHONY: handoff handoff-sdc check-handoff-sdc handoff-sdc-fault check-handoff-views
@@ -76,29 +77,30 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(level))))
 
 # CONSTRAINTS THAT STAND ALONE
-# One session a level and mode, with all three corners loaded, reads the constraint files as sign-off does and
-# writes what they set with every port budget resolved.
+# One session a level, mode and corner, with that corner alone loaded, reads the constraint files as sign-off does
+# and writes what they set with every port budget resolved. The port budgets count from the register nearest the
+# mean clock arrival, which is not the same register at every corner, so each corner has a file of its own.
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2).sdc: constraints/mode_$(2).sdc constraints/$(1).sdc scripts/write_handoff_sdc.tcl \
-    $(BUILD)/$(1)/final.v $(HANDOFF)/$(1).spef $(call handoff_blocks,$(1)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_partition_libs,$(1),$(corner),$(HANDOFF)))
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: constraints/mode_$(2).sdc constraints/$(1).sdc scripts/write_handoff_sdc.tcl \
+    $(BUILD)/$(1)/final.v $(HANDOFF)/$(1).spef $(call handoff_blocks,$(1)) $(call handoff_partition_libs,$(1),$(3),$(HANDOFF))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	@echo "hand-off constraints: $(1) $(2)"
-	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SDCS="constraints/mode_$(2).sdc constraints/$(1).sdc" \
+	@echo "hand-off constraints: $(1) $(2) $(3)"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDCS="constraints/mode_$(2).sdc constraints/$(1).sdc" \
 	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
-	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(LIBS_$(corner)) $(call handoff_memory_libs,$(1)) \
-	    $(call handoff_partition_libs,$(1),$(corner),$(HANDOFF))") \
+	  HANDOFF_LIBS="$(LIBS_$(3)) $(call handoff_memory_libs,$(1)) $(call handoff_partition_libs,$(1),$(3),$(HANDOFF))" \
 	  HANDOFF_NETLIST=$(BUILD)/$(1)/final.v HANDOFF_SPEF=$(HANDOFF)/$(1).spef HANDOFF_SDC=$$@ THREADS=$(THREADS) \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log; exit 1; }
-	@grep '^reference pin' $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log | sed 's/^/  /'
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log; exit 1; }
+	@grep '^reference pin' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_sdc.log | sed 's/^/  /'
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
 
 # CHECK OF THE CONSTRAINTS
-# Each file is read at each corner in a session of the timer with the hand-off views alone, and must give the
+# Each file is read at its corner in a session of the timer with the hand-off views alone, and must give the
 # worst setup and hold slack that sign-off found for that mode and corner. Sign-off's figures count only for
 # the layout that it read, whose digests its report keeps.
 handoff_fresh = build/$(1)/final.def=$(BUILD)/$(1)/final.def $(if $(filter wrw_top,$(1)),$(foreach level,$(HANDOFF_PARTITIONS), \
@@ -113,11 +115,11 @@ handoff_check_env = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC
 
 # The verdict of each check is kept in its own file, and the target fails at the end if any check did.
 define handoff_check
-$(HANDOFF_LOGS)/$(1)_$(2)_$(3).verdict: $(HANDOFF)/$(1)_$(2).sdc $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
+$(HANDOFF_LOGS)/$(1)_$(2)_$(3).verdict: $(HANDOFF)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1).v $(HANDOFF)/$(1).spef \
     $(call handoff_partition_libs,$(1),$(3),$(HANDOFF)) $(BUILD)/$(1)/final.def $(wildcard $(HANDOFF_SIGNOFF)/$(1)/report.json) \
     scripts/check_handoff_sdc.tcl
 	@mkdir -p $$(@D)
-	@$(call handoff_check_env,$(1),$(2),$(3),$(HANDOFF)/$(1)_$(2).sdc) \
+	@$(call handoff_check_env,$(1),$(2),$(3),$(HANDOFF)/$(1)_$(2)_$(3).sdc) \
 	  $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1; \
 	  grep -h '^HANDOFF SDC' $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log > $$@ \
 	  || echo "HANDOFF SDC FAIL $(1) $(2) $(3): no verdict, see $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log" > $$@
@@ -137,17 +139,17 @@ check-handoff-sdc: $(HANDOFF_VERDICTS)
 # The reorder's functional file with the maximum input delay of its completion data raised by 20 ps; the check
 # must fail on it and name the slack.
 HANDOFF_FAULT_LEVEL := wrw_reorder
-HANDOFF_FAULT_SDC := $(HANDOFF_LOGS)/faults/$(HANDOFF_FAULT_LEVEL)_func.sdc
+HANDOFF_FAULT_SDC := $(HANDOFF_LOGS)/faults/$(HANDOFF_FAULT_LEVEL)_func_slow.sdc
 
 # The lane's shift file with test_mode held at its port, as the constraints once held it. The clock gate's
 # test enable is then at 1, and the check must fail on the flops behind the gate, which see no rising edge.
-HANDOFF_SHIFT_FAULT_SDC := $(HANDOFF_LOGS)/faults/wrw_lane_shift.sdc
+HANDOFF_SHIFT_FAULT_SDC := $(HANDOFF_LOGS)/faults/wrw_lane_shift_slow.sdc
 
 .PHONY: handoff-sdc-shift-fault
-handoff-sdc-fault: handoff-sdc-shift-fault $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).v \
+handoff-sdc-fault: handoff-sdc-shift-fault $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func_slow.sdc $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).v \
     $(HANDOFF)/$(HANDOFF_FAULT_LEVEL).spef
 	@mkdir -p $(dir $(HANDOFF_FAULT_SDC))
-	@$(PYTHON) tests/faults/raise_port_delay.py $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func.sdc $(HANDOFF_FAULT_SDC) \
+	@$(PYTHON) tests/faults/raise_port_delay.py $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_func_slow.sdc $(HANDOFF_FAULT_SDC) \
 	  --command set_input_delay --port 'cpl_data[*]' --by 20
 	@if $(call handoff_check_env,$(HANDOFF_FAULT_LEVEL),func,slow,$(HANDOFF_FAULT_SDC)) \
 	    $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_LOGS)/faults/check.log 2>&1; then \
@@ -158,7 +160,7 @@ handoff-sdc-fault: handoff-sdc-shift-fault $(HANDOFF)/$(HANDOFF_FAULT_LEVEL)_fun
 	  tail -n 5 $(HANDOFF_LOGS)/faults/check.log; echo "handoff-sdc-fault: failed for another reason"; exit 1; \
 	fi
 
-handoff-sdc-shift-fault: $(HANDOFF)/wrw_lane_shift.sdc $(HANDOFF)/wrw_lane.v $(HANDOFF)/wrw_lane.spef
+handoff-sdc-shift-fault: $(HANDOFF)/wrw_lane_shift_slow.sdc $(HANDOFF)/wrw_lane.v $(HANDOFF)/wrw_lane.spef
 	@mkdir -p $(dir $(HANDOFF_SHIFT_FAULT_SDC))
 	@if grep -q 'get_ports test_mode\]$$' $<; then \
 	  echo "handoff-sdc-shift-fault: $< holds test_mode at its port already"; exit 1; \

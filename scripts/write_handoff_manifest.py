@@ -134,8 +134,9 @@ def main():
         for mode in MODES:
             generator = sources.commit_of(file_sums([f"constraints/mode_{mode}.sdc", f"constraints/{level}.sdc",
                                                      "scripts/write_handoff_sdc.tcl"]))
-            views.append((f"{level}_{mode}.sdc", f"constraints of the {mode} mode, standing alone",
-                          f"{layout} (layout), {generator} (constraints)"))
+            views += [(f"{level}_{mode}_{corner}.sdc",
+                       f"constraints of the {mode} mode at the {corner} corner, standing alone",
+                       f"{layout} (layout), {generator} (constraints)") for corner in CORNERS]
         for name, purpose, commit in views:
             path = os.path.join(args.handoff, name)
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -164,7 +165,7 @@ def main():
     lines += table(["level", "DRC", "LVS"], decks)
     lines += ["", "Constraint checks", "-----------------", "",
               "Each constraint file was read with the netlist, the parasitics and the Liberty views alone, at",
-              "each corner, and its worst slacks compared with sign-off's.", ""]
+              "its corner, and its worst slacks compared with sign-off's.", ""]
     lines += table(["level", "mode", "corner", "result"], checks)
     lines += ["", "Estimates", "---------", "",
               "The memories have typical Liberty views only, taken at every corner with a 10% derate. Every",
