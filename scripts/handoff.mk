@@ -185,6 +185,9 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) $(HANDOFF_VERDICTS) scripts/write_handoff_
 # CHECK OF THE VIEWS
 # The constraints are held to the slack of the whole sign-off runs, so the hand-off views are checked after
 # those runs by make signoff, not in CI.
+# Every level is checked, and the target fails at the end if any level did.
 check-handoff-views: handoff
-	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_views.py $(level) --handoff $(HANDOFF) \
-	  --verdicts $(HANDOFF_LOGS) &&) true
+	@failed=""; for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) scripts/check_views.py $$level --handoff $(HANDOFF) --verdicts $(HANDOFF_LOGS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-handoff-views: failed at$$failed"; exit 1; fi
