@@ -20,6 +20,10 @@ module fakeregfile_128x64 (
   initial faulty = 1'b0;
   initial aliased = 1'b0;
 
+  // A size cast keeps the bench's signed int signed, and 77 would become word -51, which a write drops.
+  wire [6:0] alias_from_word = 7'(unsigned'(wrw_tb_faults::alias_from));
+  wire [6:0] alias_to_word = 7'(unsigned'(wrw_tb_faults::alias_to));
+
   // FAULT INJECTION FROM THE BENCH
   always @(posedge rclk) begin
     if (wrw_tb_faults::fail_spec.len() != 0)
@@ -37,8 +41,8 @@ module fakeregfile_128x64 (
   always @(posedge wclk)
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      if (aliased && waddr_in == 7'(wrw_tb_faults::alias_from))
-        mem[7'(wrw_tb_faults::alias_to)] <= (mem[7'(wrw_tb_faults::alias_to)] & ~wmask_in) | (wdata_in & wmask_in);
+      if (aliased && waddr_in == alias_from_word)
+        mem[alias_to_word] <= (mem[alias_to_word] & ~wmask_in) | (wdata_in & wmask_in);
     end
 
 endmodule
