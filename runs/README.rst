@@ -321,6 +321,39 @@ records of the routed partitions are notes of their own in this folder.
      - 4,050
      - -
      - *Layouts of release 1.3*
+   * - wrw_lane
+     - release
+     - d362af6
+     - +31.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 7,824
+     - 59.4%
+     - *Release 1.3*
+   * - wrw_reorder
+     - release
+     - d362af6
+     - +47.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,429
+     - 58.0%
+     - *Release 1.3*
+   * - wrw_top
+     - release
+     - d362af6
+     - +53.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,050
+     - -
+     - *Release 1.3*
 
 RTL freeze
 ----------
@@ -492,6 +525,59 @@ was needed at this stage. Utilization after placement is 61.3% for the lane
 cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+d362af6, in a folder beside the locked limits, with ``build/`` empty. It laid
+out every level from its sources (the log gives 122, 90 and 113 s for the
+lane's, the reorder's and the top's layout jobs), ran the whole sign-off of
+each level with the release bars, one after the other, then the project's own
+checks, and wrote the README's table of targets and the measured budget
+tables. It ended with exit 0 after 6,568 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 1,322 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 657 s
+   * - wrw_top
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 1,958 s
+   * - own checks
+     - every check passed and every fault case failed as it must; the
+       hand-off check passed all 27 constraint files (three modes at three
+       corners of each level) with the sign-off's slack to 0.01 ps; the
+       bench on seeds 11 to 13 passed on the RTL under both simulators and on
+       both netlists (45 runs each)
+     - about 2,290 s
+
+Figures of the run: setup at SS lane +31.2 ps, reorder +47.8 ps, top
++53.1 ps, flat +37.1 ps; hold lane +4.6 ps, reorder +7.1 ps, top +8.0 ps,
+flat +10.5 ps; power on the workload lane 26.53 mW, reorder 80.08 mW, top
+198.11 mW; DRC 0 judged markers at every level. The shift slack of the
+partitions is lower than in the first 1.3 release run (lane +1,001.6 ps
+against +1,222.3 ps), because the clock gates' test enables are now timed in
+shift.
+
+The first release run of 1.3, on commit bb17cb6, gave SIGNOFF PASS at every
+level and failed in one own check. The hand-off check found 5,441 lane and
+6,338 reorder registers without a rising clock edge in the shift files, and
+the reorder's files at the slow corner 2.4 ps from its sign-off slack. The
+shift mode file now holds the test controls past inverters, and the hand-off
+constraints come as one file for each corner.
 
 Release 1.2
 -----------
