@@ -7,8 +7,9 @@ cycles), the typical corner, functional mode and the level's extracted
 parasitics. ``make power-report`` groups the sign-off's own figures of every
 instance and fails unless the groups add up to its ``power_mw`` within
 0.1 mW. Release 1.2's figures are from the whole sign-off runs of its release
-build (commit ``c749d6f``), release 1.3's from the release run of commit ``bb17cb6``, whose
-figures equal those recorded in ``runs/signoff.csv``. The memories' power is the
+build (commit ``c749d6f``), release 1.3's from the release run of commit
+``d362af6``. The power reports of the first 1.3 release run, on commit
+``bb17cb6``, are identical to them file for file. The memories' power is the
 kit views' part, which follows their clock pins, and the assumed part of the
 locked limits (3.5 mW for each 256x64, 2.0 mW for the 64x64 and 3.0 mW for
 each 128x64), which is the same in both releases. Every memory figure is
