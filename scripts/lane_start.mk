@@ -22,3 +22,34 @@ lane-start-proof-fault:
 	else \
 	  tail -n 20 $(LANE_START_DIR)/noreset.log; echo "lane-start-proof-fault: the proof did not fail without a reset"; exit 1; \
 	fi
+
+# THE WAITING MAP'S RECODING
+# Release 1.4 decodes each queue index into a one-hot word where release 1.3 shifted a strobe by it. The proof
+# shows the scheduler equal to release 1.3's (tests/equiv/wrw_lane_sched_1_3.sv) by induction over its whole
+# state; the rest of the lane is unchanged. It takes a few seconds.
+SCHED_PROOF_DIR ?= $(abspath $(BUILD))/sched_recode
+SCHED_PROOF_SOURCES := tests/equiv/sched_recode.tcl tests/equiv/wrw_lane_sched_1_3.sv rtl/common/wrw_pkg.sv \
+  rtl/lane/wrw_lane_pick_first.sv
+
+.PHONY: sched-recode-proof sched-recode-proof-fault
+sched-recode-proof: rtl/lane/wrw_lane_sched.sv $(SCHED_PROOF_SOURCES)
+	@mkdir -p $(SCHED_PROOF_DIR)
+	@SCHED_FILE=$< yosys -q -l $(SCHED_PROOF_DIR)/proof.log -c tests/equiv/sched_recode.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 $(SCHED_PROOF_DIR)/proof.log; echo "sched-recode-proof: FAIL"; exit 1; }
+	@grep -q 'Equivalence successfully proven' $(SCHED_PROOF_DIR)/proof.log \
+	  || { tail -n 5 $(SCHED_PROOF_DIR)/proof.log; echo "sched-recode-proof: no proof in the log"; exit 1; }
+	@echo "sched-recode-proof: PASS, $$(grep -m1 -o '[0-9]* are proven and 0 are unproven' $(SCHED_PROOF_DIR)/proof.log) equivalence points ($(SCHED_PROOF_DIR)/proof.log)"
+
+# A copy whose pick clears the bit of the pipeline's queue instead of the picked one. The proof must fail.
+sched-recode-proof-fault: rtl/lane/wrw_lane_sched.sv $(SCHED_PROOF_SOURCES)
+	@mkdir -p $(SCHED_PROOF_DIR)/fault
+	@sed 's/({LANE_QUEUES{picked}} & bind_word)/({LANE_QUEUES{picked}} \& wait_word)/' $< > $(SCHED_PROOF_DIR)/fault/wrw_lane_sched.sv
+	@! cmp -s $< $(SCHED_PROOF_DIR)/fault/wrw_lane_sched.sv || { echo "sched-recode-proof-fault: the fault was not planted"; exit 1; }
+	@if SCHED_FILE=$(SCHED_PROOF_DIR)/fault/wrw_lane_sched.sv yosys -q -l $(SCHED_PROOF_DIR)/fault/proof.log \
+	    -c tests/equiv/sched_recode.tcl > /dev/null 2>&1; then \
+	  echo "sched-recode-proof-fault: the proof passed a pick that clears the wrong queue"; exit 1; \
+	elif grep -q 'unproven \$$equiv cells in' $(SCHED_PROOF_DIR)/fault/proof.log; then \
+	  echo "sched-recode-proof-fault: failed as it must: $$(grep -m1 'unproven \$$equiv cells in' $(SCHED_PROOF_DIR)/fault/proof.log)"; \
+	else \
+	  tail -n 5 $(SCHED_PROOF_DIR)/fault/proof.log; echo "sched-recode-proof-fault: failed for another reason"; exit 1; \
+	fi

@@ -154,11 +154,21 @@ module wrw_lane_sched
 
   // WAITING MAP
   // A pick clears the bit even if the pipeline sets it in the same cycle, since the BIND reads the table later.
+  // Each strobe selects a one-hot word decoded from its queue index. The indices have no reset, and a strobe
+  // that is 0 keeps its word 0 whatever they hold, in four-state simulation as well.
+  logic [LANE_QUEUES-1:0] wait_word;
+  logic [LANE_QUEUES-1:0] bind_word;
   logic [LANE_QUEUES-1:0] set_bits;
   logic [LANE_QUEUES-1:0] clear_bits;
 
-  assign set_bits = LANE_QUEUES'(wait_set) << wait_qidx;
-  assign clear_bits = (LANE_QUEUES'(wait_clear) << wait_qidx) | (LANE_QUEUES'(picked) << bind_qidx);
+  always_comb
+    for (int queue = 0; queue < LANE_QUEUES; queue++) begin
+      wait_word[queue] = wait_qidx == QIDX_BITS'(queue);
+      bind_word[queue] = bind_qidx == QIDX_BITS'(queue);
+    end
+
+  assign set_bits = {LANE_QUEUES{wait_set}} & wait_word;
+  assign clear_bits = ({LANE_QUEUES{wait_clear}} & wait_word) | ({LANE_QUEUES{picked}} & bind_word);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
