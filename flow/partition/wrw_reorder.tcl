@@ -1,7 +1,11 @@
 # CORE
-# The outline of release 1.2, which was sized for 60% utilization from its
-# synthesized area grown by 1.21. The top places the reorder on it.
-set core_size {69.120 222.480}
+# Release 1.4's outline, sized for 60% utilization: release 1.3's synthesized
+# cells (3,277 um2) grown by 1.350, routed over synthesized cell area with the
+# macros apart, plus the macros (4,494 um2), need 14,865 um2. The width stays
+# at 69.12 um (four columns and two channels), so the height is 215.06 um,
+# and the nearest row on the 2.16 um grid is 216.0 um (14,930 um2). The top
+# centres the reorder on its height.
+set core_size {69.120 216.000}
 set core_margin 1.08
 
 # PLACEMENT
