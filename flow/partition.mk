@@ -172,6 +172,43 @@ $(call in_partitions,final.png): %/final.png: %/final.def scripts/picture.tcl
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $*/logs/picture_final.log 2>&1 \
 	  || { tail -n 30 $*/logs/picture_final.log; exit 1; }
 
+# CONGESTION AT PLACEMENT
+# The placed partition routed globally as the flow's global route routes it, before the tree and repair, and
+# its congestion round the memories judged and drawn. The heat map fills only in a session with the GUI.
+$(call in_partitions,congestion.txt): %/congestion.txt: %/placed.def scripts/place_congestion.tcl scripts/congestion_map.py
+	@echo "congestion: $(call level_of,$*)"
+	@CONGESTION_LEFS="$(call partition_lefs,$(call level_of,$*))" CONGESTION_DEF=$< \
+	  SIGNAL_LAYERS=$(PARTITION_SIGNAL_LAYERS) CLOCK_LAYERS=$(PARTITION_CLOCK_LAYERS) CONGESTION_ADJUSTMENT=0.25 \
+	  CONGESTION_REPORT=$*/congestion.rpt CONGESTION_CSV=$*/congestion.csv QT_QPA_PLATFORM=offscreen \
+	  timeout 1200 openroad -gui -no_init -no_splash -threads $(THREADS) scripts/place_congestion.tcl > $*/logs/congestion.log 2>&1 \
+	  || { tail -n 30 $*/logs/congestion.log; exit 1; }
+	@python3 scripts/congestion_map.py --level $(call level_of,$*) --map $*/congestion.csv --log $*/logs/congestion.log \
+	  --def $< --lef $(call partition_lefs,$(call level_of,$*)) --png $*/congestion.png > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(call in_partitions,congestion.png): %/congestion.png: %/congestion.txt
+
+.PHONY: $(addprefix congestion-,$(PARTITIONS))
+$(addprefix congestion-,$(PARTITIONS)): congestion-%: $(BUILD)/%/congestion.txt
+	@grep -v 'ring of' $<
+
+# The lane's map judged against a copy of its router log that shows overflow; the check must fail.
+.PHONY: congestion-map-fault
+congestion-map-fault: $(BUILD)/wrw_lane/congestion.txt
+	@mkdir -p $(BUILD)/faults
+	@sed -E 's|^(Total +[0-9]+ +[0-9]+ +[0-9.]+% +)[0-9]+ */ *[0-9]+ */ *[0-9]+|\13 / 2 / 5|' $(BUILD)/wrw_lane/logs/congestion.log \
+	  > $(BUILD)/faults/congestion_overflow.log
+	@if python3 scripts/congestion_map.py --level wrw_lane --map $(BUILD)/wrw_lane/congestion.csv \
+	    --log $(BUILD)/faults/congestion_overflow.log --def $(BUILD)/wrw_lane/placed.def \
+	    --lef $(call partition_lefs,wrw_lane) --png $(BUILD)/faults/congestion.png > $(BUILD)/faults/congestion.txt 2>&1; then \
+	  echo "congestion-map-fault: the check passed a global route with overflow"; exit 1; \
+	elif grep -q 'overflows by 5' $(BUILD)/faults/congestion.txt; then \
+	  echo "congestion-map-fault: failed as it must: $$(grep -m1 'overflows by' $(BUILD)/faults/congestion.txt)"; \
+	else \
+	  tail -n 5 $(BUILD)/faults/congestion.txt; echo "congestion-map-fault: failed for another reason"; exit 1; \
+	fi
+
 # ABSTRACTS
 # One layout session for each corner, so that no view takes another corner's delays.
 PARTITION_CORNERS := slow typical fast
