@@ -162,7 +162,9 @@ CI_CHECK_JOBS := 4
 # Other make files add their checks and fault cases here.
 CI_CHECKS += check-floorplan check-floorplan-fault slvt-share slvt-share-fault check-views check-views-fault \
   reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault \
-  flat-timing flat-timing-fault bench-seeds-rtl bench-seeds-verilator bench-seeds-fault
+  flat-timing flat-timing-fault bench-seeds-rtl bench-seeds-verilator bench-seeds-fault \
+  sched-recode-proof sched-recode-proof-fault bench-four-state-rtl $(addprefix congestion-,$(PARTITIONS)) \
+  congestion-map-fault
 
 # Lines that a passing job prints, from sign-off runs and from the own checks
 CI_SIGNOFF_LINES := '^(PASS|FAIL|OPEN|N/A|LOCK|SIGNOFF) '
@@ -250,7 +252,9 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) \
   equivalence-all flat-timing flat-timing-endpoint-fault budget-table budget-table-fault check-collars bist-hierarchy \
   check-bist-map check-handoff-views handoff-sdc-fault bench-seeds bench-seeds-fault check-clock-gates \
-  check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density
+  check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density \
+  sched-recode-proof sched-recode-proof-fault bench-four-state lane-start-proof lane-start-proof-fault \
+  $(addprefix congestion-,$(PARTITIONS)) congestion-map-fault
 
 .PHONY: signoff
 signoff: ci-flow

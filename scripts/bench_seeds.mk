@@ -111,3 +111,27 @@ bench-seeds-fault: $(BENCH_SEEDS_DIR)/rtl/files.f
 	else \
 	  cat $(BENCH_SEEDS_FAULT)/check.txt; echo "bench-seeds-fault: failed for another reason"; exit 1; \
 	fi
+
+# THE BENCH FROM A FOUR-STATE START
+# The twelve runs of design.json from unknown flops and memory words, on the RTL and on the routed netlists,
+# each judged as the seeded runs are and, on the netlists, compared with the RTL's streams. The waiting map's
+# recoding lets the chase run drain from such a start.
+BENCH_FOUR_STATE_DIR := $(BENCH_SEEDS_DIR)/four_state
+BENCH_FOUR_STATE_RUNS := $(shell $(PYTHON) scripts/bench_seeds.py runs --design design.json)
+
+define bench_four_state_runs
+.PHONY: bench-four-state-$(1)
+bench-four-state-$(1): $(BENCH_SEEDS_DIR)/$(1)/files.f
+	mkdir -p $(BENCH_FOUR_STATE_DIR)/$(1)
+	$(PYTHON) scripts/bench_seeds.py plusargs --runs $(BENCH_FOUR_STATE_RUNS) > $(BENCH_FOUR_STATE_DIR)/$(1)/rows.txt
+	$(call sim_bench,$$<,x,$(BENCH_FOUR_STATE_DIR)/$(1)/rows.txt,$(BENCH_FOUR_STATE_DIR)/$(1)/runs) \
+	  > $(BENCH_FOUR_STATE_DIR)/$(1)/batch.log 2>&1 || tail -n 5 $(BENCH_FOUR_STATE_DIR)/$(1)/batch.log
+	$(PYTHON) scripts/bench_seeds.py check $(BENCH_FOUR_STATE_DIR)/$(1)/runs --runs $(BENCH_FOUR_STATE_RUNS) \
+	  $(if $(filter-out rtl,$(1)),--reference $(BENCH_FOUR_STATE_DIR)/rtl/runs) > $(BENCH_FOUR_STATE_DIR)/$(1)/check.txt; \
+	  status=$$$$?; sed 's/^/four-state $(1): /' $(BENCH_FOUR_STATE_DIR)/$(1)/check.txt; exit $$$$status
+endef
+$(foreach configuration,rtl final,$(eval $(call bench_four_state_runs,$(configuration))))
+
+.PHONY: bench-four-state
+bench-four-state: bench-four-state-rtl bench-four-state-final
+bench-four-state-final: bench-four-state-rtl
