@@ -250,15 +250,19 @@ flat-timing-fault: $(FLAT_INPUTS)
 	  tail -5 $(FLAT_FAULT_DIR)/flat_timing.log; echo "flat-timing-fault: failed for another reason"; exit 1; \
 	fi
 
-# Two faults that the endpoint checks must each fail on, in functional mode at the slow corner: db_valid taken out
-# of the doorbell inputs, which leaves the doorbell pin register without a constrained path, and tck held at 0, which
-# leaves the TAP's registers without a clock edge.
+# Three faults that the endpoint checks must each fail on, in functional mode at the slow corner: db_valid taken out
+# of the doorbell inputs, which leaves the doorbell pin register without a constrained path; tck held at 0, which
+# leaves the TAP's registers without a clock; and the leaf buffer that clocks the doorbell pin register passing only
+# falling transitions, which leaves that leaf's registers with the clock but no rising edge.
 CI_CHECKS += flat-timing-endpoint-fault
 FLAT_ENDPOINT_FAULT_PORT := db_valid
 FLAT_ENDPOINT_FAULT_SDC := $(FLAT_FAULT_DIR)/flat_endpoint.sdc
 FLAT_CLOCK_FAULT_SDC := $(FLAT_FAULT_DIR)/flat_clock.sdc
 FLAT_ENDPOINT_FAULT_MESSAGE := unconstrained endpoints, the first u_db_in\.pin_valid
 FLAT_CLOCK_FAULT_MESSAGE := registers without a clock edge, the first u_tap\.
+FLAT_RISING_FAULT_SDC := $(FLAT_FAULT_DIR)/flat_rising.sdc
+FLAT_RISING_FAULT_REGISTER := u_db_in.pin_valid$$_DFF_P_
+FLAT_RISING_FAULT_MESSAGE := registers without a clock edge, the first u_db_in\.
 
 # $(call flat_fault,NAME,TOP_SDC,MESSAGE)
 define flat_fault
@@ -278,6 +282,9 @@ flat-timing-endpoint-fault: $(FLAT_INPUTS) tests/faults/drop_port.py
 	$(call flat_fault,endpoint,$(FLAT_ENDPOINT_FAULT_SDC),$(FLAT_ENDPOINT_FAULT_MESSAGE))
 	@{ cat $(TOP_SDC); echo 'set_case_analysis 0 [get_ports tck]'; } > $(FLAT_CLOCK_FAULT_SDC)
 	$(call flat_fault,clock,$(FLAT_CLOCK_FAULT_SDC),$(FLAT_CLOCK_FAULT_MESSAGE))
+	@{ cat $(TOP_SDC); echo 'set_case_analysis falling [get_pins -of_objects [get_nets -of_objects [get_pins {$(FLAT_RISING_FAULT_REGISTER)/CLK}]] -filter "direction == output"]'; } \
+	  > $(FLAT_RISING_FAULT_SDC)
+	$(call flat_fault,rising,$(FLAT_RISING_FAULT_SDC),$(FLAT_RISING_FAULT_MESSAGE))
 
 # VOLTAGE MAP
 # The top's VSS drop from its last whole sign-off run, for the run records.
@@ -285,3 +292,16 @@ runs/wrw_top_vss_drop.png: $(BUILD)/signoff/wrw_top/ir/VSS.voltage.csv $(TOP_DIR
 	python3 scripts/voltage_map.py --voltages $< --def $(TOP_DIR)/final.def --net VSS --supply 0 \
 	  $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) --output $@
 	rm -f $@.ppm
+
+# A probe, not a check: the doorbell pin register clocked through an added inverter. Its clock pin still sees rising
+# transitions, from the clock's fall, so the clock-edge check counts it clocked; the run fails on setup and on the
+# inverter's missing parasitics instead. The probe prints what the run found.
+FLAT_INVERTED_NETLIST := $(FLAT_FAULT_DIR)/inverted_clock.v
+.PHONY: flat-timing-inverted-clock-probe
+flat-timing-inverted-clock-probe: FLAT_NETLISTS := $(FLAT_INVERTED_NETLIST) $(filter-out $(TOP_DIR)/final.v,$(FLAT_NETLISTS))
+flat-timing-inverted-clock-probe: $(FLAT_INPUTS) tests/faults/invert_clock.py
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@python3 tests/faults/invert_clock.py $(TOP_DIR)/final.v '$(FLAT_RISING_FAULT_REGISTER)' $(FLAT_INVERTED_NETLIST)
+	@$(call flat_run,func,slow,$(FLAT_PARASITICS),$(FLAT_FAULT_DIR)/flat_inverted.rpt) \
+	  > $(FLAT_FAULT_DIR)/flat_inverted.log 2>&1; \
+	grep -h '^FLAT TIMING' $(FLAT_FAULT_DIR)/flat_inverted.rpt || { tail -n 5 $(FLAT_FAULT_DIR)/flat_inverted.log; exit 1; }
