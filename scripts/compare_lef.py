@@ -264,12 +264,95 @@ def compare_macro(reference, new, findings, notes):
         notes.append(text)
 
 
+def pin_edge(pin, size):
+    """The edge that a pin's shapes touch (north, south, east or west), and its bounding box."""
+    shapes = [shape for port in pin["ports"] for shape in port if shape[0] == "RECT"]
+    if not shapes:
+        raise LefError(f"pin {pin['name']} has no rectangle")
+    x0 = min(shape[2][0] for shape in shapes)
+    y0 = min(shape[2][1] for shape in shapes)
+    x1 = max(shape[2][2] for shape in shapes)
+    y1 = max(shape[2][3] for shape in shapes)
+    width, height = size
+    distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+    edge = min(distances, key=distances.get)
+    if distances[edge] > 0.001:
+        raise LefError(f"pin {pin['name']} touches no edge")
+    return edge, (x0, y0, x1, y1)
+
+
+def shape_forms(pin):
+    """Each shape's layer and its width and height, which a move along the outline keeps."""
+    return sorted((shape[1], grid(shape[2][2] - shape[2][0]), grid(shape[2][3] - shape[2][1]))
+                  for port in pin["ports"] for shape in port if shape[0] == "RECT")
+
+
+def compare_moved(reference, new, findings, notes):
+    """For an outline that changed: the same pins with the same direction, use, layers and shapes, each on its
+    reference edge and in its reference order along that edge; the size and the moves are reported."""
+    if reference["class"] != new["class"]:
+        findings.append(f"class {new['class']}, reference {reference['class']}")
+    notes.append(f"size {new['size'][0]:.3f} by {new['size'][1]:.3f} um, reference "
+                 f"{reference['size'][0]:.3f} by {reference['size'][1]:.3f} um")
+    for pin_name in sorted(set(reference["pins"]) - set(new["pins"])):
+        findings.append(f"pin {pin_name} is missing")
+    for pin_name in sorted(set(new["pins"]) - set(reference["pins"])):
+        findings.append(f"pin {pin_name} is not in the reference")
+    common = sorted(set(reference["pins"]) & set(new["pins"]))
+    places = {}
+    for pin_name in common:
+        old, pin = reference["pins"][pin_name], new["pins"][pin_name]
+        for key in ("direction", "use"):
+            if old[key] != pin[key]:
+                findings.append(f"pin {pin_name} {key} {pin[key] or 'not given'}, reference {old[key] or 'not given'}")
+        if old["use"] in ("POWER", "GROUND"):
+            # Supply straps follow the outline, so only their layers are compared.
+            old_layers = sorted({shape[1] for port in old["ports"] for shape in port})
+            new_layers = sorted({shape[1] for port in pin["ports"] for shape in port})
+            if old_layers != new_layers:
+                findings.append(f"supply pin {pin_name} on {', '.join(new_layers)}, reference {', '.join(old_layers)}")
+            else:
+                notes.append(f"supply pin {pin_name} on {', '.join(new_layers)} as in the reference, "
+                             f"{sum(map(len, pin['ports']))} shapes against {sum(map(len, old['ports']))}")
+            continue
+        if shape_forms(old) != shape_forms(pin):
+            findings.append(f"pin {pin_name} shapes or layers differ from the reference")
+        old_edge, old_box = pin_edge(old, reference["size"])
+        new_edge, new_box = pin_edge(pin, new["size"])
+        if old_edge != new_edge:
+            findings.append(f"pin {pin_name} on the {new_edge} edge, reference {old_edge}")
+            continue
+        places[pin_name] = (new_edge, old_box, new_box)
+    # Scan ports sit beside the band of their chain, which moves with the outline, so their order is judged
+    # among themselves and the other ports' order among the others.
+    scan = re.compile(r"^scan_(in|out)\b")
+    groups = [(edge, kind) for edge in ("south", "north", "west", "east") for kind in ("ports", "scan ports")]
+    for edge, kind in groups:
+        pins = [name for name, place in places.items()
+                if place[0] == edge and bool(scan.match(name)) == (kind == "scan ports")]
+        if not pins:
+            continue
+        along = 0 if edge in ("south", "north") else 1
+        centre = lambda box: (box[along] + box[along + 2]) / 2
+        old_order = sorted(pins, key=lambda name: (centre(places[name][1]), name))
+        new_order = sorted(pins, key=lambda name: (centre(places[name][2]), name))
+        if old_order != new_order:
+            first = next(index for index, (a, b) in enumerate(zip(old_order, new_order)) if a != b)
+            findings.append(f"{kind} on the {edge} edge change order, the first at place {first}: "
+                            f"{new_order[first]} where the reference has {old_order[first]}")
+        moves = [centre(places[name][2]) - centre(places[name][1]) for name in pins]
+        notes.append(f"{len(pins)} {kind} on the {edge} edge in the reference order, moved along it by "
+                     f"{min(moves):+.3f} to {max(moves):+.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a block's abstract LEF with a reference pin for pin")
     parser.add_argument("--level", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--outline-moved", action="store_true",
+                        help="the outline changed: compare edges, order and shapes, and report the moves")
     arguments = parser.parse_args()
 
     lines = []
@@ -292,7 +375,10 @@ def main():
             if not macros[arguments.level]["pins"]:
                 raise LefError(f"the {label} of {arguments.level} has no pin")
         old_macro, new_macro = reference[arguments.level], new[arguments.level]
-        compare_macro(old_macro, new_macro, findings, notes)
+        if arguments.outline_moved:
+            compare_moved(old_macro, new_macro, findings, notes)
+        else:
+            compare_macro(old_macro, new_macro, findings, notes)
         shapes = sum(len(port) for pin in new_macro["pins"].values() for port in pin["ports"])
         note(f"{len(new_macro['pins'])} pins with {shapes} port shapes, size {new_macro['size'][0]:.3f} by "
              f"{new_macro['size'][1]:.3f} um, class {new_macro['class']}")
@@ -303,7 +389,10 @@ def main():
         note(f"note, not failed: {text}")
     for text in findings:
         note(f"LEF COMPARE FAIL {arguments.level}: {text}")
-    if not findings:
+    if not findings and arguments.outline_moved:
+        note(f"LEF COMPARE PASS {arguments.level}: class and every pin's direction, use, layers and shapes match, "
+             f"each pin on its reference edge in the reference order")
+    elif not findings:
         note(f"LEF COMPARE PASS {arguments.level}: size, class and every pin's direction, use and port shapes match"
              f"{'; obstructions differ' if notes else ''}")
     Path(arguments.output).write_text("\n".join(lines) + "\n")

@@ -106,15 +106,19 @@ current-density-fault: $(call density_inputs,$(DENSITY_FAULT_LEVEL))
 	fi
 
 # ABSTRACT AGAINST A REFERENCE
-# LEF_REFERENCE_<level> names the reference view, normally the level's LEF of the release before.
-# Obstructions are reported and do not fail the comparison.
+# LEF_REFERENCE_<level> names the reference view, normally the level's LEF of the release before: release 1.3's
+# views are kept under tests/reference. Release 1.4 changed every outline, so the comparison takes
+# --outline-moved: names, directions, uses, layers, shapes, edges and the order along each edge must match, and
+# the size and each edge's moves are reported. Obstructions are reported and do not fail the comparison.
 lef_new = $(REPORT_BUILD)/$(1)/$(1).lef
+$(foreach level,$(REPORT_LEVELS),$(eval LEF_REFERENCE_$(level) ?= tests/reference/release_1_3/$(level).lef))
+LEF_COMPARE_FLAGS ?= --outline-moved
 
 .PHONY: compare-lef-fault $(addprefix compare-lef-,$(REPORT_LEVELS))
 $(addprefix compare-lef-,$(REPORT_LEVELS)): compare-lef-%: $$(call lef_new,$$*) scripts/compare_lef.py
 	@test -n "$(LEF_REFERENCE_$*)" || { echo "compare-lef-$*: LEF_REFERENCE_$* names no reference view"; exit 1; }
 	@mkdir -p $(REPORTS_DIR)/$*
-	@$(PYTHON) scripts/compare_lef.py --level $* --reference $(LEF_REFERENCE_$*) --new $< \
+	@$(PYTHON) scripts/compare_lef.py --level $* --reference $(LEF_REFERENCE_$*) --new $< $(LEF_COMPARE_FLAGS) \
 	  --output $(REPORTS_DIR)/$*/compare_lef.rpt > $(REPORTS_DIR)/$*/compare_lef.log 2>&1; \
 	status=$$?; grep -E '^(note|LEF COMPARE)' $(REPORTS_DIR)/$*/compare_lef.log || tail -n 5 $(REPORTS_DIR)/$*/compare_lef.log; \
 	exit $$status
@@ -133,4 +137,19 @@ compare-lef-fault: $(call lef_new,$(LEF_FAULT_LEVEL)) scripts/compare_lef.py tes
 	  echo "compare-lef-fault: failed as it must: $$(grep -m1 '^LEF COMPARE FAIL' $(REPORT_FAULTS)/shifted_pin.log)"; \
 	else \
 	  tail -n 5 $(REPORT_FAULTS)/shifted_pin.log; echo "compare-lef-fault: failed for another reason"; exit 1; \
+	fi
+
+# The same view with its clk pin 3 um further east, past its neighbours, judged as a moved outline; the comparison
+# must fail on the order of the south edge.
+.PHONY: compare-lef-moved-fault
+compare-lef-moved-fault: $(call lef_new,$(LEF_FAULT_LEVEL)) scripts/compare_lef.py tests/faults/shift_lef_pin.py
+	@mkdir -p $(REPORT_FAULTS)
+	@$(PYTHON) tests/faults/shift_lef_pin.py $< $(REPORT_FAULTS)/reordered_pin.lef --pin $(LEF_FAULT_PIN) --dx 3
+	@if $(PYTHON) scripts/compare_lef.py --level $(LEF_FAULT_LEVEL) --reference $< --new $(REPORT_FAULTS)/reordered_pin.lef \
+	    --outline-moved --output $(REPORT_FAULTS)/reordered_pin.rpt > $(REPORT_FAULTS)/reordered_pin.log 2>&1; then \
+	  echo "compare-lef-moved-fault: the comparison passed a pin out of its order"; exit 1; \
+	elif grep -q '^LEF COMPARE FAIL $(LEF_FAULT_LEVEL): ports on the south edge change order' $(REPORT_FAULTS)/reordered_pin.log; then \
+	  echo "compare-lef-moved-fault: failed as it must: $$(grep -m1 '^LEF COMPARE FAIL' $(REPORT_FAULTS)/reordered_pin.log)"; \
+	else \
+	  tail -n 5 $(REPORT_FAULTS)/reordered_pin.log; echo "compare-lef-moved-fault: failed for another reason"; exit 1; \
 	fi
