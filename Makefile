@@ -254,7 +254,8 @@ OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach leve
   check-bist-map check-handoff-views handoff-sdc-fault bench-seeds bench-seeds-fault check-clock-gates \
   check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density \
   sched-recode-proof sched-recode-proof-fault bench-four-state lane-start-proof lane-start-proof-fault \
-  $(addprefix congestion-,$(PARTITIONS)) congestion-map-fault
+  $(addprefix congestion-,$(PARTITIONS)) congestion-map-fault $(addprefix compare-lef-,$(PLACED_LEVELS)) compare-lef-fault \
+  compare-lef-moved-fault
 
 .PHONY: signoff
 signoff: ci-flow
