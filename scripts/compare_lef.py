@@ -287,9 +287,12 @@ def shape_forms(pin):
                   for port in pin["ports"] for shape in port if shape[0] == "RECT")
 
 
-def compare_moved(reference, new, findings, notes):
+def compare_moved(reference, new, findings, notes, placer_pins=False):
     """For an outline that changed: the same pins with the same direction, use, layers and shapes, each on its
-    reference edge and in its reference order along that edge; the size and the moves are reported."""
+    reference edge and in its reference order along that edge; the size and the moves are reported. With
+    placer_pins, where a pin placer chose each pin's slot and layer inside its edge's region, a pin's layer and
+    its order along the edge are counted in the notes instead of failing."""
+    changed_layer = []
     if reference["class"] != new["class"]:
         findings.append(f"class {new['class']}, reference {reference['class']}")
     notes.append(f"size {new['size'][0]:.3f} by {new['size'][1]:.3f} um, reference "
@@ -316,7 +319,10 @@ def compare_moved(reference, new, findings, notes):
                              f"{sum(map(len, pin['ports']))} shapes against {sum(map(len, old['ports']))}")
             continue
         if shape_forms(old) != shape_forms(pin):
-            findings.append(f"pin {pin_name} shapes or layers differ from the reference")
+            if placer_pins and len(shape_forms(old)) == len(shape_forms(pin)):
+                changed_layer.append(pin_name)
+            else:
+                findings.append(f"pin {pin_name} shapes or layers differ from the reference")
         old_edge, old_box = pin_edge(old, reference["size"])
         new_edge, new_box = pin_edge(pin, new["size"])
         if old_edge != new_edge:
@@ -336,13 +342,20 @@ def compare_moved(reference, new, findings, notes):
         centre = lambda box: (box[along] + box[along + 2]) / 2
         old_order = sorted(pins, key=lambda name: (centre(places[name][1]), name))
         new_order = sorted(pins, key=lambda name: (centre(places[name][2]), name))
-        if old_order != new_order:
+        if old_order != new_order and placer_pins:
+            unmoved = sum(a == b for a, b in zip(old_order, new_order))
+            notes.append(f"{kind} on the {edge} edge in the pin placer's order: {len(pins) - unmoved} of "
+                         f"{len(pins)} at another place in the order than in the reference")
+        elif old_order != new_order:
             first = next(index for index, (a, b) in enumerate(zip(old_order, new_order)) if a != b)
             findings.append(f"{kind} on the {edge} edge change order, the first at place {first}: "
                             f"{new_order[first]} where the reference has {old_order[first]}")
         moves = [centre(places[name][2]) - centre(places[name][1]) for name in pins]
-        notes.append(f"{len(pins)} {kind} on the {edge} edge in the reference order, moved along it by "
-                     f"{min(moves):+.3f} to {max(moves):+.3f} um")
+        notes.append(f"{len(pins)} {kind} on the {edge} edge{' in the reference order' if old_order == new_order else ''}, "
+                     f"moved along it by {min(moves):+.3f} to {max(moves):+.3f} um")
+    if changed_layer:
+        notes.append(f"{len(changed_layer)} pins on another layer of their edge than in the reference, the pin "
+                     f"placer's choice, the first {changed_layer[0]}")
 
 
 def main():
@@ -353,6 +366,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--outline-moved", action="store_true",
                         help="the outline changed: compare edges, order and shapes, and report the moves")
+    parser.add_argument("--placer-pins", action="store_true",
+                        help="with --outline-moved: a pin placer chose the slots, so report order and layer changes")
     arguments = parser.parse_args()
 
     lines = []
@@ -376,7 +391,7 @@ def main():
                 raise LefError(f"the {label} of {arguments.level} has no pin")
         old_macro, new_macro = reference[arguments.level], new[arguments.level]
         if arguments.outline_moved:
-            compare_moved(old_macro, new_macro, findings, notes)
+            compare_moved(old_macro, new_macro, findings, notes, arguments.placer_pins)
         else:
             compare_macro(old_macro, new_macro, findings, notes)
         shapes = sum(len(port) for pin in new_macro["pins"].values() for port in pin["ports"])
@@ -390,8 +405,9 @@ def main():
     for text in findings:
         note(f"LEF COMPARE FAIL {arguments.level}: {text}")
     if not findings and arguments.outline_moved:
-        note(f"LEF COMPARE PASS {arguments.level}: class and every pin's direction, use, layers and shapes match, "
-             f"each pin on its reference edge in the reference order")
+        note(f"LEF COMPARE PASS {arguments.level}: class and every pin's direction and use match, each pin on its "
+             f"reference edge" + (", layers and order as the notes give" if arguments.placer_pins else
+                                  ", with its layers and shapes and in the reference order"))
     elif not findings:
         note(f"LEF COMPARE PASS {arguments.level}: size, class and every pin's direction, use and port shapes match"
              f"{'; obstructions differ' if notes else ''}")

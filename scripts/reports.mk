@@ -112,13 +112,16 @@ current-density-fault: $(call density_inputs,$(DENSITY_FAULT_LEVEL))
 # the size and each edge's moves are reported. Obstructions are reported and do not fail the comparison.
 lef_new = $(REPORT_BUILD)/$(1)/$(1).lef
 $(foreach level,$(REPORT_LEVELS),$(eval LEF_REFERENCE_$(level) ?= tests/reference/release_1_3/$(level).lef))
+# The top's pins are placed by the pin placer inside a region of each edge, so their slots and layers (M5 or M7,
+# M4) are its choice: the comparison counts the pins whose layer or place in the order changed.
 LEF_COMPARE_FLAGS ?= --outline-moved
+LEF_COMPARE_FLAGS_wrw_top ?= --outline-moved --placer-pins
 
 .PHONY: compare-lef-fault $(addprefix compare-lef-,$(REPORT_LEVELS))
 $(addprefix compare-lef-,$(REPORT_LEVELS)): compare-lef-%: $$(call lef_new,$$*) scripts/compare_lef.py
 	@test -n "$(LEF_REFERENCE_$*)" || { echo "compare-lef-$*: LEF_REFERENCE_$* names no reference view"; exit 1; }
 	@mkdir -p $(REPORTS_DIR)/$*
-	@$(PYTHON) scripts/compare_lef.py --level $* --reference $(LEF_REFERENCE_$*) --new $< $(LEF_COMPARE_FLAGS) \
+	@$(PYTHON) scripts/compare_lef.py --level $* --reference $(LEF_REFERENCE_$*) --new $< $(or $(LEF_COMPARE_FLAGS_$*),$(LEF_COMPARE_FLAGS)) \
 	  --output $(REPORTS_DIR)/$*/compare_lef.rpt > $(REPORTS_DIR)/$*/compare_lef.log 2>&1; \
 	status=$$?; grep -E '^(note|LEF COMPARE)' $(REPORTS_DIR)/$*/compare_lef.log || tail -n 5 $(REPORTS_DIR)/$*/compare_lef.log; \
 	exit $$status
