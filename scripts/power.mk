@@ -8,8 +8,12 @@ POWER_PARTITIONS_wrw_top = $(PARTITIONS)
 PYTHON ?= python3
 
 # $(call power_report,LEVEL,SIGNOFF_DIR,TSV)
+# Each level's figures are printed beside release 1.3's (POWER_BEFORE).
+POWER_BEFORE ?= tests/reference/release_1_3/power.toml
+POWER_BEFORE_LABEL ?= release 1.3
 power_report = $(PYTHON) scripts/power_report.py $(2) --limits signoff/$(1).limits.toml \
-  $(foreach partition,$(POWER_PARTITIONS_$(1)),--partition $(partition)=$(POWER_SIGNOFF_DIR_$(partition))) --output $(3)
+  $(foreach partition,$(POWER_PARTITIONS_$(1)),--partition $(partition)=$(POWER_SIGNOFF_DIR_$(partition))) --output $(3) \
+  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-label '$(POWER_BEFORE_LABEL)')
 
 .PHONY: power-report power-report-fault $(addprefix power-report-,$(POWER_LEVELS))
 power-report: $(addprefix power-report-,$(POWER_LEVELS))

@@ -260,6 +260,37 @@ def write_table(path, groups):
             handle.write("\t".join([name, str(group.cells), *values]) + "\n")
 
 
+def before_table(path, label, level, groups):
+    """The level's groups beside an earlier release's, as given in a TOML file of totals by group."""
+    try:
+        earlier = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"cannot read {path}: {error}")
+    if level not in earlier:
+        raise Failure(f"{path} gives no figures of {level}")
+    earlier = earlier[level]
+    names = ordered(groups)
+    now = {}
+    for prefix, title in (("memory", "memories"), ("partition", "partitions"), ("flops", "flops")):
+        members = [name for name in names if name.startswith(prefix)]
+        if members:
+            now[title] = subtotal(groups, members).total
+    for name in ("clock tree", "clock gates", "other logic"):
+        if name in groups:
+            now[name] = groups[name].total
+    now["total"] = subtotal(groups, names).total
+    if unknown := sorted(set(earlier) - set(now)):
+        raise Failure(f"{path} gives {', '.join(unknown)} for {level}, which this run has no group for")
+    lines = ["", f"Beside {label} (mW, from {path})", "",
+             f"{'group':<16}{label:>12}{'now':>12}{'change':>12}"]
+    for name, value in now.items():
+        if name in earlier:
+            lines.append(f"{name:<16}{earlier[name]:12.2f}{value:12.2f}{value - earlier[name]:+12.2f}")
+        else:
+            lines.append(f"{name:<16}{'-':>12}{value:12.2f}{'':>12}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of one level by group and kind, from its sign-off output.")
     parser.add_argument("signoff", type=Path, help="the level's sign-off output folder")
@@ -267,6 +298,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=FOLDER",
                         help="sign-off output folder of a hardened block that the level holds")
     parser.add_argument("--output", type=Path, required=True, help="table written as TSV")
+    parser.add_argument("--before", type=Path, help="TOML of an earlier release's groups, printed beside these")
+    parser.add_argument("--before-label", default="before", help="the earlier release's name in the table")
     args = parser.parse_args()
 
     try:
@@ -301,9 +334,13 @@ def main():
     except Failure as failure:
         sys.exit(f"power_report: FAIL: {failure}")
 
+    try:
+        beside = before_table(args.before, args.before_label, level, groups) if args.before else ""
+    except Failure as failure:
+        sys.exit(f"power_report: FAIL: {failure}")
     args.output.parent.mkdir(parents=True, exist_ok=True)
     write_table(args.output, groups)
-    sys.stdout.write(text_table(level, args.signoff, groups, figures, counted_by_liberty))
+    sys.stdout.write(text_table(level, args.signoff, groups, figures, counted_by_liberty) + beside)
 
 
 if __name__ == "__main__":
