@@ -40,7 +40,8 @@ endef
 FORCE:
 
 # LAYOUTS OF THIS RELEASE
-# Every level is laid out from its sources on the outline, macro places and pin places of release 1.2.
+# Every level is laid out from its sources on the outlines of release 1.4, with release 1.2's arrangement of
+# macros and pins, placed by the same scripts.
 LAID_OUT_LEVELS := wrw_lane wrw_reorder wrw_top
 
 include tools/tools.mk
@@ -274,3 +275,14 @@ runs/wrw_top_placed.png: $(BUILD)/wrw_top/placed.png
 
 runs/wrw_top.png: $(BUILD)/wrw_top/final.png
 	convert $< -resize 1040x $@
+
+runs/wrw_lane.png runs/wrw_reorder.png: runs/%.png: $(BUILD)/%/final.png
+	convert $< -resize 900x $@
+
+runs/wrw_lane_congestion.png runs/wrw_reorder_congestion.png: runs/%_congestion.png: $(BUILD)/%/congestion.png
+	convert $< -resize 900x $@
+
+RECORD_PICTURES := runs/wrw_top_placed.png runs/wrw_top.png runs/wrw_lane.png runs/wrw_reorder.png \
+  runs/wrw_lane_congestion.png runs/wrw_reorder_congestion.png
+.PHONY: pictures
+pictures: $(RECORD_PICTURES)

@@ -51,17 +51,17 @@ step.
      - size (um)
      - source
    * - west strip
-     - 25.06
+     - 25.056
      - setting, 25 um
    * - lane (each)
-     - 185.76 x 105.84
-     - lane abstract
+     - 177.984 x 101.52
+     - lane abstract: core 175.824 x 99.36 and a 1.08 um margin
    * - channel (each)
-     - 11.66
+     - 11.664
      - setting, 12 um at most
    * - reorder
-     - 71.28 x 224.64
-     - reorder abstract
+     - 71.28 x 218.16
+     - reorder abstract: core 69.12 x 216.0 and a 1.08 um margin
    * - east strip
      - 4.32
      - setting
@@ -69,13 +69,92 @@ step.
      - 36.72
      - setting, 35 um
    * - outline
-     - 495.50 x 248.40
-     - derived, aspect 1.99
+     - 479.952 x 239.76
+     - derived, aspect 2.00, 115,073 um2
 
-The figures in this note come from the abstracts of the first placed
-partitions. The reorder is shorter than two lanes and the spine, so it is
-centred on the die height, which leaves rows 10.8 um high under it and
-12.96 um high above it.
+The figures come from the routed partitions of release 1.4. The reorder is
+shorter than two lanes and the spine, so it is centred on the die height,
+which leaves rows 10.8 um high under it and above it.
+
+Sizing the partitions
+---------------------
+
+Release 1.4 sized both partition cores for their utilization targets (lane
+62%, reorder 60%, each with 2 points allowed), measured on the routed layout
+with cells and macros, from release 1.3's areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 18 12 26
+
+   * - level
+     - synthesized cells (um2)
+     - macros (um2)
+     - routed cells and macros (um2)
+     - growth
+     - core for the target (um2)
+   * - lane
+     - 6,379
+     - 3,043
+     - 10,863
+     - 1.226
+     - 17,520 at 62%
+   * - reorder
+     - 3,277
+     - 4,494
+     - 8,919
+     - 1.350
+     - 14,865 at 60%
+
+Growth is routed cell area over synthesized cell area with the macros apart,
+so a core is (synthesized cells x growth + macros) / target. Dividing routed
+cells and macros by synthesized cells and macros instead (lane 1.153, reorder
+1.148) would size both cores about 3 points too dense (review finding A1).
+
+* The top's 2:1 shape ties the lane's core to its height: the width is the
+  west strip, two lanes, two channels, the reorder and the east strip, and the
+  height two lanes and the spine, so W = 128.304 + 2 w and H = 41.04 + 2 h for
+  a lane core of w x h, and 2:1 gives w = 2 h - 23.112. On the 0.432 by
+  2.16 um grid the lane core nearest 17,520 um2 is 175.824 x 99.36 um
+  (17,470 um2). Its neighbours on the tie are 97.20 um high (about 65%) and
+  101.52 um (about 59%, the height of release 1.2's and 1.3's lane), so a finer step would
+  take the spine's height as well.
+* The reorder keeps its width (69.12 um core: four memory columns and two
+  logic channels) and its 143.76 um memory stack. 14,865 um2 needs a height of
+  215.06 um, and the nearest row is 216.0 um (14,930 um2).
+* The top follows from the abstracts: 479.952 x 239.76 um, 3.5% under
+  release 1.3's 488.592 x 244.08 um (119,256 um2).
+
+A placed database has neither the clock tree nor the hold buffers, so each
+core was judged on the first routed run of its outline, to be set again once
+only if that figure left its band (review finding A2). That run, on the
+outlines above, routed the lane at 63.4% (8,032 um2 of cells and 3,043 um2 of
+macros in 17,470 um2) and the reorder at 59.7% (4,419 and 4,494 um2 in
+14,930 um2), both inside their bands, so neither core was set again. The
+denser lane grew 1.259 from synthesis to routing, against 1.226 in release
+1.3. The release run's figures are in the README's table of targets.
+
+Congestion at placement
+-----------------------
+
+``make congestion-<partition>`` routes the placed partition globally with the
+flow's layers and its quarter of the tracks held back, before the tree and
+repair, dumps the routing heat map and judges it round each memory
+(``scripts/congestion_map.py``). On the release 1.4 layouts:
+
+* Lane: no overflow on any layer (M2 52%, M3 51%, M4 40%, M5 25%, M6 21% of
+  the tracks). In the router's congestion heat map over all layers,
+  which counts a memory's own blockages as used tracks, the 5 um rings round the four bank memories at the west and
+  east ends read 39 to 44% on average and the ring round the outstanding-read
+  table in the middle of the south edge 74.5%; the densest area is the logic
+  just north of that table, and no ring cell overflows.
+* Reorder: no overflow (M2 29%, M3 50%, M4 18%, M5 31%, M6 12%). The rings
+  round its sixteen memories read 75.6% on average: the logic channels
+  between the columns are the reorder's busiest area.
+
+The maps are kept as ``runs/wrw_lane_congestion.png`` and
+``runs/wrw_reorder_congestion.png`` (``make pictures``), with the memories
+outlined in white.
 
 Partitions
 ----------
@@ -91,11 +170,11 @@ Partitions
    * - ``u_lane0``
      - ``wrw_lane``
      - R0
-     - (25.056, 142.560)
+     - (25.056, 138.240)
    * - ``u_lane1``
      - ``wrw_lane``
      - R0
-     - (222.480, 142.560)
+     - (214.704, 138.240)
    * - ``u_lane2``
      - ``wrw_lane``
      - MX
@@ -103,11 +182,11 @@ Partitions
    * - ``u_lane3``
      - ``wrw_lane``
      - MX
-     - (222.480, 0)
+     - (214.704, 0)
    * - ``u_reorder``
      - ``wrw_reorder``
      - R0
-     - (419.904, 10.800)
+     - (404.352, 10.800)
 
 Each lane has its interface pins on its own south edge. Lanes 0 and 1 sit
 against the north edge in R0, so that edge faces the spine. Lanes 2 and 3 sit

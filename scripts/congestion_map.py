@@ -2,7 +2,7 @@
 """Judges and draws a placed partition's routing-congestion heat map.
 
 Reads the heat map that scripts/place_congestion.tcl dumps (one row per global-routing cell: x0, y0, x1, y1
-and the usage in percent of the tracks left to the router), the placed DEF for the memories' places and the
+and the router's congestion figure in percent over all layers), the placed DEF for the memories' places and the
 LEF views for their sizes. Prints the usage over the core and in a ring round each memory (cells over any memory left out), and fails if the
 router's log shows overflow or if any row of the map can't be read. Writes a picture of the map with the
 memories outlined, through ImageMagick's convert.

@@ -677,7 +677,7 @@ def row_utilization(build):
 
 
 # POWER
-# Release 1.3's targets on the sustained workload, leakage and the memories' assumed power included.
+# The targets of releases 1.3 and 1.4 on the sustained workload, leakage and the memories' assumed power included.
 POWER_TARGET_MW = {"wrw_lane": 35.0, "wrw_reorder": 100.0, TOP: 260.0}
 
 
