@@ -277,10 +277,10 @@ runs/wrw_top.png: $(BUILD)/wrw_top/final.png
 	convert $< -resize 1040x $@
 
 runs/wrw_lane.png runs/wrw_reorder.png: runs/%.png: $(BUILD)/%/final.png
-	convert $< -resize 900x $@
+	convert $< -resize 900x900 $@
 
 runs/wrw_lane_congestion.png runs/wrw_reorder_congestion.png: runs/%_congestion.png: $(BUILD)/%/congestion.png
-	convert $< -resize 900x $@
+	convert $< -resize 900x900 $@
 
 RECORD_PICTURES := runs/wrw_top_placed.png runs/wrw_top.png runs/wrw_lane.png runs/wrw_reorder.png \
   runs/wrw_lane_congestion.png runs/wrw_reorder_congestion.png

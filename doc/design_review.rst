@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan added C1 to C4, and
-findings on the RTL and the bench added D1 to D5. The clock gating of release
-1.3 was given, with the requirements and the whole plan, to one reviewer who
-had no part in it, and that review added G1 to G4. Each row gives the
+findings on the RTL and the bench added D1 to D5. A review of the clock gating
+of release 1.3 against the requirements and the whole plan added G1 to G4,
+and one of the outline of release 1.4 added A1 and A2. Each row gives the
 failing case, its severity, the change made, and the bench run (``+test=NAME``
 of the top testbench), model, own check (``make`` target) or sign-off run
 that covers it.
@@ -275,3 +275,33 @@ that covers it.
        must add up to the sign-off's ``power_mw`` within 0.1 mW or the report
        fails (``make power-report-fault``). It was run on the layouts of
        release 1.2 and of release 1.3.
+   * - A1
+     - The sizing table's growth divided routed cells and macros by
+       synthesized cells and macros (lane 1.153, reorder 1.148), while the
+       sizing rule multiplies synthesized cell area alone by growth. Applied
+       as written, the rule gives a lane core of 16,771 um2 and a reorder core
+       of 13,760 um2, which route at about 64.8%, outside both bands.
+     - medium
+     - Growth is defined once, as routed over synthesized cell area with the
+       macros apart: lane 1.226, reorder 1.350. A core is (synthesized cells
+       x growth + macros) / target: lane 175.824 x 99.36 um, reorder 69.12 x
+       216.0 um.
+     - ``make check-floorplan`` on each routed partition against its target
+       (the first routed run of the outline: lane 63.4%, reorder 59.7%; the
+       release run's figures in the README's table of targets). The
+       derivation in *Floorplan of the top level*, *Sizing the partitions*.
+   * - A2
+     - The re-sizing rule judged the first placed run, which has neither the
+       clock tree nor the hold buffers, against a routed target. If those add
+       more than 175 um2 to the lane, the placed run reads below 61%, the rule
+       takes the next lane core on the 2:1 tie (about 65% routed), and no
+       second re-set is allowed.
+     - medium
+     - Each core is judged on the first routed run of its outline and set
+       again, once, only if that figure leaves its band of 2 points. The
+       lane's steps of about 3 points on the 2:1 tie are stated; a finer step
+       takes the spine's height too.
+     - ``make check-floorplan`` on the first routed run of the outline (lane
+       63.4%, placed 60.6%; reorder 59.7%, placed 57.4%: neither core set
+       again) and on the release run. The first routed run is recorded in
+       *Floorplan of the top level*, *Sizing the partitions*.

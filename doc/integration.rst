@@ -144,10 +144,17 @@ memories' typical clock pin load.
 Placement in the chip
 ---------------------
 
-* The outline is 495.5 x 248.4 um (see *Floorplan of the top level*).
+* The outline is 479.952 x 239.76 um from release 1.4 (see *Floorplan of the top
+  level*; release 1.3 was 488.592 x 244.08 um).
   Doorbell pins are on the north edge over the west strip, completion and
   read request pins on the west edge, WQE pins on the east edge, and clock,
   reset, TAP and scan pins on the south edge.
+* Every pin keeps its edge from release 1.3, and its place is in the block's
+  LEF. The pin placer chooses each pin's slot and layer inside its edge's
+  region, so with the smaller outline pins moved along their edges (west
+  edge -26.5 to +20.7 um, north -4.4 to +4.7 um, south up to -8.7 um, east
+  about -2.2 um), 55 north and south pins changed between M5 and M7, and the
+  order along the west and north edges changed (``make compare-lef-wrw_top``).
 * The DMA engine sits across the die by the PCIe controller, so both west
   channels are budgeted at 620 ps outside the block and their port flops sit
   next to the pins. The doorbell channel has 380 ps outside, the WQE channel

@@ -438,6 +438,19 @@ Changes after RTL freeze
        every flop and memory clock pin toggled on every edge, and review
        finding D5 (*Design review*): the last flags were constants
 
+   * - 7da3a77
+     - the lane scheduler's waiting map decodes each queue index into a
+       one-hot word and masks it with its strobe (``wait_set``,
+       ``wait_clear``, the pick) where it shifted the strobe by the index;
+       ``make sched-recode-proof`` proves the scheduler equal to release
+       1.3's by induction over its whole state before the lane was laid out
+       again
+     - the four-state ``chase`` run: the indices have no reset, and the
+       simulator made a shift of a 0 strobe by an unknown index all unknown,
+       so the run did not drain from a four-state start; it now drains, and
+       the twelve runs pass from a four-state start on the RTL and on the
+       routed netlists (``make bench-four-state``)
+
 The change of commit b3d6a76 leaves the lane with 50,940 cells at synthesis (54,133 before)
 and 9,405 registers (9,917). At its 62% utilization target the lane's die is
 now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline
