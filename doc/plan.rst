@@ -588,6 +588,53 @@ ten a lane (9,348 flops), eight for the reorder (7,658) and six for the top
 (about 5,550), 54 in all. All
 chains must lie within 10% of each other and none may exceed 1,200 flops.
 
+Size
+----
+
+The requirements estimate about 275,000 cells: 55,000 a lane, 35,000 for
+the reorder and 20,000 for the top. The planned size is the measured one, at
+``CONTEXTS = 64``, the top of the accepted range of 16 to 64, from the
+synthesis of release 1.4 (the sign-off's size check, cells with the macros
+apart):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - level
+     - estimate (cells)
+     - planned (cells)
+     - reason
+   * - ``wrw_lane`` (each of four)
+     - 55,000
+     - 43,631
+     - The first synthesis gave 54,133. Review findings D1 and D4 took out
+       cells that served no function (50,940 after D1), and clock gating in
+       release 1.3 took the hold multiplexers of every gated register out
+       (42,765). Release 1.4's waiting-map decode adds about 870.
+   * - ``wrw_reorder``
+     - 35,000
+     - 17,115
+     - The first synthesis gave 24,205: the slot state is about 2,800
+       flops of queue numbers and valid bits, and the datapath a six-beat
+       FIFO and a two-entry output buffer, far less logic than the estimate
+       allowed for. Gating took the hold multiplexers of the gated slot
+       registers out.
+   * - ``wrw_top`` (own logic)
+     - 20,000
+     - 14,037
+     - The first synthesis gave 18,333; gating took the hold multiplexers
+       of the tag table, configuration, counters, request record and
+       doorbell entries out.
+   * - whole design
+     - about 275,000
+     - 205,676
+     - four lanes, the reorder and the top
+
+``CONTEXTS`` stays at 64: a smaller value would only move the size further
+from the estimate and lower the rate below 500 WQEs per 1,000 cycles. Nothing
+is padded or cut to meet the estimate.
+
 Floorplan and budgets
 ---------------------
 
