@@ -560,52 +560,52 @@ south.
      - ``u_lane0.u_qtab.u_bank0_ptr.u_macro``
      - bank 0 pointer table, 256x64
      - west end, north
-     - 26.352, 200.880
+     - 26.352, 196.560
    * - 5
      - ``u_lane0.u_qtab.u_bank0_state.u_macro``
      - bank 0 state table, 256x64
      - west end, below bank 0 pointers
-     - 26.352, 157.680
+     - 26.352, 153.360
    * - 6
      - ``u_lane0.u_qtab.u_bank1_ptr.u_macro``
      - bank 1 pointer table, 256x64
      - east end, north
-     - 189.216, 200.880
+     - 184.896, 196.560
    * - 7
      - ``u_lane0.u_qtab.u_bank1_state.u_macro``
      - bank 1 state table, 256x64
      - east end, below bank 1 pointers
-     - 189.216, 157.680
+     - 184.896, 153.360
    * - 8
      - ``u_lane0.u_ort.u_table.u_macro``
      - outstanding-read table, 64x64
      - middle of the south edge
-     - 111.888, 153.360
+     - 109.728, 151.200
    * - 9
      - ``u_lane1.u_qtab.u_bank0_ptr.u_macro``
      - bank 0 pointer table, 256x64
      - west end, north
-     - 220.320, 200.880
+     - 216.000, 196.560
    * - 10
      - ``u_lane1.u_qtab.u_bank0_state.u_macro``
      - bank 0 state table, 256x64
      - west end, below bank 0 pointers
-     - 220.320, 157.680
+     - 216.000, 153.360
    * - 11
      - ``u_lane1.u_qtab.u_bank1_ptr.u_macro``
      - bank 1 pointer table, 256x64
      - east end, north
-     - 383.184, 200.880
+     - 374.544, 196.560
    * - 12
      - ``u_lane1.u_qtab.u_bank1_state.u_macro``
      - bank 1 state table, 256x64
      - east end, below bank 1 pointers
-     - 383.184, 157.680
+     - 374.544, 153.360
    * - 13
      - ``u_lane1.u_ort.u_table.u_macro``
      - outstanding-read table, 64x64
      - middle of the south edge
-     - 305.856, 153.360
+     - 299.376, 151.200
    * - 14
      - ``u_lane2.u_qtab.u_bank0_ptr.u_macro``
      - bank 0 pointer table, 256x64
@@ -620,122 +620,122 @@ south.
      - ``u_lane2.u_qtab.u_bank1_ptr.u_macro``
      - bank 1 pointer table, 256x64
      - east end, north
-     - 189.216, 1.200
+     - 184.896, 1.200
    * - 17
      - ``u_lane2.u_qtab.u_bank1_state.u_macro``
      - bank 1 state table, 256x64
      - east end, below bank 1 pointers
-     - 189.216, 44.400
+     - 184.896, 44.400
    * - 18
      - ``u_lane2.u_ort.u_table.u_macro``
      - outstanding-read table, 64x64
      - middle of the south edge
-     - 111.888, 62.720
+     - 109.728, 60.560
    * - 19
      - ``u_lane3.u_qtab.u_bank0_ptr.u_macro``
      - bank 0 pointer table, 256x64
      - west end, north
-     - 220.320, 1.200
+     - 216.000, 1.200
    * - 20
      - ``u_lane3.u_qtab.u_bank0_state.u_macro``
      - bank 0 state table, 256x64
      - west end, below bank 0 pointers
-     - 220.320, 44.400
+     - 216.000, 44.400
    * - 21
      - ``u_lane3.u_qtab.u_bank1_ptr.u_macro``
      - bank 1 pointer table, 256x64
      - east end, north
-     - 383.184, 1.200
+     - 374.544, 1.200
    * - 22
      - ``u_lane3.u_qtab.u_bank1_state.u_macro``
      - bank 1 state table, 256x64
      - east end, below bank 1 pointers
-     - 383.184, 44.400
+     - 374.544, 44.400
    * - 23
      - ``u_lane3.u_ort.u_table.u_macro``
      - outstanding-read table, 64x64
      - middle of the south edge
-     - 305.856, 62.720
+     - 299.376, 60.560
    * - 24
      - ``u_reorder.g_column[0].g_group[0].u_slot.u_macro``
      - slots, column 0, row group 0, 128x64
      - stack 0, row 0
-     - 419.472, 49.680
+     - 410.832, 47.520
    * - 25
      - ``u_reorder.g_column[0].g_group[1].u_slot.u_macro``
      - slots, column 0, row group 1, 128x64
      - stack 0, row 1
-     - 419.472, 86.400
+     - 410.832, 84.240
    * - 26
      - ``u_reorder.g_column[0].g_group[2].u_slot.u_macro``
      - slots, column 0, row group 2, 128x64
      - stack 0, row 2
-     - 419.472, 123.120
+     - 410.832, 120.960
    * - 27
      - ``u_reorder.g_column[0].g_group[3].u_slot.u_macro``
      - slots, column 0, row group 3, 128x64
      - stack 0, row 3
-     - 419.472, 159.840
+     - 410.832, 157.680
    * - 28
      - ``u_reorder.g_column[1].g_group[0].u_slot.u_macro``
      - slots, column 1, row group 0, 128x64
      - stack 1, row 0
-     - 439.360, 49.680
+     - 430.720, 47.520
    * - 29
      - ``u_reorder.g_column[1].g_group[1].u_slot.u_macro``
      - slots, column 1, row group 1, 128x64
      - stack 1, row 1
-     - 439.360, 86.400
+     - 430.720, 84.240
    * - 30
      - ``u_reorder.g_column[1].g_group[2].u_slot.u_macro``
      - slots, column 1, row group 2, 128x64
      - stack 1, row 2
-     - 439.360, 123.120
+     - 430.720, 120.960
    * - 31
      - ``u_reorder.g_column[1].g_group[3].u_slot.u_macro``
      - slots, column 1, row group 3, 128x64
      - stack 1, row 3
-     - 439.360, 159.840
+     - 430.720, 157.680
    * - 32
      - ``u_reorder.g_column[2].g_group[0].u_slot.u_macro``
      - slots, column 2, row group 0, 128x64
      - stack 2, row 0
-     - 448.416, 49.680
+     - 439.776, 47.520
    * - 33
      - ``u_reorder.g_column[2].g_group[1].u_slot.u_macro``
      - slots, column 2, row group 1, 128x64
      - stack 2, row 1
-     - 448.416, 86.400
+     - 439.776, 84.240
    * - 34
      - ``u_reorder.g_column[2].g_group[2].u_slot.u_macro``
      - slots, column 2, row group 2, 128x64
      - stack 2, row 2
-     - 448.416, 123.120
+     - 439.776, 120.960
    * - 35
      - ``u_reorder.g_column[2].g_group[3].u_slot.u_macro``
      - slots, column 2, row group 3, 128x64
      - stack 2, row 3
-     - 448.416, 159.840
+     - 439.776, 157.680
    * - 36
      - ``u_reorder.g_column[3].g_group[0].u_slot.u_macro``
      - slots, column 3, row group 0, 128x64
      - stack 3, row 0
-     - 467.872, 49.680
+     - 459.232, 47.520
    * - 37
      - ``u_reorder.g_column[3].g_group[1].u_slot.u_macro``
      - slots, column 3, row group 1, 128x64
      - stack 3, row 1
-     - 467.872, 86.400
+     - 459.232, 84.240
    * - 38
      - ``u_reorder.g_column[3].g_group[2].u_slot.u_macro``
      - slots, column 3, row group 2, 128x64
      - stack 3, row 2
-     - 467.872, 123.120
+     - 459.232, 120.960
    * - 39
      - ``u_reorder.g_column[3].g_group[3].u_slot.u_macro``
      - slots, column 3, row group 3, 128x64
      - stack 3, row 3
-     - 467.872, 159.840
+     - 459.232, 157.680
 
 .. end of the table generated by scripts/bist_map.py
 
