@@ -214,8 +214,9 @@ following.
   output for that port. A memory's clock therefore runs only in a cycle that
   accesses it, in BIST too.
 * The partitions' timing views carry the clock latency of their gated trees.
-  The lane's registers see about 210 ps of insertion at SS (137 ps at FF)
-  and the reorder's about 194 ps (123 ps), gated and ungated alike
+  On release 1.4's layouts the lane's registers see about 205 ps of
+  insertion at SS (136 ps at FF) ungated and 212 ps (137 ps) gated, and the
+  reorder's about 215 ps (133 ps) and 213 ps (131 ps)
   (``make clock-report``), and the top balances its own registers to the
   partitions' by a buffer in front of each partition's clock pin
   (``u_lane0_clock_delay`` and the like, ``BUFx12`` for the lanes, ``BUFx2``
