@@ -354,6 +354,72 @@ records of the routed partitions are notes of their own in this folder.
      - 4,050
      - -
      - *Release 1.3*
+   * - wrw_lane
+     - first route of the 1.4 outline
+     - 38309b4
+     - +11.2
+     - 0
+     - +6.5
+     - 0
+     - -
+     - 8,032
+     - 63.4%
+     - *Release 1.4*
+   * - wrw_reorder
+     - first route of the 1.4 outline
+     - 38309b4
+     - +16.0
+     - 0
+     - +13.1
+     - 0
+     - -
+     - 4,419
+     - 59.7%
+     - *Release 1.4*
+   * - wrw_top
+     - first route of the 1.4 outline
+     - 38309b4
+     - +24.2
+     - 0
+     - +8.7
+     - 0
+     - -
+     - 4,062
+     - -
+     - *Release 1.4*
+   * - wrw_lane
+     - release
+     - 87a90ed
+     - +11.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,032
+     - 63.4%
+     - *Release 1.4*
+   * - wrw_reorder
+     - release
+     - 87a90ed
+     - +16.0
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,419
+     - 59.7%
+     - *Release 1.4*
+   * - wrw_top
+     - release
+     - 87a90ed
+     - +24.2
+     - 0
+     - +8.7
+     - 0
+     - 1
+     - 4,062
+     - -
+     - *Release 1.4*
 
 RTL freeze
 ----------
@@ -538,6 +604,92 @@ was needed at this stage. Utilization after placement is 61.3% for the lane
 cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
+
+Release 1.4
+-----------
+
+The outlines of release 1.4 (*Floorplan of the top level*, *Sizing the
+partitions*) were first laid out from commit 38309b4 onwards in a build of
+their own. Placement read 60.6% for the lane and 57.4% for the reorder;
+global routing at placement had no overflow (``make congestion-<partition>``).
+That first routed run gave the lane 63.4% and the reorder 59.7% (``make
+check-floorplan``), both inside their bands, so neither core was set again.
+The sign-off's slack check on those layouts (``--only slack,electrical``):
+
+.. code-block:: text
+
+   wrw_lane     PASS  slack  54 of 54 items passed   setup_slack_ns=0.011238 hold_slack_ns=0.006474
+   wrw_reorder  PASS  slack  54 of 54 items passed   setup_slack_ns=0.015967 hold_slack_ns=0.013061
+   wrw_top      PASS  slack  63 of 63 items passed   setup_slack_ns=0.024184 hold_slack_ns=0.008689
+
+The release run rebuilt these layouts byte for byte (the MD5 sums of the
+final DEF files of every level are equal).
+
+A first release run, on commit 2ce7994, gave the lane SIGNOFF FAIL on its
+record alone: the areas, setup slack and synthesized cells of the new outline
+lay more than 2% from release 1.3's figures in ``runs/signoff.csv``. That run
+was stopped. ``signoff run --record`` with ``--only`` size, placement and
+slack (and routing and power for the reorder, routing for the top) then wrote
+the moved figures on the same layouts (commit 87a90ed), and the release ran
+again.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+87a90ed, in a folder beside the locked limits, with ``build/`` empty. It laid
+out every level from its sources (the log gives 261, 159 and 164 s for the
+lane's, the reorder's and the top's layout jobs), ran the whole sign-off of
+each level with the release bars, then the project's own checks, and wrote
+the README's table of targets and the measured budget tables. The top's
+DRC marker makes the run fail; its own checks had not ended when this record
+was written, so its end and time are not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - about 1,990 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 1,050 s
+   * - wrw_top
+     - SIGNOFF FAIL, 29 passed; failed: drc (one marker of rule
+       V0.M1.AUX.3 at (209.53, 106.78) um); not applicable: frozen,
+       antenna, rebuilt, faults
+     - 2,938 s
+   * - own checks
+     - not ended when this record was written: every check that had ended
+       passed and 15 fault cases had failed as they must
+     - over 2,200 s
+
+Figures of the run: setup at SS lane +11.2 ps, reorder +16.0 ps, top
++24.2 ps, flat +9.8 ps; hold lane +6.5 ps, reorder +13.1 ps, top
++8.7 ps, flat +7.3 ps; power on the workload lane 26.52 mW, reorder
+80.32 mW, top 198.40 mW. The lane's setup slack fell from +31.2 ps: the
+denser core grew its cell area 1.259 times from synthesis to routing (1.226
+in release 1.3).
+
+The top's DRC excerpt:
+
+.. code-block:: text
+
+   FAIL  drc  3 of 4 items passed, 2927 s
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+              perpendicular to the M1 length' at (209.53, 106.78) in wrw_top; stock blocks have none
+         note: the deck ran on 231 of the die's 1152 windows; --seed draws others
+         note: 275192 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The marker lies on the B pin of ``remap6071`` (``OR2x2_ASAP7_75t_R`` at
+(209.466, 106.65) um, flipped), where the router drew an M1 segment from
+106.731 to 106.803 um between two VIA12 access points of net ``_01023_`` on
+the same pin, over the cell's V0. Its mend, an ECO on the routed top that
+rips up that net and routes it again off the pin's M1, and the release run
+after it, are open.
 
 Release 1.3
 -----------
