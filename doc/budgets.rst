@@ -91,7 +91,7 @@ controls ``scan_en`` and ``test_mode`` are constant in every sign-off mode and
 count with the partition ports.
 
 The WQE outside is the top's own budget at the east pins (430 ps in
-functional and BIST modes, 20% of the period in shift) and 80 ps for the
+functional and BIST modes, 20% of the period in shift) and 90 ps for the
 top's port buffer, the wire across the east strip and the offset of the
 reference register. The scan outputs keep 72% of the period outside, where
 the other ports keep 70%, because the wire from lane 1 to the south pins is

@@ -26,7 +26,9 @@ Conventions
   holding bytes 0 to 31 and beat 1 bytes 32 to 63, with byte 0 in bits
   ``[7:0]``. Bytes 0 to 7 of a WQE hold the address of the next WQE of the same
   queue (little-endian). Address bits ``[5:0]`` are ignored on every input and
-  are zero on every output.
+  are zero on every output. The next pointer in a WQE is such an input. Its
+  bits ``[5:0]`` are ignored when it is followed, and ``wqe_data`` carries the
+  WQE as the host wrote it.
 * Counters are 32 bits wide and wrap.
 
 Ports
@@ -161,10 +163,14 @@ Doorbell and configuration packets
 Other bits are ignored. A doorbell says that the host has linked that many new
 WQEs to the end of the queue's list, the first of them at the given address. A
 doorbell with a count of zero is accepted and has no effect. The host keeps at
-most 65,535 WQEs posted and not yet fetched on any queue.
+most 65,535 WQEs posted and not yet requested on ``rreq`` on any queue.
 
-A doorbell or packet that cannot go on because its lane or the configuration
-decoder is busy holds ``db_ready`` low, so later packets wait behind it.
+Packets pass through a queue of four in arrival order. A packet that cannot
+go on because its lane or the configuration decoder is busy holds the packets
+behind it, and up to three of them are taken at the port before ``db_ready``
+falls. With ``wqe_ready`` low, six configuration read responses wait ahead of
+the WQE port, so from an idle walker the seventh read holds the queue and ten
+packets are taken.
 
 Read requests
 -------------
@@ -237,14 +243,17 @@ is free within them.
   releases of its queue, including while the queue's last posted WQE is being
   fetched. The outcome is the same.
 * A queue that has WQEs posted is served even when it is the only active queue.
-  Queues that are waiting get a turn after at most ``QUANTUM`` WQEs of a queue
-  that is being served.
+  A served queue gives up its context after ``QUANTUM`` WQEs while another
+  queue of its lane waits. Waiting queues are bound in round-robin order of
+  queue index, starting after the queue bound last, so each is bound before
+  any other queue of its lane is bound twice.
 * With a DMA latency of 500 cycles from the ``rreq`` transfer to beat 0, beat 1
   one cycle later, ``wqe_ready`` always high, ``QUANTUM`` at its reset value
-  of 16 and enough active queues (at least 256), the walker delivers at least
-  500 WQEs per 1,000 cycles. A small ``QUANTUM`` with many more active queues
-  than contexts costs rate, because every turn ends in an unbind and a bind
-  (469 WQEs per 1,000 cycles at ``QUANTUM`` 1 and 96 queues a lane).
+  of 16 and enough active queues (at least 64 in every lane), the walker
+  delivers at least 500 WQEs per 1,000 cycles. A small ``QUANTUM`` with many
+  more active queues than contexts costs rate, because every turn ends in an
+  unbind and a bind (469 WQEs per 1,000 cycles at ``QUANTUM`` 1 and 96 queues
+  a lane).
 * Without contention, ``rreq_valid`` for a queue's next WQE rises at most 12
   cycles after the transfer of beat 0 of the WQE before it.
 
@@ -301,16 +310,17 @@ Nothing else delays the UNBIND. It launches ahead of a BIND or a DOORBELL and
 reads no table word, so the bank port and the operations of other queues do
 not hold it.
 
-A queue that waits for a context of a full lane is bound next. When no other
-BIND of the lane is in flight, its first read raises ``rreq_valid`` 11 cycles
-after the context is free, and with ``rreq_ready`` high the read is
-transferred at edge 23. A doorbell of the lane in the pipeline or a read
-offered by another lane can add up to 3 cycles.
+A queue that waits alone for a context of a full lane is bound to the freed
+context. When no other BIND of the lane is in flight, its first read raises
+``rreq_valid`` 11 cycles after the context is free, and with ``rreq_ready``
+high the read is transferred at edge 23. A doorbell of the lane in the
+pipeline or a read offered by another lane can add up to 3 cycles.
 
 Configuration registers
 -----------------------
 
-Registers are 32 bits at byte addresses. An unmapped address reads zero and
+Registers are 32 bits at byte addresses. Only the addresses in the table are
+mapped. Any other address (0x001 to 0x003, for example) reads zero and
 ignores writes. A write takes effect within 4 cycles of its packet's transfer.
 A read returns the value at some cycle between its packet's transfer and its
 response.
@@ -334,7 +344,8 @@ response.
      - RW
      - 16
      - ``[7:0]`` WQEs that a queue fetches in one turn while others wait; 0
-       acts as 1. A change applies from each queue's next turn.
+       acts as 1. A change applies from each queue's next turn. ``[31:8]``
+       read zero.
    * - 0x008
      - ``STATUS``
      - RO
@@ -368,7 +379,11 @@ Resets
 ``rst_n`` resets every part of the walker that runs on ``clk``. It must stay
 low for at least 8 ``clk`` cycles with ``clk`` running. The TAP and its
 registers keep their state. A core reset alone never starts BIST, even when a
-start was being passed from the TAP when the reset came.
+start was being passed from the TAP when the reset came. The clk side takes a
+BIST request only once it has left reset. Counted from the first rising edge
+of ``clk`` at which ``rst_n`` is high, a request whose Update-DR edge comes 0
+or 1 core cycles later is lost, one 2 cycles later may start a run or not,
+and one 3 or more cycles later starts a run.
 
 ``rst_n`` is synchronized inside the walker and takes effect 2 to 3 edges of
 ``clk`` after it falls. Until then the ports behave as before. A transfer on
@@ -382,8 +397,8 @@ After ``rst_n`` rises the walker opens in three steps:
 
 #. Each lane writes zeros over its queue tables, which takes 256 cycles.
    ``cpl_ready`` rises within 8 cycles of the end of the reset, and every beat
-   received until step 3 is dropped. ``STATUS[0]`` rises when every lane has
-   finished.
+   received until step 3 is dropped and counted in ``DROPPED``.
+   ``STATUS[0]`` rises when every lane has finished.
 #. The walker then waits until it samples ``cpl_idle`` high, so that no
    completion of a read issued before the reset can meet a tag used again.
 #. ``db_ready`` rises, reads may be issued and ``STATUS[1]`` rises.
@@ -814,13 +829,18 @@ Modes
 #. The request reaches the clk side as one event per Update-DR, however long
    ``tck`` and ``clk`` are apart. A request while a run is under way, or
    after one has finished, is ignored.
-#. Draining: ``db_ready`` falls and no new read is issued. Completions of
-   outstanding reads are still accepted, and fetched WQEs still leave on the
-   WQE port. A transfer already offered on ``rreq`` or ``wqe`` is held until
-   it completes. No transfer is withdrawn.
-#. Running: once every read has been answered, the last fetched WQE has
-   left, no configuration packet is pending and the queue-table clear after
-   the core reset has finished, ``cpl_ready`` falls and the march runs.
+#. Draining: ``db_ready`` falls and the walker grants no new read. Up to
+   three reads that it granted before the drain began may still be offered on
+   ``rreq``, and they are answered as usual. Completions of outstanding reads
+   are still accepted, and fetched WQEs still leave on the WQE port. A
+   transfer already offered on ``rreq`` or ``wqe`` is held until it
+   completes. No transfer is withdrawn.
+#. Running: once every read issued since the last core reset has been
+   answered, the last fetched WQE has left, no configuration packet is
+   pending and the queue-table clear after the core reset has finished,
+   ``cpl_ready`` falls and the march runs. Completions still owed for reads
+   issued before that reset are not awaited. They stay at the closed
+   completion port until the next ``rst_n``.
 #. Done: the status holds the result. ``db_ready``, ``cpl_ready``,
    ``rreq_valid`` and ``wqe_valid`` stay low until the next ``rst_n``, since
    the march has overwritten the memories.
@@ -961,10 +981,12 @@ Requests that meet
    * - completion for a free tag
      - Accepted, dropped, counted in ``DROPPED``.
    * - completion before the walker opens after ``rst_n``
-     - Accepted and dropped.
+     - Accepted, dropped, counted in ``DROPPED``.
    * - edge at which ``rst_n`` takes effect
      - A transfer on that edge is lost (see Resets).
    * - BIST request during traffic
      - Traffic drains first. No transfer is withdrawn.
    * - ``rst_n`` while a BIST request crosses from ``tck``
      - The request is lost and no run starts.
+   * - BIST request just after ``rst_n`` rises
+     - Lost if its Update-DR edge comes too early (see Resets).

@@ -7,8 +7,11 @@ Every partition port is driven by a flop and received by a flop inside the
 partition, so each crossing is flop to flop through the top. The one exception
 is a ``ready`` input, which may also drive the load enable of the output
 register that it controls (a two-entry output buffer), and nothing else.
-A ``ready`` output comes straight from a flop, so a receiver takes up to two
-more transfers after it lowers ``ready``.
+A transfer at a partition port is a rising edge of ``clk`` at which ``valid``
+and ``ready`` are both high, as at the top's ports. A ``ready`` output comes
+straight from a flop, so a receiver that decides to lower ``ready`` may still
+take two transfers, the one in its input register and the one on the edge at
+which ``ready`` falls.
 
 All partition ports are on ``clk``. ``rst_n`` of a partition is the top's
 synchronized core reset, active low and synchronous, registered once at the

@@ -88,9 +88,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
-# The reorder has no clock gate, so its test_mode input has no load. The port stays, so that every
-# partition has the same scan ports.
+# The reorder's clock gates take scan_en as their test enable, so its test_mode input has no load. The port
+# stays, so that every partition has the same scan ports.
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the reorder has no clock gate for test_mode to open; the port keeps the scan ports alike in every partition"
+reason = "the reorder's clock gates take scan_en as their test enable, so test_mode opens none of them; the port keeps the scan ports alike in every partition"
