@@ -25,9 +25,12 @@ Top (``wrw_top``):
 * ``req_arb`` takes the four lanes' requests round-robin, one grant a cycle,
   assigns the next tag, records the tag's lane and read index and drives the
   ``rreq`` pins from a two-entry output buffer.
-* ``tag_pool`` hands out the 256 tags in ring order. The reorder frees them in
-  the same order, so free tags are always one contiguous range and the pool is
-  a pair of counters. A flop table maps each tag to its lane and read index.
+* ``tag_pool`` hands out the 256 tags in ring order. Reads leave on ``rreq``
+  and the reorder frees their tags in the same order, so free tags are always
+  one contiguous range and the pool is three counters: tags handed out, reads
+  transferred and tags freed. A flop table maps each tag to its lane and read
+  index. A tag takes completion beats only from the cycle after its read's
+  ``rreq`` transfer.
 * ``cpl_in`` registers every completion beat at the west pins, drops beats of
   free tags, sends live beats to the reorder through one register stage
   midway along the spine and, for beat 0, sends the next pointer to the lane.
@@ -505,7 +508,7 @@ synthesized netlists.
      - ``doorbells``, ``dropped``, ``released``
      - 32
      - 3
-     - ``doorbell_seen``, ``drop``, a release to any lane
+     - ``doorbell_seen``, ``drop``, the reorder's release report
      - open
      - closed
    * - top

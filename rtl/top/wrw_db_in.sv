@@ -173,13 +173,15 @@ module wrw_db_in
   end
 
   // DOORBELL COUNTER
+  // Doorbells are counted from the pin register, not at their pop, since a read queued right behind one pops a
+  // cycle later and must return it. The count then moves before any read behind the doorbell can pop.
   logic doorbells_clk;
 
   always_ff @(posedge clk)
     if (!rst_n)
       doorbell_seen <= 1'b0;
     else
-      doorbell_seen <= pop && is_doorbell;
+      doorbell_seen <= write && pin_kind == KIND_DOORBELL;
 
   wrw_clock_gate u_doorbells_gate (
     .clk         (clk),

@@ -30,11 +30,13 @@ module wrw_rel_route
     lane_rel_qidx <= rel_qid[QID_BITS-1:2];
 
   // RELEASED COUNTER
+  // The count takes the reorder's report and not the spine stage, so it moves two edges after the WQE's last beat
+  // and a read transferred after that beat returns it.
   logic released_clk;
 
   wrw_clock_gate u_released_gate (
     .clk         (clk),
-    .enable      (!rst_n || |lane_rel_valid),
+    .enable      (!rst_n || rel_valid),
     .test_enable (scan_en),
     .clk_gated   (released_clk)
   );

@@ -30,7 +30,8 @@ module wrw_req_arb
   // READ REQUEST PORT
   output logic                                rreq_valid,
   input  logic                                rreq_ready,
-  output logic [95:0]                         rreq_data
+  output logic [95:0]                         rreq_data,
+  output logic                                rreq_sent       // a read transferred in the cycle before
 );
 
   localparam int REQUEST_BITS = ADDR_BITS + QIDX_BITS + RIDX_BITS;
@@ -151,5 +152,12 @@ module wrw_req_arb
   );
 
   assign rreq_data = {13'd0, output_data, 6'd0};
+
+  // TRANSFER REPORT
+  always_ff @(posedge clk)
+    if (!rst_n)
+      rreq_sent <= 1'b0;
+    else
+      rreq_sent <= rreq_valid && rreq_ready;
 
 endmodule

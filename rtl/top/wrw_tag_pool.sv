@@ -15,20 +15,24 @@ module wrw_tag_pool
   output logic [TAG_BITS-1:0]  next_tag,
   output logic                 all_free,
 
-  // RELEASE
+  // READS SENT AND RELEASED
+  input  logic                 tag_sent,       // a read transferred on rreq in the cycle before
   input  logic                 release_tag,    // straight from the reorder, a cycle off the tag loop
 
   // LOOKUP
   input  logic [TAG_BITS-1:0]  lookup_tag,
-  output logic [LANES-1:0]     lookup_live,    // one-hot owning lane, zero for a free tag
+  output logic [LANES-1:0]     lookup_live,    // one-hot owning lane, zero for a free tag or an unsent read
   output logic [RIDX_BITS-1:0] lookup_ridx
 );
 
   logic [TAG_BITS:0]                     allocated;   // tags handed out, with a wrap bit
+  logic [TAG_BITS:0]                     sent;        // tags of reads transferred, with a wrap bit
   logic [TAG_BITS:0]                     freed;       // tags freed, with a wrap bit
   logic [TAGS-1:0][LANES-1:0]            live;
   logic [TAGS-1:0][RIDX_BITS-1:0]        read_index;
   logic [TAG_BITS-1:0]                   oldest_tag;
+  logic [TAG_BITS:0]                     sent_ahead;
+  logic [TAG_BITS:0]                     lookup_ahead;
 
   assign next_tag = allocated[TAG_BITS-1:0];
   assign oldest_tag = freed[TAG_BITS-1:0];
@@ -39,10 +43,13 @@ module wrw_tag_pool
   always_ff @(posedge clk)
     if (!rst_n) begin
       allocated <= '0;
+      sent <= '0;
       freed <= '0;
     end else begin
       if (grant)
         allocated <= allocated + 1'b1;
+      if (tag_sent)
+        sent <= sent + 1'b1;
       if (release_tag)
         freed <= freed + 1'b1;
     end
@@ -75,7 +82,14 @@ module wrw_tag_pool
     assign read_index[tag] = row_read_index;
   end
 
-  assign lookup_live = live[lookup_tag];
+  // SENT WINDOW
+  // A granted read may wait up to three deep before its rreq transfer, and until then its tag counts as free. Reads
+  // leave in tag order, so only the tags from the oldest up to the sent count take beats. The count lags a transfer
+  // by two edges and the lookup lags the beat by one, so a beat sees only the reads sent strictly before it.
+  assign sent_ahead = sent - freed;
+  assign lookup_ahead = {1'b0, lookup_tag - oldest_tag};
+
+  assign lookup_live = lookup_ahead < sent_ahead ? live[lookup_tag] : '0;
   assign lookup_ridx = read_index[lookup_tag];
 
   // CHECKS
@@ -83,6 +97,8 @@ module wrw_tag_pool
     if (check_enable) begin
       assert (tag_available || !grant);
       assert (!all_free || !release_tag);
+      assert (!tag_sent || sent != allocated);
+      assert (!release_tag || sent != freed);
     end
 
 endmodule

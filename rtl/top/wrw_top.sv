@@ -98,6 +98,7 @@ module wrw_top
   logic                                  tag_available;
   logic [TAG_BITS-1:0]                   next_tag;
   logic                                  tags_free;
+  logic                                  rreq_sent;
   logic [TAG_BITS-1:0]                   lookup_tag;
   logic [LANES-1:0]                      lookup_live;
   logic [RIDX_BITS-1:0]                  lookup_ridx;
@@ -216,7 +217,8 @@ module wrw_top
     .iss_qid       (iss_qid),
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
-    .rreq_data     (rreq_data)
+    .rreq_data     (rreq_data),
+    .rreq_sent     (rreq_sent)
   );
 
   wrw_tag_pool u_tag_pool (
@@ -230,6 +232,7 @@ module wrw_top
     .tag_available (tag_available),
     .next_tag      (next_tag),
     .all_free      (tags_free),
+    .tag_sent      (rreq_sent),
     .release_tag   (rel_free),
     .lookup_tag    (lookup_tag),
     .lookup_live   (lookup_live),
