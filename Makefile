@@ -64,6 +64,7 @@ include scripts/power.mk
 include scripts/idle_power.mk
 include scripts/reports.mk
 include scripts/lane_start.mk
+include scripts/shift_timing.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
@@ -165,7 +166,7 @@ CI_CHECKS += check-floorplan check-floorplan-fault slvt-share slvt-share-fault c
   reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault \
   flat-timing flat-timing-fault bench-seeds-rtl bench-seeds-verilator bench-seeds-fault \
   sched-recode-proof sched-recode-proof-fault bench-four-state-rtl $(addprefix congestion-,$(PARTITIONS)) \
-  congestion-map-fault
+  congestion-map-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault
 
 # Lines that a passing job prints, from sign-off runs and from the own checks
 CI_SIGNOFF_LINES := '^(PASS|FAIL|OPEN|N/A|LOCK|SIGNOFF) '
@@ -256,7 +257,7 @@ OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach leve
   check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density \
   sched-recode-proof sched-recode-proof-fault bench-four-state lane-start-proof lane-start-proof-fault \
   $(addprefix congestion-,$(PARTITIONS)) congestion-map-fault $(addprefix compare-lef-,$(PLACED_LEVELS)) compare-lef-fault \
-  compare-lef-moved-fault
+  compare-lef-moved-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault
 
 .PHONY: signoff
 signoff: ci-flow

@@ -30,19 +30,19 @@ proc test_control_loads {port} {
   return $loads
 }
 
-# Scan shift holds scan_en and test_mode high on every load but the test enable (SE) of a clock gate cell, which
-# stays free. With SE at 1 the gate's conditional CLK to GCLK arc applies, which has a falling delay only, and the
-# timer then drops the unconditional arc, the only one with a rising delay. The flops behind the gate would see no
-# rising clock edge and their scan paths would go untimed. A free SE keeps both arcs and adds only the gate's own
-# check of SE.
-foreach port {scan_en test_mode} {
-  set loads [test_control_loads $port]
-  if {[llength [dict get $loads 1]] > 0} {
-    # Every scan multiplexer and test_mode load, with the gates' SE pins left free as above.
-    set_case_analysis 1 [dict get $loads 1]
-  }
-  if {[llength [dict get $loads 0]] > 0} {
-    # The same loads behind an odd number of inverters, which see the control low.
-    set_case_analysis 0 [dict get $loads 0]
-  }
+# test_mode is static through a test, so shift holds it high on every load but the test enable (SE) of a clock
+# gate cell, which stays free. With SE at 1 the gate's conditional CLK to GCLK arc applies, which has a falling
+# delay only, and the timer then drops the unconditional arc, the only one with a rising delay. The flops behind
+# the gate would see no rising clock edge and their scan paths would go untimed.
+set test_mode_loads [test_control_loads test_mode]
+if {[llength [dict get $test_mode_loads 1]] > 0} {
+  # Every test_mode load, with the gates' SE pins left free as above.
+  set_case_analysis 1 [dict get $test_mode_loads 1]
 }
+if {[llength [dict get $test_mode_loads 0]] > 0} {
+  # The same loads behind an odd number of inverters, which see the control low.
+  set_case_analysis 0 [dict get $test_mode_loads 0]
+}
+
+# scan_en stays free, so its paths to the scan flops and clock gates are timed like any input. Both the shift
+# path and the functional path into each scan flop are then timed at the shift period.

@@ -87,8 +87,9 @@ that order.
 .. End of the budget table written by scripts/budget_table.py.
 
 Drivers (``BUFx4``) and loads (5 fF) are those of the top's pins. The scan
-controls ``scan_en`` and ``test_mode`` are constant in every sign-off mode and
-count with the partition ports.
+controls count with the partition ports. ``test_mode`` is constant in every
+sign-off mode, and ``scan_en`` is low in functional and BIST modes and timed
+in shift.
 
 The WQE outside is the top's own budget at the east pins (430 ps in
 functional and BIST modes, 20% of the period in shift) and 90 ps for the
@@ -267,9 +268,13 @@ The new budgets take the reference register into account.
   32.0 ps in flat timing and 38.3 ps in their sign-off timing (reorder
   ``scan_out[3]``).
 
-Sign-off holds ``scan_en`` and ``test_mode`` constant in every mode, but the
-flow times them at 952 ps with the 70% budget, so each partition must
-distribute ``scan_en`` within about 230 ps.
+Shift times ``scan_en`` to every scan flop and clock gate at the 5 ns
+period, with 70% of it outside each partition, so a partition has about
+1.4 ns to distribute it. The flow's setup repair holds ``scan_en`` low, since
+at 952 ps the same budget would leave a partition about 230 ps for a path
+that no mode times at that period. Hold repair sees it free, and ``make
+shift-timing-<level>`` times each routed level in shift and fails on negative
+slack.
 
 Hold
 ----

@@ -116,12 +116,13 @@ on any of these:
   another layout, and sign-off must run again.
 
 The check allows no exception. It fails on any register without a rising
-clock edge and on any untimed endpoint. The shift files hold ``scan_en`` and
-``test_mode`` at 1 on every load except the test enable (SE) of a clock gate
-cell, which stays free. With SE held at 1 the timer would drop the gate
-cell's only arc with a rising delay, and every flop and memory behind a gate
-would go untimed. An integrator who holds ``scan_en`` or ``test_mode`` at its
-port meets the same loss.
+clock edge and on any untimed endpoint. The shift files hold ``test_mode``
+at 1 on every load except the test enable (SE) of a clock gate cell, which
+stays free. With SE held at 1 the timer would drop the gate cell's only arc
+with a rising delay, and every flop and memory behind a gate would go
+untimed. An integrator who holds ``test_mode`` at its port meets the same
+loss. ``scan_en`` stays free in shift, so its paths to every scan flop and
+clock gate are timed at the shift period like those of any other input.
 
 ``make handoff-sdc-fault`` raises the reorder's completion input delay by
 20 ps in its functional file of the slow corner, and the check must fail on
