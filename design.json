@@ -61,7 +61,10 @@
       "+test=review +seed=6",
       "+test=bist_traffic",
       "+test=quantum",
-      "+test=late_completion"
+      "+test=late_completion",
+      "+test=early_beat",
+      "+test=counter_order",
+      "+test=rate_many"
     ]
   },
   "spec": "doc/interface.rst",

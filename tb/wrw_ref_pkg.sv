@@ -36,9 +36,9 @@ package wrw_ref_pkg;
   localparam logic [31:0] QUANTUM_RESET = 32'd16;
   localparam logic [31:0] STATUS_OPEN = 32'h0000_0003;
 
-  // The counters are fed from the ports through a few flops, so a read may miss
-  // events of the last cycles before its packet. The lower bound looks back this far.
-  localparam int COUNTER_SLACK = 8;
+  // A read counts every event transferred before its own packet, so its lower bound
+  // looks back no cycle. A run may widen it to see how late a counter is.
+  localparam int COUNTER_SLACK = 0;
 
   // OPENING AFTER A CORE RESET
   localparam int CLEAR_CYCLES = 256;
@@ -238,6 +238,7 @@ package wrw_ref_pkg;
     longint dropped_free;
     longint dropped_old;
     longint history[3][32];
+    int counter_slack;                   // cycles before a read's transfer that its lower bound looks back
 
     // REGISTERS AND RESPONSES
     logic [31:0] quantum;
@@ -251,6 +252,7 @@ package wrw_ref_pkg;
       errors = 0;
       serial = 0;
       responses_checked = 0;
+      counter_slack = COUNTER_SLACK;
       reset();
     endfunction
 
@@ -303,9 +305,9 @@ package wrw_ref_pkg;
     endfunction
 
     function longint earlier(int counter);
-      if (cycle < COUNTER_SLACK)
+      if (cycle < counter_slack)
         return 0;
-      return history[counter][(cycle - COUNTER_SLACK) % 32];
+      return history[counter][(cycle - counter_slack) % 32];
     endfunction
 
     // HOST LISTS

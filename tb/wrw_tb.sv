@@ -107,6 +107,7 @@ module wrw_tb;
   int stray_percent = 0;
   longint delivered_total = 0;
   logic [7:0] read_tag = '0;
+  logic [31:0] response_value[int];        // configuration read responses by read tag
 
   // BIST bookkeeping, in simulation time of the status captures
   bit bist_pending = 1'b0;
@@ -440,6 +441,8 @@ module wrw_tb;
     end
     if (take_wqe) begin
       model.accept_beat(wqe_data, wqe_qid, wqe_last, wqe_cfg);
+      if (wqe_cfg)
+        response_value[int'(wqe_data[55:48])] = wqe_data[31:0];
       if (!wqe_cfg && wqe_last) begin
         delivered_total++;
         queue_released[wqe_qid]++;
@@ -642,7 +645,7 @@ module wrw_tb;
     logic [15:0] addresses[$];
     addresses = '{REG_ID, REG_QUANTUM, REG_STATUS, REG_DROPPED, REG_DOORBELLS, REG_RELEASED, REG_SCRATCH,
                   16'h001C, 16'h0020, 16'h0400, 16'hFFFC};
-    wait_cycles(2 * COUNTER_SLACK);
+    wait_cycles(16);
     foreach (addresses[index])
       cfg_read(addresses[index]);
     drain(4000);
@@ -1857,6 +1860,416 @@ module wrw_tb;
     settle(8000);
   endtask
 
+  // CONFIGURATION READ WITH ITS VALUE
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    int tag;
+    longint start;
+    tag = int'(read_tag);
+    response_value.delete(tag);
+    cfg_read(address);
+    start = cycle;
+    while (!response_value.exists(tag) && cycle - start <= 4000)
+      @(sampled);
+    value = '0;
+    if (!response_value.exists(tag))
+      fail($sformatf("no response to the read of register %h within 4000 cycles", address));
+    else
+      value = response_value[tag];
+  endtask
+
+  // A beat for a tag whose read has not been transferred, offered from the next cycle on
+  function void offer_early(int tag, bit beat, logic [63:0] pointer);
+    if (dma.offering) begin
+      fail($sformatf("setup: the DMA model was busy when the beat for tag %0d was due", tag));
+      return;
+    end
+    dma.offer.tag = tag[7:0];
+    dma.offer.beat = beat;
+    dma.offer.data = {filler(), filler()};
+    dma.offer.data[63:0] = pointer;
+    dma.offer.due = cycle;
+    dma.offer.free_tag = 1'b1;
+    dma.offering = 1'b1;
+  endfunction
+
+  // Transfer cycle of a packet queued on the doorbell channel
+  task automatic packet_transfer(input logic [127:0] packet, output longint at);
+    longint start;
+    start = cycle;
+    at = -1;
+    while (at < 0 && cycle - start <= 2000) begin
+      @(sampled);
+      if (db_valid && db_ready && db_data == packet)
+        at = cycle;
+    end
+    if (at < 0)
+      fail("setup: a packet was not transferred within 2000 cycles");
+  endtask
+
+  // Every WQE posted in a case read and delivered, in list order as the model checks
+  function void list_done(int qid, longint first_read, longint first_released, int count);
+    if (queue_reads[qid] - first_read != count || queue_released[qid] - first_released != count)
+      fail($sformatf("queue %0d had %0d reads and %0d WQEs delivered for %0d posted", qid,
+                     queue_reads[qid] - first_read, queue_released[qid] - first_released, count));
+  endfunction
+
+  function void dropped_step(logic [31:0] count_before, logic [31:0] count_after, int beats, string name);
+    if (count_after - count_before != beats)
+      fail($sformatf("%s: DROPPED went from %0d to %0d, expected %0d more for the beats ahead of their reads",
+                     name, count_before, count_after, beats));
+  endfunction
+
+  // RUN 13: BEATS AHEAD OF THEIR READ
+  // A tag is live from the cycle after its read's transfer on rreq. A beat before then is for a
+  // free tag, so it must be dropped and counted, and the queue must go on with its own list.
+  localparam logic [63:0] EARLY_POINTER = 64'h1234_5678_0000_0040;
+
+  // The queue's first read is held on rreq. A beat for its tag lands 24 cycles after the doorbell,
+  // or the cycle after the read shows if that is later, and rreq_ready rises two cycles after it.
+  task automatic early_held(input int qid, input int count, input bit beat);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint first_read;
+    longint first_released;
+    longint start;
+    longint doorbell_at;
+    longint beat_at;
+    int tag;
+    read_register(REG_DROPPED, count_before);
+    first_read = queue_reads[qid];
+    first_released = queue_released[qid];
+    rreq_pattern.force_value = 0;
+    tag = model.next_tag;
+    start = cycle;
+    post(qid, count);
+    while (lane_doorbell_at[qid % LANES] <= start && cycle - start <= 200)
+      @(sampled);
+    doorbell_at = lane_doorbell_at[qid % LANES];
+    while ((!(rreq_valid && rreq_data[71:64] == tag[7:0]) || cycle < doorbell_at + 23) && cycle - start <= 400)
+      @(sampled);
+    offer_early(tag, beat, EARLY_POINTER);
+    @(sampled);
+    beat_at = cycle;
+    if (!(cpl_valid && cpl_ready && cpl_tag == tag[7:0] && cpl_beat == beat && rreq_valid && !rreq_ready &&
+          rreq_data[71:64] == tag[7:0] && model.next_tag == tag))
+      fail($sformatf("setup: beat %0d for tag %0d did not land while its read was held on rreq", beat, tag));
+    @(sampled);
+    rreq_pattern.force_value = 1;
+    @(sampled);
+    if (!(rreq_valid && rreq_ready && rreq_data[71:64] == tag[7:0]))
+      fail($sformatf("setup: the read of tag %0d was not transferred two cycles after the beat", tag));
+    rreq_pattern.force_value = -1;
+    $display("queue %0d: beat %0d for tag %0d %0d cycles after the doorbell, its read transferred at %0d",
+             qid, beat, tag, beat_at - doorbell_at, cycle - doorbell_at);
+    drain(3000);
+    list_done(qid, first_read, first_released, count);
+    read_register(REG_DROPPED, count_after);
+    dropped_step(count_before, count_after, 1, $sformatf("beat %0d while the read was held", beat));
+  endtask
+
+  // Four queues, one a lane, post two WQEs each with rreq_ready low. The first read is held on
+  // rreq and the next two wait behind it in the top's output stage, with their tags handed out.
+  // Each of those two tags gets both beats before its read shows on rreq.
+  task automatic early_queued();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint first_read[int];
+    longint first_released[int];
+    longint transfer_at[3];
+    longint start;
+    int tag;
+    read_register(REG_DROPPED, count_before);
+    pick_queues(LANES, LANES, 0, 1, 1'b1);
+    rreq_pattern.force_value = 0;
+    tag = model.next_tag;
+    foreach (queue_set[index]) begin
+      first_read[queue_set[index]] = queue_reads[queue_set[index]];
+      first_released[queue_set[index]] = queue_released[queue_set[index]];
+      post(queue_set[index], 2);
+    end
+    start = cycle;
+    while (!(doorbells.idle() && rreq_valid) && cycle - start <= 400)
+      @(sampled);
+    wait_cycles(40);
+
+    // Beat 0 and beat 1 of each tag, in the order tag + 1, tag + 2, tag + 1, tag + 2
+    for (int step = 0; step < 4; step++) begin
+      int early;
+      bit beat;
+      early = (tag + 1 + step % 2) % TAGS;
+      beat = step == 1 || step == 2;
+      offer_early(early, beat, EARLY_POINTER);
+      @(sampled);
+      if (!(cpl_valid && cpl_ready && cpl_tag == early[7:0] && rreq_valid && !rreq_ready &&
+            rreq_data[71:64] == tag[7:0] && model.next_tag == tag))
+        fail($sformatf("setup: beat %0d for tag %0d did not land while the read of tag %0d was held on rreq",
+                       beat, early, tag));
+    end
+
+    // The reads behind the held one follow it at once, as they were waiting in the top
+    rreq_pattern.force_value = 1;
+    for (int index = 0; index < 3; index++)
+      transfer_at[index] = -1;
+    start = cycle;
+    while (transfer_at[2] < 0 && cycle - start <= 40) begin
+      @(sampled);
+      if (rreq_valid && rreq_ready)
+        for (int index = 0; index < 3; index++)
+          if (rreq_data[71:64] == 8'((tag + index) % TAGS))
+            transfer_at[index] = cycle;
+    end
+    rreq_pattern.force_value = -1;
+    $display("reads of tags %0d, %0d and %0d transferred in cycles %0d, %0d and %0d of rreq_ready high", tag,
+             (tag + 1) % TAGS, (tag + 2) % TAGS, transfer_at[0] - start, transfer_at[1] - start, transfer_at[2] - start);
+    if (transfer_at[0] < 0 || transfer_at[2] < 0 || transfer_at[2] - transfer_at[0] > 4)
+      fail($sformatf("setup: the reads of tags %0d and %0d did not follow the held read within 4 cycles",
+                     (tag + 1) % TAGS, (tag + 2) % TAGS));
+    drain(3000);
+    foreach (first_read[qid])
+      list_done(qid, first_read[qid], first_released[qid], 2);
+    read_register(REG_DROPPED, count_after);
+    dropped_step(count_before, count_after, 4, "beats for the reads waiting behind the held one");
+  endtask
+
+  // The beat lands at the edge at which its read is transferred, a cycle before the tag is live.
+  task automatic early_same_edge(input int qid, input bit beat);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint first_read;
+    longint first_released;
+    longint start;
+    int tag;
+    read_register(REG_DROPPED, count_before);
+    first_read = queue_reads[qid];
+    first_released = queue_released[qid];
+    rreq_pattern.force_value = 0;
+    tag = model.next_tag;
+    post(qid, 2);
+    start = cycle;
+    while (!(rreq_valid && rreq_data[71:64] == tag[7:0]) && cycle - start <= 400)
+      @(sampled);
+    wait_cycles(3);
+    offer_early(tag, beat, EARLY_POINTER);
+    rreq_pattern.force_value = 1;
+    @(sampled);
+    if (!(cpl_valid && cpl_ready && cpl_tag == tag[7:0] && rreq_valid && rreq_ready && rreq_data[71:64] == tag[7:0]))
+      fail($sformatf("setup: beat %0d for tag %0d did not land at the edge of its read's transfer", beat, tag));
+    rreq_pattern.force_value = -1;
+    drain(3000);
+    list_done(qid, first_read, first_released, 2);
+    read_register(REG_DROPPED, count_after);
+    dropped_step(count_before, count_after, 1, $sformatf("beat %0d at the edge of its read's transfer", beat));
+  endtask
+
+  task automatic run_early_beat();
+    watchdog_cycles = 30000;
+    smooth_ports(20);
+    start_run();
+    early_held(532, 3, 1'b0);
+    early_held(532, 3, 1'b1);
+    early_queued();
+    early_same_edge(queue_in_lane(1), 1'b0);
+    early_same_edge(queue_in_lane(2), 1'b1);
+    revisit(4000);
+    check_registers();
+    model.expect_all_delivered();
+  endtask
+
+  // RUN 14: COUNTERS AGAINST THE EVENTS JUST BEFORE A READ
+  // A read returns the value at some cycle between its packet's transfer and its response, so it
+  // counts every doorbell, delivered WQE and dropped beat transferred before the packet. The model
+  // takes its lower bound at the read's own transfer here, with no slack.
+  localparam int COUNT_DOORBELL = 0;
+  localparam int COUNT_RELEASE = 1;
+  localparam int COUNT_DROP = 2;
+
+  // One event of the kind, then a read of its counter gap + 1 cycles later, unless db_ready holds the
+  // read back. Returns the cycles from the event to the read's transfer.
+  task automatic counted_read(input int kind, input int gap, output longint distance);
+    logic [15:0] address;
+    longint event_at;
+    longint read_at;
+    longint start;
+    int tag;
+    event_at = -1;
+    start = cycle;
+    case (kind)
+      COUNT_DOORBELL: begin
+        address = REG_DOORBELLS;
+        post(queue_in_lane(int'(random_word() % LANES)), 1);
+        packet_transfer(doorbells.queued[doorbells.queued.size() - 1], event_at);
+      end
+      COUNT_RELEASE: begin
+        address = REG_RELEASED;
+        wqe_pattern.force_value = 0;
+        post(queue_in_lane(int'(random_word() % LANES)), 1);
+        while (!(doorbells.idle() && model.unrequested() == 0 && model.reads.size() == 1 &&
+                 model.reads[0].beats == 2'b11) && cycle - start <= 2000)
+          @(sampled);
+        wait_cycles(4);
+        wqe_pattern.force_value = 1;
+        while (event_at < 0 && cycle - start <= 2000) begin
+          @(sampled);
+          if (last_release == cycle)
+            event_at = cycle;
+        end
+      end
+      default: begin
+        address = REG_DROPPED;
+        while (!doorbells.idle() && cycle - start <= 2000)
+          @(sampled);
+        tag = (model.next_tag + TAGS / 2) % TAGS;
+        if (!model.surely_free(tag))
+          fail($sformatf("setup: tag %0d is not surely free for a dropped beat", tag));
+        offer_early(tag, random_word() % 2, {random_word(), random_word()});
+        @(sampled);
+        if (cpl_valid && cpl_ready && cpl_tag == tag[7:0])
+          event_at = cycle;
+      end
+    endcase
+    if (event_at < 0) begin
+      fail($sformatf("setup: no event of kind %0d for the read of register %h", kind, address));
+      distance = -1;
+      return;
+    end
+    wait_cycles(gap);
+    cfg_read(address);
+    packet_transfer(doorbells.queued[doorbells.queued.size() - 1], read_at);
+    distance = read_at - event_at;
+  endtask
+
+  function void expect_distance(longint distance, longint expected, string name);
+    if (distance != expected)
+      fail($sformatf("setup: the read of %s came %0d cycles after its event, not %0d", name, distance, expected));
+  endfunction
+
+  task automatic run_counter_order();
+    longint distance;
+    int near[5];
+    watchdog_cycles = 40000;
+    smooth_ports(30);
+    start_run();
+    model.counter_slack = 0;
+
+    // A: an event in the cycle before the read, on an idle walker
+    counted_read(COUNT_DOORBELL, 0, distance);
+    expect_distance(distance, 1, "DOORBELLS");
+    drain(2000);
+    counted_read(COUNT_RELEASE, 0, distance);
+    expect_distance(distance, 1, "RELEASED");
+    drain(2000);
+    counted_read(COUNT_DROP, 0, distance);
+    expect_distance(distance, 1, "DROPPED");
+    drain(2000);
+
+    // B: wqe_ready low, five reads of SCRATCH, a doorbell and a read of DOORBELLS two cycles behind it
+    wqe_pattern.force_value = 0;
+    repeat (5)
+      cfg_read(REG_SCRATCH);
+    counted_read(COUNT_DOORBELL, 1, distance);
+    expect_distance(distance, 2, "DOORBELLS behind five reads");
+    wait_cycles(300);
+    wqe_pattern.force_value = -1;
+    drain(2000);
+
+    // Random kinds and gaps, some behind reads of SCRATCH and with the WQE port stalled
+    for (int index = 0; index < 5; index++)
+      near[index] = 0;
+    for (int round = 0; round < 30; round++) begin
+      int kind;
+      int gap;
+      int backlog;
+      int hold;
+      kind = uniform(0, 2);
+      gap = uniform(0, 3);
+      backlog = uniform(0, 6);
+      hold = chance(50) ? uniform(10, 300) : 0;
+      if (hold > 0 && kind != COUNT_RELEASE)
+        wqe_pattern.force_value = 0;
+      repeat (backlog)
+        cfg_read(REG_SCRATCH);
+      counted_read(kind, gap, distance);
+      if (distance >= 1 && distance <= 4)
+        near[distance]++;
+      if (hold > 0)
+        wqe_pattern.force_value = 0;
+      wait_cycles(hold);
+      wqe_pattern.force_value = -1;
+      drain(3000);
+    end
+    $display("reads 1 to 4 cycles after their event: %0d, %0d, %0d and %0d", near[1], near[2], near[3], near[4]);
+    check_registers();
+    model.expect_all_delivered();
+  endtask
+
+  // RUN 15: RATE WITH MORE ACTIVE QUEUES THAN CONTEXTS IN EVERY LANE
+  // The rate rule's conditions with 80 to 99 queues a lane, each with 26 WQEs posted at the start.
+  // The run checks every WQE and reports the rate, which is judged elsewhere.
+  task automatic run_rate_many();
+    int total;
+    int left;
+    int per_lane[LANES];
+    int taken[int];
+    longint marks[$];
+    longint start;
+    longint worst;
+    watchdog_cycles = 50000;
+    smooth_ports(500);
+    start_run();
+
+    // Queue counts of the lanes, summing to total
+    total = uniform(334, 342);
+    left = total;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int later;
+      int low;
+      int high;
+      later = LANES - 1 - lane;
+      low = left - 99 * later > 80 ? left - 99 * later : 80;
+      high = left - 80 * later < 99 ? left - 80 * later : 99;
+      per_lane[lane] = uniform(low, high);
+      left -= per_lane[lane];
+    end
+    queue_set.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int count;
+      count = 0;
+      while (count < per_lane[lane]) begin
+        int qid;
+        qid = queue_in_lane(lane);
+        if (!taken.exists(qid)) begin
+          taken[qid] = 1;
+          queue_set.push_back(qid);
+          count++;
+        end
+      end
+    end
+    post_each(26);
+    start = cycle;
+    while (!doorbells.idle() && cycle - start <= 4000)
+      @(sampled);
+    $display("%0d queues, %0d, %0d, %0d and %0d in lanes 0 to 3, 26 WQEs each, last doorbell at cycle %0d",
+             queue_set.size(), per_lane[0], per_lane[1], per_lane[2], per_lane[3], cycle);
+
+    // WQEs delivered over 8,000 cycles from 3,000 cycles after the doorbells, and the worst 1,000
+    wait_cycles(3000);
+    marks.push_back(delivered_total);
+    repeat (8000) begin
+      @(sampled);
+      marks.push_back(delivered_total);
+    end
+    worst = marks[1000] - marks[0];
+    for (int first = 1; first + 1000 < marks.size(); first++)
+      if (marks[first + 1000] - marks[first] < worst)
+        worst = marks[first + 1000] - marks[first];
+    $display("%0d WQEs delivered in 8000 cycles at a DMA latency of 500", marks[8000] - marks[0]);
+    $display("FIGURE wqe_per_kcycle_many_queues %0d", (marks[8000] - marks[0]) / 8);
+    $display("FIGURE wqe_per_kcycle_many_queues_worst %0d", worst);
+    drain(20000);
+    check_registers();
+    model.expect_all_delivered();
+  endtask
+
   // RUN SELECTION
   initial begin
     wait_cycles(1);
@@ -1872,6 +2285,9 @@ module wrw_tb;
       "bist_traffic": run_bist_traffic();
       "quantum": run_quantum();
       "late_completion": run_late_completion();
+      "early_beat": run_early_beat();
+      "counter_order": run_counter_order();
+      "rate_many": run_rate_many();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("random stream of seed %0d: %0d draws, signature %h", seed, random_draws, random_signature);
