@@ -517,6 +517,28 @@ Changes after RTL freeze
        the twelve runs pass from a four-state start on the RTL and on the
        routed netlists (``make bench-four-state``)
 
+   * - 3725940
+     - the tag pool counts ``rreq`` transfers beside grants and frees, and
+       a completion beat is taken only for a tag from the oldest up to that
+       count, so only reads transferred before the beat take it; a beat in
+       the cycle of its read's transfer is dropped
+     - a completion beat for a tag whose read was granted but still waited
+       in the request arbiter's output stage was taken as that read's
+       completion: with ``rreq_ready`` low, beat 0 for tag 0 two cycles
+       before its read's transfer went out as the queue's first WQE, its
+       next pointer was followed and ``DROPPED`` did not count it; with
+       beat 1 the reorder's assertion fired (bench run ``early_beat``)
+
+   * - 3725940
+     - ``DOORBELLS`` counts from the doorbell channel's pin register and
+       ``RELEASED`` from the reorder's release report, so each count moves
+       before any read transferred after the event can leave the packet
+       queue
+     - a read of ``DOORBELLS`` one cycle after a doorbell, or of
+       ``RELEASED`` one cycle after a WQE's last beat, missed that event:
+       the counts were taken at the doorbell's pop and behind the spine
+       stage (bench run ``counter_order``)
+
 The change of commit b3d6a76 leaves the lane with 50,940 cells at synthesis (54,133 before)
 and 9,405 registers (9,917). At its 62% utilization target the lane's die is
 now 182.304 x 103.68 um (18,901 um2, 19,660.8 before), and the top's outline
