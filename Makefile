@@ -65,6 +65,7 @@ include scripts/idle_power.mk
 include scripts/reports.mk
 include scripts/lane_start.mk
 include scripts/shift_timing.mk
+include scripts/rate_many.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
@@ -257,7 +258,8 @@ OWN_CHECKS := check-floorplan slvt-share check-views reset-xcheck $(foreach leve
   check-clock-gates-fault power-report power-report-fault idle-power idle-power-fault clock-report current-density \
   sched-recode-proof sched-recode-proof-fault bench-four-state lane-start-proof lane-start-proof-fault \
   $(addprefix congestion-,$(PARTITIONS)) congestion-map-fault $(addprefix compare-lef-,$(PLACED_LEVELS)) compare-lef-fault \
-  compare-lef-moved-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault
+  compare-lef-moved-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault rate-many-queues \
+  rate-many-queues-fault
 
 .PHONY: signoff
 signoff: ci-flow

@@ -61,10 +61,7 @@
       "+test=review +seed=6",
       "+test=bist_traffic",
       "+test=quantum",
-      "+test=late_completion",
-      "+test=early_beat",
-      "+test=counter_order",
-      "+test=rate_many"
+      "+test=late_completion"
     ]
   },
   "spec": "doc/interface.rst",

@@ -249,11 +249,12 @@ is free within them.
   any other queue of its lane is bound twice.
 * With a DMA latency of 500 cycles from the ``rreq`` transfer to beat 0, beat 1
   one cycle later, ``wqe_ready`` always high, ``QUANTUM`` at its reset value
-  of 16 and enough active queues (at least 64 in every lane), the walker
-  delivers at least 500 WQEs per 1,000 cycles. A small ``QUANTUM`` with many
-  more active queues than contexts costs rate, because every turn ends in an
-  unbind and a bind (469 WQEs per 1,000 cycles at ``QUANTUM`` 1 and 96 queues
-  a lane).
+  of 16 and 64 active queues in every lane, the walker delivers 500 WQEs per
+  1,000 cycles. With more active queues than contexts in a lane every turn
+  ends in an unbind and a bind, which leaves the context idle for about 23
+  cycles, and the rate falls short of 500: 496 WQEs per 1,000 cycles with 80
+  to 99 active queues in every lane (468 in the worst 1,000 cycles), and 469
+  at ``QUANTUM`` 1 with 96 queues a lane.
 * Without contention, ``rreq_valid`` for a queue's next WQE rises at most 12
   cycles after the transfer of beat 0 of the WQE before it.
 

@@ -7,7 +7,11 @@ BENCH_SEEDS_DIR ?= $(BUILD)/bench_seeds
 BENCH_SEEDS_NEW ?= 11 12 13
 BENCH_SEEDS_STAGES := synth final
 BENCH_SEEDS_LEVELS := wrw_top wrw_lane wrw_reorder
-BENCH_SEEDS_RUNS := $(shell $(PYTHON) scripts/bench_seeds.py runs --design design.json --seeds $(BENCH_SEEDS_NEW))
+# Sign-off's bench takes twelve runs at most, which design.json's list fills. The runs of the early completion
+# beats, the counters' reads and the rate with more than 64 active queues a lane run here beside them.
+BENCH_OWN_TESTS := early_beat counter_order rate_many
+BENCH_SEEDS_RUNS := $(shell $(PYTHON) scripts/bench_seeds.py runs --design design.json --seeds $(BENCH_SEEDS_NEW) \
+  --extra $(BENCH_OWN_TESTS))
 
 # On the RTL every run starts each flop and memory word of the design from values drawn from its own seed, at
 # the cost of a build for each run. A netlist takes a minute to build, so all its runs share one random start.
@@ -113,11 +117,11 @@ bench-seeds-fault: $(BENCH_SEEDS_DIR)/rtl/files.f
 	fi
 
 # THE BENCH FROM A FOUR-STATE START
-# The twelve runs of design.json from unknown flops and memory words, on the RTL and on the routed netlists,
+# The runs of design.json and the own runs from unknown flops and memory words, on the RTL and on the routed netlists,
 # each judged as the seeded runs are and, on the netlists, compared with the RTL's streams. The waiting map's
 # recoding lets the chase run drain from such a start.
 BENCH_FOUR_STATE_DIR := $(BENCH_SEEDS_DIR)/four_state
-BENCH_FOUR_STATE_RUNS := $(shell $(PYTHON) scripts/bench_seeds.py runs --design design.json)
+BENCH_FOUR_STATE_RUNS := $(shell $(PYTHON) scripts/bench_seeds.py runs --design design.json --extra $(BENCH_OWN_TESTS))
 
 define bench_four_state_runs
 .PHONY: bench-four-state-$(1)

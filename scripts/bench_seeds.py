@@ -20,8 +20,8 @@ def listed_runs(design):
     return runs
 
 
-def all_runs(design, seeds):
-    runs = listed_runs(design)
+def all_runs(design, seeds, extra):
+    runs = listed_runs(design) + [(test, 1) for test in extra]
     for test in dict.fromkeys(test for test, _ in runs):
         runs += [(test, seed) for seed in seeds]
     return [f"{test}.seed{seed}" for test, seed in dict.fromkeys(runs)]
@@ -133,6 +133,7 @@ def main():
     runs = commands.add_parser("runs", help="print the run names, TEST.seedN")
     runs.add_argument("--design", default="design.json")
     runs.add_argument("--seeds", type=int, nargs="*", default=[])
+    runs.add_argument("--extra", nargs="*", default=[], help="tests beyond design.json's, run with seed 1 first")
     plusargs = commands.add_parser("plusargs", help="print each run's plusargs on a line of its own")
     plusargs.add_argument("--runs", nargs="+", required=True)
     checking = commands.add_parser("check", help="judge the runs of one batch folder")
@@ -141,7 +142,7 @@ def main():
     checking.add_argument("--reference", help="batch folder of the RTL runs, to compare streams with")
     arguments = parser.parse_args()
     if arguments.command == "runs":
-        print(" ".join(all_runs(arguments.design, arguments.seeds)))
+        print(" ".join(all_runs(arguments.design, arguments.seeds, arguments.extra)))
         return 0
     if arguments.command == "plusargs":
         for run in arguments.runs:

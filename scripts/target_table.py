@@ -34,6 +34,7 @@ UTILIZATION_POINTS = 2.0            # the floorplan check's tolerance
 CHANNEL_UM = 12.0
 SLVT_PCT = 25.0
 IR_SUM_PCT = 3.0
+RATE_MIN = 500                      # WQEs per 1,000 cycles, the requirement's rate with any number of queues
 CELL_ESTIMATES = {"wrw_lane": 55000, "wrw_reorder": 35000, "wrw_top": 20000}
 CHAIN_FLOPS = 1200
 CHAIN_BALANCE_PCT = 10.0
@@ -805,6 +806,24 @@ def row_bench(build, target, figure, unit):
     return (target, limit, judged(f"{count(value)} {unit}", met), f"sign-off {TOP}: bench")
 
 
+# The bench run rate_many on the RTL, among the runs of the seeds' check; its bar is the requirement's rate.
+def row_rate_many(build):
+    folder = os.path.join(build.root, "bench_seeds", "rtl", "runs")
+    index = None
+    for line in build.text(os.path.join(folder, "rows.txt"), "make bench-seeds-rtl").splitlines():
+        words = line.split()
+        if "+test=rate_many" in words and "+seed=1" in words:
+            index = words[0]
+    if index is None:
+        raise Missing(f"{folder}/rows.txt: run rate_many with seed 1 (make bench-seeds-rtl)")
+    log = os.path.join(folder, "rows", index, "stdout")
+    rate = int(build.search(r"^FIGURE wqe_per_kcycle_many_queues (\d+)$", log, "make bench-seeds-rtl")[1])
+    worst = int(build.search(r"^FIGURE wqe_per_kcycle_many_queues_worst (\d+)$", log, "make bench-seeds-rtl")[1])
+    return ("sustained rate, 80 to 99 active queues a lane", f"at least {count(RATE_MIN)} WQEs per 1,000 cycles",
+            judged(f"{count(rate)} WQEs per 1,000 cycles, worst 1,000 cycles {count(worst)}", rate >= RATE_MIN),
+            "bench run rate_many on the RTL (make rate-many-queues)")
+
+
 def row_bist_netlists(build):
     bound = build.goal(TOP, "bench_bist_cycles")["max"]
     cycles = []
@@ -985,6 +1004,7 @@ def rows(build):
     makers += [row_layers, row_utilization, row_channels, row_top_outline, row_partition_outlines, row_slvt,
                row_ir_partitions, row_ir_top, row_ir_sum, row_power]
     makers += [lambda build: row_bench(build, "sustained rate", "bench_wqe_per_kcycle", "WQEs per 1,000 cycles"),
+               row_rate_many,
                lambda build: row_bench(build, "chase loop", "bench_chase_loop_cycles", "cycles"),
                lambda build: row_bench(build, "BIST through the TAP, RTL", "bench_bist_cycles", "core cycles")]
     makers += [row_bist_netlists, row_bist_fault, row_collars, row_chains, row_cells, row_coverage, row_mutants,
