@@ -66,6 +66,7 @@ include scripts/reports.mk
 include scripts/lane_start.mk
 include scripts/shift_timing.mk
 include scripts/rate_many.mk
+include scripts/rate_study.mk
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_LEVELS := wrw_lane wrw_reorder wrw_top
@@ -167,11 +168,12 @@ CI_CHECKS += check-floorplan check-floorplan-fault slvt-share slvt-share-fault c
   reset-xcheck $(foreach level,$(PLACED_LEVELS),scan-flush-$(level)) checks-faults equivalence-all equivalence-fault \
   flat-timing flat-timing-fault bench-seeds-rtl bench-seeds-verilator bench-seeds-fault \
   sched-recode-proof sched-recode-proof-fault bench-four-state-rtl $(addprefix congestion-,$(PARTITIONS)) \
-  congestion-map-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault
+  congestion-map-fault $(addprefix shift-timing-,$(PLACED_LEVELS)) shift-timing-fault rate-many-queues \
+  rate-many-queues-fault
 
 # Lines that a passing job prints, from sign-off runs and from the own checks
 CI_SIGNOFF_LINES := '^(PASS|FAIL|OPEN|N/A|LOCK|SIGNOFF) '
-CI_CHECK_LINES := 'PASS|as it must|Verdict|SLVT [0-9.]+%'
+CI_CHECK_LINES := 'PASS|OPEN|as it must|Verdict|SLVT [0-9.]+%'
 
 # $(call ci_job,JOB,COMMAND[,LINES]): one job, timed from the start of make ci, which prints the lines of
 # its log that match LINES. The job's name goes to $(SIGNOFF_CI)/passed or $(SIGNOFF_CI)/failed.
