@@ -196,6 +196,12 @@ Test
   and 48 to 53 to the top (923 or 924). ``build/<level>/scan_chains.txt``
   gives each chain's length and its first and last flop. Some chains invert, since ``SDFH`` has only an inverted
   output, and ``make scan-flush-<level>`` reports each chain's inversion.
+* ``scan_en`` is timed in shift like any other input, to every scan flop and
+  clock gate. On release 1.5's layouts it must settle 786 ps before a rising
+  edge of ``clk`` at the ``clk`` pin and stay 291 ps after it, the worse of
+  the slow and fast corners with the clock uncertainty included (``make
+  shift-timing-wrw_top``, through the partitions' timing views). A change of
+  ``scan_en`` in the middle of a 5 ns shift period meets both.
 * TCK-domain flops and the reset synchronizer are not on the chains.
 
 Clock gating
