@@ -420,6 +420,39 @@ records of the routed partitions are notes of their own in this folder.
      - 4,062
      - -
      - *Release 1.4*
+   * - wrw_lane
+     - release
+     - 64bc80d
+     - +11.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,032
+     - 63.4%
+     - *Release 1.5*
+   * - wrw_reorder
+     - release
+     - 64bc80d
+     - +16.0
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,419
+     - 59.7%
+     - *Release 1.5*
+   * - wrw_top
+     - release
+     - 64bc80d
+     - +34.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,095
+     - -
+     - *Release 1.5*
 
 RTL freeze
 ----------
@@ -627,6 +660,92 @@ cell growth that the first placement measured (1.17 and 1.21).
 
 Not yet run at this stage: hold, the clock tree and routing.
 
+Release 1.5
+-----------
+
+Release 1.5 changes the top's RTL (commit 3725940, *Changes after RTL
+freeze*), the shift constraints (commit f2dc6ef) and the top's routing
+layers (commit 4674a04). The partitions' sources are release 1.4's: their
+final DEF files built here from release 1.4's commit ``ecd35e2`` and from the
+release commit are byte for byte the same (MD5 sums compared), so the
+partitions keep release 1.4's layouts and DRC seed runs.
+
+The top, laid out with the new RTL and signals from M2 up, routed with no
+router violation (flow figures: setup +32 ps at SS, hold +9 ps). The
+sign-off's DRC on that layout with the release run's draw passed (``--only
+drc``, 0 judged markers in 231 of 1,152 windows), and so did three further
+seeds (*DRC on further windows of the 1.5 layouts*). With ``scan_en`` free in
+shift, the sign-off's timing checks of both partitions passed in every mode
+(``--only`` corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions), and ``make shift-timing-<level>`` and ``make
+flat-timing`` passed at every level, mode and corner.
+
+The record of figures was renewed by ``signoff run --record`` with ``--only``
+the checks that give them, each level in a clone of its own on the same
+layouts (commit 64bc80d). Shift now times ``scan_en`` at every scan flop, so
+the partitions' timed endpoints rose (lane 57,469 to 66,902, reorder 51,750
+to 59,752) and their exceptions fell from 5 to 4. A partial run of the top
+counts none of the partitions' power (12.14 mW), so the record kept release
+1.4's 198.114 mW for the top. The release run gave 198.537 mW, which the
+record now holds.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+64bc80d, in a folder beside the locked limits, with ``build/`` empty. It laid
+out every level from its sources (178, 87 and 98 s for the lane's, the
+reorder's and the top's layout jobs), rebuilding the layouts above byte for
+byte, ran the whole sign-off of each level with the release bars, then the
+project's own checks, and wrote the README's table of targets and the
+measured budget tables. It ended with exit 0 after 6,597 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - run
+     - verdict
+     - time
+   * - wrw_lane
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - about 1,300 s
+   * - wrw_reorder
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 717 s
+   * - wrw_top
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt,
+       faults
+     - 1,861 s
+   * - own checks
+     - every check passed and 19 fault cases failed as they must;
+       ``make rate-many-queues`` printed its miss as open
+     - about 2,340 s
+
+Figures of the run: setup at SS lane +11.2 ps, reorder +16.0 ps, top
++34.5 ps, flat +23.5 ps; hold lane +6.5 ps, reorder +13.1 ps, top +9.0 ps,
+flat +7.3 ps; power on the workload lane 26.52 mW, reorder 80.32 mW, top
+198.54 mW. The top gained 10.3 ps of setup against release 1.4. Its new
+completion window costs the completion lookup about 15 ps, which is not the
+top's worst path.
+
+The top's sign-off excerpt:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 311 s
+   PASS  mutants      2 of 2 items passed, 1575 s
+         note: survivor 3 (all): rtl/lane/wrw_lane_issue.sv:112: bit 9 of a constant inverted in
+               'upper_mask <= '0;', in the logic of u_lane0.u_issue.upper_mask
+   PASS  drc          3 of 3 items passed, 1856 s
+         note: the deck ran on 231 of the die's 1152 windows; --seed draws others
+         note: 279677 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wrw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off notes at every level that the twelve bench runs took 51 to 53 s
+in all, over the 40 s that it advises for gatesim and mutants. Run one after
+another in Verilator beside the own checks, they took 47 s of CPU.
+
 Release 1.4
 -----------
 
@@ -709,9 +828,9 @@ The top's DRC excerpt:
 The marker lies on the B pin of ``remap6071`` (``OR2x2_ASAP7_75t_R`` at
 (209.466, 106.65) um, flipped), where the router drew an M1 segment from
 106.731 to 106.803 um between two VIA12 access points of net ``_01023_`` on
-the same pin, over the cell's V0. Its mend, an ECO on the routed top that
-rips up that net and routes it again off the pin's M1, and the release run
-after it, are open.
+the same pin, over the cell's V0. The partitions route signals from M2 up,
+and the top allowed M1. Release 1.5 routes the top's signals from M2 up too,
+which removes the cause rather than the one net (*Release 1.5*).
 
 Release 1.3
 -----------

@@ -40,7 +40,7 @@ wrw_top,exceptions,13
 wrw_top,hold_slack_ns,0.008999
 wrw_top,max_delays_ns,0.952
 wrw_top,period_ns,0.952
-wrw_top,power_mw,198.114
+wrw_top,power_mw,198.537
 wrw_top,setup_slack_ns,0.034477
 wrw_top,synth_cells,13981
 wrw_top,timed_endpoints,44706
