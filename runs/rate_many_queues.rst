@@ -34,6 +34,69 @@ before and after commit 3725940 (``make bench-seeds-rtl``, ``make
 rate-many-queues``). A longer run with every queue kept supplied, made with
 a scratch change of the bench that is not kept, read 497 to 498.
 
+On 32 mixes of queues
+---------------------
+
+One seed gives one mix of queues, and the figures move with the mix. So
+``rate_many`` ran alone on seeds 1 to 32, on the RTL under the simulator,
+each seed from a two-state start drawn from it, with the file list and start
+of ``make bench-seeds-rtl`` (the RTL of release 1.5). Every run passed.
+Seeds 1 and 11 to 13 give the rows of the table above. The worst 1,000
+cycles are sought at every start cycle of the 8,000.
+
+.. code-block:: text
+
+   seed   queues  WQEs in 8,000  worst 1,000 cycles
+      1      341            3969                 468
+      2      338            3973                 473
+      3      334            3967                 467
+      4      341            3967                 467
+      5      334            3967                 467
+      6      334            3967                 467
+      7      342            3971                 471
+      8      342            3965                 465
+      9      339            3967                 467
+     10      338            3965                 465
+     11      341            3964                 464
+     12      342            3964                 464
+     13      335            3972                 472
+     14      336            3970                 470
+     15      335            3970                 470
+     16      339            3968                 468
+     17      336            3965                 465
+     18      336            3969                 469
+     19      340            3968                 468
+     20      337            3966                 466
+     21      338            3968                 468
+     22      336            3970                 470
+     23      337            3969                 469
+     24      334            3970                 470
+     25      335            3965                 465
+     26      338            3970                 469
+     27      335            3966                 466
+     28      339            3969                 469
+     29      339            3965                 464
+     30      334            3973                 473
+     31      334            3966                 466
+     32      341            3966                 465
+
+The lowest are 3,964 WQEs in 8,000 cycles (495.5 per 1,000) and 464 in the
+worst 1,000 cycles; the highest 3,973 and 473.
+
+The bench draws 334 to 342 queues in all, where the rule's 80 to 99 a lane
+allow 320 to 396. A scratch copy of the bench that draws the total from 320
+to 396 (one line changed, not kept) ran on seeds 1 to 64 in the same way.
+Every run passed, with 320 to 396 queues: 3,961 to 3,981 WQEs in 8,000
+cycles (495.1 to 497.6 per 1,000) and 461 to 480 in the worst 1,000 cycles.
+The lowest came with 336 queues (seed 49), and more queues than 380 gave
+the highest figures.
+
+The interface specification's rate rule therefore gives a floor below every
+figure of the 96 runs, at least 495 WQEs per 1,000 cycles and at least 460
+in any 1,000 cycles, and so do the README and the open items. The release
+run's own measurement, seed 1, stays in the README's table of targets as
+that run's: 496 and 468.
+
 Cause
 -----
 
@@ -83,6 +146,7 @@ flight and swapped in at its header, with a second release match. That is
 about 100 flops a context, some 10,000 cells a lane, and it rewrites the
 unbind sequence of the interface specification, so it is not made here.
 
-The miss stands in the open items under ``rate-many-queues`` with its
-figure, the interface specification's rate rule gives the measured figure,
-and the README's table of targets lists it as not met.
+The miss stands in the open items under ``rate-many-queues`` with the
+floor above, the interface specification's rate rule gives the same floor,
+and the README's table of targets lists the release run's figure as not
+met.
