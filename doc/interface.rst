@@ -252,11 +252,21 @@ is free within them.
   of 16 and 64 active queues in every lane, the walker delivers 500 WQEs per
   1,000 cycles. With more active queues than contexts in a lane every turn
   ends in an unbind and a bind, which leaves the context idle for about 23
-  cycles, and the rate falls short of 500. With 80 to 99 active queues in
-  every lane, each posting 26 WQEs at the start, the walker delivers at least
-  495 WQEs per 1,000 cycles over the 8,000 cycles that begin 3,000 cycles
-  after the doorbells, and at least 460 in any 1,000 cycles of them, a WQE
-  counted at the transfer of its beat 1.
+  cycles, and the rate falls short of 500, the further the fewer WQEs a turn
+  takes. Under the same DMA latency and ``wqe_ready``, a WQE counted at the
+  transfer of its beat 1:
+
+  * At ``QUANTUM`` 16, with 80 to 99 active queues in every lane, each
+    posting 26 WQEs at the start, the walker delivers at least 495 WQEs per
+    1,000 cycles over the 8,000 cycles that begin 3,000 cycles after the
+    doorbells, and at least 460 in any 1,000 cycles of them.
+  * At ``QUANTUM`` 1 (or 0), where every turn ends after one WQE, with 96
+    active queues in every lane, each posting 24 WQEs at the start, the
+    walker delivers at least 476 WQEs per 1,000 cycles over the 10,000
+    cycles that begin 3,000 cycles after the doorbells, and at least 470 in
+    any 1,000 cycles of them.
+
+  No rate is stated for other values of ``QUANTUM``.
 * Without contention, ``rreq_valid`` for a queue's next WQE rises at most 12
   cycles after the transfer of beat 0 of the WQE before it.
 

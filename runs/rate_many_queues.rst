@@ -91,11 +91,47 @@ cycles (495.1 to 497.6 per 1,000) and 461 to 480 in the worst 1,000 cycles.
 The lowest came with 336 queues (seed 49), and more queues than 380 gave
 the highest figures.
 
-The interface specification's rate rule therefore gives a floor below every
-figure of the 96 runs, at least 495 WQEs per 1,000 cycles and at least 460
-in any 1,000 cycles, and so do the README and the open items. The release
+The interface specification's rate rule therefore gives a floor at
+``QUANTUM`` 16 below every figure of the 96 runs, at least 495 WQEs per
+1,000 cycles and at least 460 in any 1,000 cycles, and so do the README and the open items. The release
 run's own measurement, seed 1, stays in the README's table of targets as
 that run's: 496 and 468.
+
+At QUANTUM 1
+------------
+
+At ``QUANTUM`` 1 every turn ends after one WQE, so every WQE carries a turn
+change. The bench has no run at that load, so a scratch copy of the bench
+(not kept) replaced the body of ``rate_many``: ``QUANTUM`` written to 1 by a
+configuration packet after the start, then 96 queues drawn in every lane
+(384 in all), each posted 24 WQEs in one doorbell, with the same DMA model
+(500 cycles to beat 0, beat 1 one cycle later) and both ready inputs high.
+It counts WQEs at beat 1's transfer over the 10,000 cycles that begin 3,000
+cycles after the last doorbell's transfer, and seeks the worst 1,000 cycles
+at every start cycle. Each run then drains and checks every WQE and the
+counters as ``rate_many`` does. The doorbells went in three orders: the
+queues shuffled by the bench's generator, all of lane 0 first then lane 1
+and so on, and the lanes taken in turn. Runs on the RTL of release 1.5
+under the simulator, each seed from a two-state start drawn from it, with
+the file list of ``make bench-seeds-rtl``. Every run passed.
+
+.. code-block:: text
+
+   doorbell order     seeds   WQEs in 10,000 cycles   worst 1,000 cycles
+   shuffled           1-64    4,772 to 4,787          475 to 476
+   lane by lane       1-96    4,766 to 4,777          471 to 474
+   lanes in turn      1-32    4,783 to 4,793          476 to 478
+
+Over the 192 runs the rate is 476.6 to 479.3 WQEs per 1,000 cycles, and
+471 to 478 in the worst 1,000 cycles. With ``QUANTUM`` written to 0, the
+lane-by-lane order on seeds 1 to 32 gave the same figures as ``QUANTUM`` 1,
+run for run. A turn change idles the context about 23 cycles on a 512-cycle
+loop, and 500 x 512 / 535 is about 478, which these figures match.
+
+The interface specification's rate rule gives a floor below every figure of
+the 192 runs, at least 476 WQEs per 1,000 cycles and at least 470 in any
+1,000 cycles, and so do the README and the open items. No other value of
+``QUANTUM`` between 1 and 16 was run.
 
 Cause
 -----
@@ -147,6 +183,6 @@ about 100 flops a context, some 10,000 cells a lane, and it rewrites the
 unbind sequence of the interface specification, so it is not made here.
 
 The miss stands in the open items under ``rate-many-queues`` with the
-floor above, the interface specification's rate rule gives the same floor,
-and the README's table of targets lists the release run's figure as not
-met.
+floors above at ``QUANTUM`` 16 and 1, the interface specification's rate
+rule gives the same floors, and the README's table of targets lists the
+release run's figure as not met.
